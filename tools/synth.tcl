@@ -32,7 +32,9 @@ set parameters {}
 foreach setting $::env(SYNTH_PARAMETERS) { lappend parameters -parameter $setting }
 set boxes {}
 foreach module $::env(SYNTH_BLACKBOXES) { lappend boxes -blackbox $module }
-read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$boxes -include rtl {*}$::env(SYNTH_FILES)
+# Bits of unpacked arrays are named as the sign-off's RTL reader names them, by first index and bit, so that its
+# register pairing finds them.
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$boxes -arrays bits -include rtl {*}$::env(SYNTH_FILES)
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
