@@ -145,9 +145,11 @@ Second round
    * - S4
      - Four bursts 20 samples apart, each 10 dB weaker, need a fourth pass, but a burst is whole for only about three.
      - major
-     - Not built yet: within a pass, keep the failed hits and retry those that overlap a removed burst, strongest
-       first.
-     - open: no directed case of four stacked bursts yet
+     - The sweep keeps the newest failed hit, and a subtraction that reaches it restarts the sweep there, so every
+       failed hit that the removed burst overlapped is tried again in the same pass, newest first. The fourth burst of
+       that stack lies at the level of the first one's residual and is not decoded in any number of passes; the
+       specification states this depth limit.
+     - bench ``collisions`` with the ``four_stack`` case (three of four decoded in one pass, the model's figure)
    * - S5
      - Reset-free stretches of a few thousand cycles are too short to decode any message, so the reset run checks
        nothing for messages.

@@ -33,6 +33,16 @@ burst from its levels and subtracts it from the sample buffer in place,
 two samples per cycle. The sweep then goes back to the offset four samples newer than the hit, fills the window again
 and continues, so a weaker burst with the same or an earlier start is found in the same pass.
 
+A weaker burst that starts later than a stronger one is reached first, while the stronger one still covers it, and its
+hit fails. The scheduler keeps the offset of the newest hit that failed since the last subtraction of the channel's
+sweep. When the hit of a subtraction lies less than 1,024 samples (a burst's read span less the 8 samples read ahead)
+older than that offset, the sweep goes back to four samples newer than the failed hit, not than the removed one, and
+the kept offset is cleared. Every failed hit between the two is then evaluated again on the cleaned samples, newest
+first, and a stack of bursts at starts a few samples apart resolves in one pass. The re-sweep costs 16 cycles per
+offset between the two hits. After four subtractions within four samples of one offset, a further one there goes on
+from the next older offset and restarts nothing, so a burst that keeps decoding from its own residual cannot hold the
+pass.
+
 The stream unit sends committed messages from the message buffer, one packet each.
 
 Units
@@ -120,7 +130,9 @@ We derive the main sizes here. The cell counts come from the first synthesis and
   processed in about three passes at 128-sample spacing.
 - Guard. The upper bound leaves 100 samples between a burst under processing and the write position: 64 FIFO entries,
   31 samples of a channel in a 0.8 ms stop, and the few samples that arrive during one burst's processing
-  (1,500 cycles, 18 us). Capture therefore never overwrites a burst that is being subtracted.
+  (1,500 cycles, 18 us). Capture therefore never overwrites a burst that is being subtracted. The distances are
+  measured from the live write position when the hit is decided, not from the position at the pass start, because
+  capture goes on during the pass and a long sweep with many retried hits would otherwise eat into the guard.
 - Timing budget. At ss_100C_1v60 a full adder takes about 1.2 ns. From the 12.195 ns period we take 0.366 ns of
   setup uncertainty, 0.6 ns of skew, about 0.8 ns of clock-to-output and setup, and 5% derate, which leaves about
   9.8 ns, or eight adder levels, for logic in a ``dsp_clk`` cycle. SRAM reads give data after the falling edge, so
@@ -167,6 +179,12 @@ shift-and-add multiplier before it rebuilds. In the model a 30 dB burst then can
 at worst over 16 bursts), and to -26.5 dB under a burst 10 dB weaker (-15.4 dB at worst), against -20.9 dB and
 -16.3 dB with the peak's fraction and the sampled track. A Doppler rate over the burst is not modelled; at about
 50 Hz/s it would leave about 0.03 rad at the burst's ends.
+
+This depth bounds how deep a stack can go. The residual of the strongest burst lies about 30 dB under it, so a burst
+30 dB weaker than the strongest sits at the level of that residual, and no number of passes decodes it. In the model's
+stack of four bursts 20 samples apart and 10 dB apart (38, 28, 18 and 8 dB over the noise), one pass decodes the first
+three and never the fourth. The stacks that the detector can separate, about 10 dB apart, decode in one pass with the
+retry of failed hits, where the sweep alone needed a pass per level.
 
 Memories
 --------

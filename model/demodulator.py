@@ -21,6 +21,9 @@ SAMPLE_MAX = 32767
 SAMPLE_MIN = -32768
 REPEAT_LIMIT = 16
 
+# A subtraction restarts the sweep at the newest failed hit since the last one, if the removed burst reached it.
+RETRY_SPAN = READ_SAMPLES - READ_BEFORE
+
 # The estimator's phase refers to the correlator's reference, in which symbol -1 repeats symbol 0 at level -1, and
 # the remodulator builds the burst from symbol 0 alone, so the start phase it gets is a quarter turn lower.
 REFERENCE_QUARTER_TURN = 16384
@@ -209,6 +212,7 @@ class Demodulator:
             i = 0
             newer = 0
             repeats = {}
+            retry = None
             while i <= last:
                 report.cycles += STEP_CYCLES
                 older = int(best[i + 1]) if i < last else 0
@@ -225,9 +229,15 @@ class Demodulator:
                             raise RuntimeError("burst at offset %d subtracted %d times" % (hit.offset, repeats[i]))
                         report.cycles += STEP_CYCLES + FILL_CYCLES + CORR_PIPELINE_CYCLES
                         offsets, real, imag, lanes, best = self._metrics(channel, wpos, span)
-                        i = max(i - REVISIT, 0)
+                        if retry is not None and i - retry < RETRY_SPAN:
+                            i = max(retry - REVISIT, 0)
+                        else:
+                            i = max(i - REVISIT, 0)
+                        retry = None
                         newer = 0
                         continue
+                    if retry is None:
+                        retry = i
                 newer = metric
                 i += 1
             report.cycles += CORR_PIPELINE_CYCLES

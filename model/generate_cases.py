@@ -176,8 +176,21 @@ def case_traffic():
                 expected=list(range(count)), exact_order=False)
 
 
+def case_four_stack():
+    rng = np.random.default_rng(909)
+    levels = (38.0, 28.0, 18.0, 8.0)
+    dopplers = (-400.0, 1400.0, -1600.0, 600.0)
+    bursts = [channel.Burst(0, payload(rng, 21), start_at(1300 - 20 * k) + 0.3 * k, levels[k], dopplers[k], 1.1 * k)
+              for k in range(4)]
+    config = demodulator.Config(threshold=0x0A00, shift=4)
+    return Case("four_stack", 909,
+                "four bursts on channel A, 20 samples apart and each 10 dB weaker than the one before it (38, 28, 18 "
+                "and 8 dB), the strongest oldest; one pass decodes the first three, and the fourth lies under the "
+                "first one's residual", bursts, FILL, config, [2 * FILL], expected=[0, 1, 2])
+
+
 CASES = [case_single, case_workload, case_collision_stack, case_strong_weak, case_equal_start, case_residual,
-         case_outer_lane, case_traffic]
+         case_outer_lane, case_traffic, case_four_stack]
 
 
 # CANCELLATION DEPTH

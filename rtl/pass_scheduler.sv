@@ -276,9 +276,21 @@ module pass_scheduler
   logic [4:0]  hit_lane;
   logic [15:0] hit_metric;
 
-  // The offsets of whole bursts, GUARD_DISTANCE down to WHOLE_DISTANCE samples behind the write position, are set as
-  // a window at each channel start, so a hit needs only two compares. A window that wraps past index 0 holds every
-  // offset above its low end or below its high end.
+  // The offsets of whole bursts, GUARD_DISTANCE down to WHOLE_DISTANCE samples behind the write position, form a
+  // window that follows the live write position, registered each cycle, so a hit needs only two compares. Capture
+  // goes on during a pass, and a window fixed at the channel start would let a hit late in a long sweep lie closer
+  // to the write position than the guard. A window that wraps past index 0 holds every offset above its low end or
+  // below its high end.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_low <= '0;
+      guard_high <= '0;
+    end else begin
+      guard_low <= index_sub(chan ? wpos_b : wpos_a, 11'(GUARD_DISTANCE));
+      guard_high <= index_sub(chan ? wpos_b : wpos_a, 11'(WHOLE_DISTANCE));
+    end
+  end
+
   assign above_low = (corr_hit_offset >= guard_low);
   assign below_high = (corr_hit_offset <= guard_high);
   assign hit_whole = (guard_low <= guard_high) ? (above_low & below_high) : (above_low | below_high);
@@ -451,13 +463,34 @@ module pass_scheduler
 
   assign sweep_resume = early_fail | ((state == S_DEMOD) & demod_finished & ~frame_good & ~(fd_done & fd_good));
 
+  // RETRY
+  // The sweep keeps the newest hit of the channel that failed since the last subtraction. A subtraction that ends
+  // less than a burst's span older than that hit restarts the sweep there, so each failed hit that the removed burst
+  // overlapped is tried again in the same pass, newest first, and a stack of bursts needs no pass per level.
+  logic        retry_valid;
+  logic [10:0] retry_offset;
+  logic        retry_near;
+
+  assign retry_near = retry_valid
+                    & (index_sub(retry_offset, hit_offset) < 11'(BURST_READ_SAMPLES - BURST_READ_PRE));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retry_valid <= 1'b0;
+      retry_offset <= '0;
+    end else if ((state == S_CHANNEL) || ((state == S_REMOD) && remod_finished)) begin
+      retry_valid <= 1'b0;
+    end else if (sweep_resume && !retry_valid) begin
+      retry_valid <= 1'b1;
+      retry_offset <= hit_offset;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_IDLE;
       chan <= 1'b0;
       last_offset <= '0;
-      guard_low <= '0;
-      guard_high <= '0;
       fill_top <= '0;
       revisit_offset <= '0;
       revisit_count <= '0;
@@ -493,8 +526,6 @@ module pass_scheduler
               state <= chan ? S_END : S_CHANNEL;
             end else begin
               last_offset <= index_sub(wpos_snap[chan], span_snap[chan]);
-              guard_low <= index_sub(wpos_snap[chan], 11'(GUARD_DISTANCE));
-              guard_high <= index_sub(wpos_snap[chan], 11'(WHOLE_DISTANCE));
               fill_top <= index_sub(wpos_snap[chan], 11'd1);
               revisit_count <= '0;
               state <= S_FILL;
@@ -597,7 +628,9 @@ module pass_scheduler
             end else if (revisit_allowed) begin
               revisit_count <= revisit_count + 3'd1;
             end
-            if (revisit_allowed) begin
+            if (revisit_allowed && retry_near) begin
+              fill_top <= index_add(retry_offset, 11'(REVISIT_OFFSETS + WINDOW - 1));
+            end else if (revisit_allowed) begin
               fill_top <= index_add(hit_offset, 11'(REVISIT_OFFSETS + WINDOW - 1));
             end else begin
               fill_top <= index_add(hit_offset, 11'(WINDOW - 2));
@@ -632,7 +665,18 @@ module pass_scheduler
     endcase
   end
 
-  assign pass_active = (state != S_IDLE);
+  // The status copy for the APB domain is a register, since a decode of the state could glitch into its synchronizer.
+  logic in_pass;
+
+  assign in_pass = (state != S_IDLE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_active <= 1'b0;
+    end else begin
+      pass_active <= in_pass;
+    end
+  end
 
   // PASS COUNTERS
   logic [31:0] cycles_run;
@@ -650,7 +694,7 @@ module pass_scheduler
         cycles_run <= '0;
         bursts_run <= '0;
       end else begin
-        if (pass_active) begin
+        if (in_pass) begin
           cycles_run <= cycles_run + 32'd1;
         end
         if (burst_taken) begin
