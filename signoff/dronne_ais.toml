@@ -73,27 +73,48 @@ from = ["dsp_rst_n", "smp_rst_n", "presetn", "bus_rst_n"]
 modes = ["shift"]
 reason = "in shift mode test_mode bypasses every reset synchronizer, so the pins drive the registers directly"
 
+# Data words, taken only behind a synchronized pointer or toggle
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_sample_fifo.*", "u_msg_buffer.*"]
-reason = "Gray write and read pointers of the sample FIFO and the message buffer"
+scheme = "qualified"
+from = ["u_sample_fifo.entry*"]
+reason = "a FIFO entry is written before the Gray write pointer that covers it, and read only once that pointer has passed its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_sample_fifo.*"]
-reason = "FIFO entries are held still while the Gray write pointer that covers them is synchronized into the core"
+from = ["u_apb_regs.core_hold*", "u_apb_regs.capture_hold*", "u_apb_regs.stream_hold*"]
+reason = "counter snapshots are held still from the request toggle until the answer toggle has passed its synchronizer into the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.corr_threshold_p*", "u_apb_regs.corr_shift_p*", "u_apb_regs.pass_interval_p*",
+    "u_apb_regs.sweep_span_p*", "u_apb_regs.run_p"]
+reason = "configuration words are held still on pclk while the configuration toggle passes its synchronizer into the core"
+
+# Single-bit synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.wr_gray*", "u_sample_fifo.rd_gray*", "u_msg_buffer.wr_gray*", "u_msg_buffer.rd_gray*"]
+reason = "Gray write and read pointers of the sample FIFO and the message buffer, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.clear_state*", "u_sample_fifo.answer_state*", "u_sample_fifo.clear_result",
+    "u_msg_buffer.clear_state*", "u_msg_buffer.answer_state*", "u_msg_buffer.clear_result"]
+reason = "four-phase handshake that clears both pointers of a FIFO together after overlapping resets"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_control.*"]
-reason = "stop requests and acknowledges, one bit each, registered on pclk and synchronized into each domain and back"
+reason = "stop requests and acknowledges, one bit each, registered on pclk and synchronized into each domain and back; the released core and stream resets seen by the FIFOs' far sides"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.*"]
-reason = "configuration toggles, pass start and breach clear toggles, and snapshot requests from the APB domain"
+from = ["u_apb_regs.config_toggle", "u_apb_regs.pass_start_toggle", "u_apb_regs.breach_clear_toggle",
+    "u_apb_regs.core_request", "u_apb_regs.capture_request", "u_apb_regs.stream_request",
+    "u_apb_regs.core_answer", "u_apb_regs.capture_answer", "u_apb_regs.stream_answer"]
+reason = "toggles for configuration, pass start, breach clear and the snapshot handshakes"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.*", "u_smp_capture.*", "u_sample_buffer.*", "u_pass_scheduler.*", "u_axis_out.*"]
-reason = "configuration words and counter snapshots are held still while their toggle is synchronized"
+scheme = "synchroniser"
+from = ["u_pass_scheduler.pass_active", "u_smp_capture.stop_breach"]
+reason = "status bits read on APB: pass running, and the sticky record of a sample offered while capture was stopped"
