@@ -97,9 +97,12 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/final.def flow/gds_merge.py
 # SIGN-OFF
 # Every check of the sign-off configuration, both modes and every corner, on the layout built from this checkout,
 # then the project's own checks on the final layout. Both run whatever the other gives, and either fails the target.
+# Each whole run adds its figures to runs/signoff.csv; RECORD= leaves the table as it is.
+RECORD ?= --record
+
 signoff: $(BUILD)/final/$(TOP).gds $(BUILD)/synth/netlist.v
 	status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD_REAL)/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) $(RECORD) --out $(BUILD_REAL)/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) OUTLINE_DEF=$(BUILD)/final/final.def \
 		CLOCK_TREE_DEF=$(BUILD)/final/final.def CLOCK_TREE_SPEF=$(BUILD)/final/final_max.spef checks || status=1; \
 	exit $$status
