@@ -1,10 +1,17 @@
 """Streams the final DEF to GDS with the kit's cell layouts and the SRAM layouts in place of their abstracts."""
+import os
 import sys
 
 import klayout.db as db
 
 technology_file, def_file, gds_file, *rest = sys.argv[1:]
-lef_files = [name for name in rest if name.endswith((".lef", ".tlef"))]
+
+# The DEF reader looks for relative LEF paths from the DEF's folder, and a macro whose LEF it misses gets no size, so
+# a flipped macro lands one height off. Every LEF is therefore named by its absolute path and must exist.
+lef_files = [os.path.abspath(name) for name in rest if name.endswith((".lef", ".tlef"))]
+absent = [name for name in lef_files if not os.path.isfile(name)]
+if absent:
+    sys.exit(f"no LEF file {absent[0]}")
 cell_gds_files = [name for name in rest if name.endswith(".gds")]
 
 # DEF AND LEF
