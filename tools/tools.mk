@@ -12,7 +12,7 @@ synthesize = env SYNTH_OUT=$(1) SYNTH_TOP=$(2) SYNTH_FILES="$(3)" SYNTH_PARAMETE
 
 # Equivalence reference of the RTL, with the scan outputs taken off as the netlist's are.
 # $(call reference,OUT,TOP,FILES,PARAMETERS)
-reference = gatesyn ref --top $(2) $(foreach setting,$(4),-G $(setting)) \
+reference = gatesyn ref --top $(2) --names slang $(foreach setting,$(4),-G $(setting)) \
 	--lib $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	--lib $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 	--lib $(KIT)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
@@ -35,7 +35,7 @@ comma := ,
 equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
 	python3 tools/strip_ports.py scan_out < $(2) > $(1)/in/netlist.v && \
 	cp -r $(3) $(1)/in/stages && \
-	gatesyn ref --top $(TOP) $(foreach setting,$(PARAMETERS),-G $(setting)) $(foreach lib,$(EQUIVALENCE_LIBERTY),--lib $(lib)) \
+	gatesyn ref --top $(TOP) --names slang $(foreach setting,$(PARAMETERS),-G $(setting)) $(foreach lib,$(EQUIVALENCE_LIBERTY),--lib $(lib)) \
 		--remove-port scan_out --findings $(1)/in/ref.findings -I rtl -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 && \
 	sed -e 's/TOP/$(TOP)/' -e "s|LIBERTY|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIVALENCE_LIBERTY),'$(lib)'))|" \
 		tools/eqcheck.yaml > $(1)/job.yaml && \
