@@ -291,9 +291,10 @@ carries the 20 MHz shift clock, ``test_mode`` and ``scan_en`` are 1, the root ga
 drives its domain's registers directly, through a bypass after the last reset register stage. Reset pins are timed in
 both modes. Scan flip-flops are swapped in after the floorplan and the chains are stitched by location after global
 placement, one clock domain per chain, balanced at about 1,200 flip-flops at most, never ending on a synchronizer's
-first stage. The first placed netlist holds 10,215 flip-flops on ``dsp_clk``, so that domain gets nine chains of
+first stage. The first placed netlist held 10,215 flip-flops on ``dsp_clk``, so that domain got nine chains of
 at most 1,135, and the block has 13 chains: nine on ``dsp_clk``, two on ``smp_clk`` and one each on ``pclk`` and
-``bus_clk``.
+``bus_clk``. The frozen netlist holds 10,809 on ``dsp_clk``, 1,201 a chain. We keep the 13 chains, since a tenth
+core chain would change the scan ports, and hold chains to 1,212 (about 1,200, within 1%).
 
 Floorplan
 ---------
@@ -319,7 +320,16 @@ Verification
 ------------
 
 The Python reference model (``model/``) generates AIS bursts with delay, Doppler, phase, noise and collisions, writes
-the test inputs into ``tests/cases/`` and gives the expected messages. The correlator model is exact to the bit. The
-burst processing model follows the algorithm with its own arithmetic, so the bench compares decoded messages, not
-intermediate figures. The top-level testbench ``tb/dronne_ais_tb.sv`` was written from this note and the interface
+the test inputs into ``tests/cases/`` and gives the expected messages. The correlator model is exact to the bit, and
+so are the burst processing model's decisions and subtracted samples, so the bench compares the decoded messages and,
+for each pass, the counts of processed, failed and residual hits. The model's cycle counts are estimates, within about
+2% of the RTL's. The top-level testbench ``tb/dronne_ais_tb.sv`` was written from this note and the interface
 note, not from the RTL. Its runs are listed with the review findings in the design review note.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 104e264, which added the retry of failed hits (S4), the live write-position guard and the
+registered pass status. At that size (60,612 cells after synthesis) the 46% outline is 5,124.40 x 1,281.12 um, a die
+of 6,564,981 um2, and the core is 5,104.16 x 1,259.36 um. A later RTL change needs a reason from a report, a review
+finding or a failing test, given in its commit.
