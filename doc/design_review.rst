@@ -38,7 +38,7 @@ First round
      - major
      - Samples of a channel are interleaved over its three macros, so burst reads and subtraction run at two samples
        per cycle. ``pass_bursts`` counts failed hits too.
-     - bench ``workload``, passing: 59,479 cycles for 40 bursts, 0.55 of the goal's bound
+     - bench ``workload``, passing: 65,383 cycles for 40 bursts, 0.60 of the goal's bound (with the retry of S4)
    * - R4
      - Two ships with starts within a sample on one channel: the second is taken for the first one's residual.
      - major

@@ -330,6 +330,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 104e264, which added the retry of failed hits (S4), the live write-position guard and the
-registered pass status. At that size (60,612 cells after synthesis) the 46% outline is 5,124.40 x 1,281.12 um, a die
+registered pass status. At that size (about 60,600 cells after synthesis) the 46% outline is 5,124.40 x 1,281.12 um, a die
 of 6,564,981 um2, and the core is 5,104.16 x 1,259.36 um. A later RTL change needs a reason from a report, a review
 finding or a failing test, given in its commit.

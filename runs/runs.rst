@@ -63,3 +63,14 @@ Area is the standard-cell area in um2 without the macros.
      - 15 (npc.2)
      - 914,222
      - signoff-first.rst
+   * - signoff-frozen
+     - 11edc49 (RTL of 104e264), GDS merge of fee1eb2
+     - routed GDS, whole sign-off stopped by memory after 4,186 s
+     - 583,296 in the final DEF with fill; about 60,600 after synthesis
+     - +0.251
+     - 0
+     - +0.136 (ff_n40C_1v95)
+     - 0 router markers
+     - 0 (DRC and LVS clean on the merged GDS)
+     - 919,033 routed, without fill and decap
+     - signoff-frozen.rst

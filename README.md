@@ -7,41 +7,47 @@ the CRC, sends good messages on AXI4-Stream, and subtracts every decoded burst f
 bursts under it are found in the same pass. The core runs at 82 MHz; capture, APB and stream have clocks of their
 own, and the core, capture and stream domains can be stopped and reset on their own.
 
-![Routed layout of the first whole sign-off run](runs/layout.png)
+![Routed layout of the whole sign-off run on the frozen RTL](runs/layout.png)
 
-The block is **not signed off**. The last whole sign-off run ended in SIGNOFF FAIL; its misses stand in
-`signoff/pending` with their figures.
+The block is **not signed off**. The last whole sign-off run (`runs/signoff-frozen.rst`) was stopped by memory after
+its timing, power and crossing checks, with LVS failing on a GDS merge fault that is now fixed; its open items stand
+in `signoff/pending` with their figures. RTL freeze is declared at commit 104e264 (see the plan's RTL freeze
+section): the 46% outline is 5,124.40 x 1,281.12 um, 6,564,981 um2.
 
 ## Targets and results
 
-Figures from the run named in each row; the runs, their commits and their records are in `runs/` (the whole sign-off
-runs in `runs/signoff-first.rst`). SRAM timing and power rest on the
-kit's typical-only SRAM views and are estimates.
+Figures from the run named in each row; the runs, their commits and their records are in `runs/`. SRAM timing and
+power rest on the kit's typical-only SRAM views and are estimates.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| dsp_clk setup at ss_100C_1v60, func | 12.195 ns, 3% uncertainty, 5% OCV | +0.186 ns (+0.214 ns after the last slew repair) | second whole run, routed; `--only slack,electrical` on the rebuild |
-| hold at ff_n40C_1v95, both modes | 50 ps uncertainty | +0.120 ns | rebuild, `--only slack,electrical` |
-| smp_clk, pclk, bus_clk, shift mode at 20 MHz | met | all met (shift setup +6.74 ns, hold +0.120 ns) | rebuild |
-| recovery and removal on every reset pin, both modes | met | met (worst removal +0.115 ns at ff) | first whole run |
-| dsp_clk skew | 0.6 ns | 0.22 ns | final build, own clock-tree check |
-| dsp_clk insertion delay | 3.5 ns | 5.29 to 5.52 ns, **missed** | final build, own clock-tree check |
-| other clocks skew and insertion | 0.8 ns and 4 ns | met | signoff-first |
-| outline and utilization | 4:1, 46% | 4.000, 45.9% at the floorplan (48.0% routed, die 5,124 x 1,281 um) | own outline check; second whole run |
-| static IR drop | 3% per rail | 0.44% (168 mW, 4 mW per active SRAM) | both whole runs |
-| routing, DRC, LVS, antennas | clean | 0 router markers, 0 DRC markers, LVS clean, 0 antenna violations | second whole run |
-| size | about 37,000 cells (estimate) | 60,061 synthesized at 8 lanes, the fewest the requirements allow; 75,708 placed | first whole run |
-| pass time | pass_cycles at most 1.10 x (49,152 + 1,500 x bursts) | 59,479 cycles for 40 bursts, ratio 0.55 | bench workload run, first whole run |
-| reset and restart run | under 50,000 core cycles, nothing lost or repeated | 46,537 core cycles, 200 resets of each domain, passing | bench resets run, first whole run |
+| dsp_clk setup at ss_100C_1v60, func | 12.195 ns, 3% uncertainty, 5% OCV | +0.251 ns | signoff-frozen |
+| hold at ff_n40C_1v95, both modes | 50 ps uncertainty | +0.136 ns | signoff-frozen |
+| smp_clk, pclk, bus_clk, shift mode at 20 MHz | met | all met (48 of 48 slack items) | signoff-frozen |
+| recovery and removal on every reset pin, both modes | met | met (worst removal +0.157 ns at ff) | signoff-frozen |
+| dsp_clk skew | 0.6 ns | 0.226 ns | signoff-frozen, own clock-tree check |
+| dsp_clk insertion delay | 3.5 ns | 5.584 ns, **missed** | signoff-frozen, own clock-tree check |
+| other clocks skew and insertion | 0.8 ns and 4 ns | met (at most 2.90 ns and 0.134 ns) | signoff-frozen, own clock-tree check |
+| outline and utilization | 4:1, 46% | 4.000, 46.11% at the floorplan (47.93% routed) | own outline check |
+| static IR drop | 3% per rail | 0.44% | signoff-frozen |
+| routing, DRC, LVS, antennas | clean | 0 router markers, DRC and LVS clean, 0 antenna violations | signoff-frozen, DRC and LVS on the merged GDS of fee1eb2 |
+| clock-domain crossings | every crossing listed with its structure | 12 of 12 items pass | signoff-frozen |
+| size | about 37,000 cells (estimate) | about 60,600 synthesized at 8 lanes, the fewest the requirements allow | signoff-frozen |
+| pass time | pass_cycles at most 1.10 x (49,152 + 1,500 x bursts) | 65,383 cycles for 40 bursts, ratio 0.60 | bench workload run, CI of 11edc49 |
+| reset and restart run | under 50,000 core cycles, nothing lost or repeated | 45,539 core cycles, 200 resets of each domain, passing | bench resets run, CI of 11edc49 |
 | core leaves reset | within 4 dsp_clk cycles | on the 3rd edge, running or stopped | own reset-release check |
+| mutants | 85% over all modules, 70% in the control set | 90% (27 of 30), 85% (17 of 20) | CI of 11edc49 |
 
 ## State
 
 Closed:
 
 - RTL of every unit at full size, with the reference model (`model/`), generated cases (`tests/cases/`) and a
-  top-level testbench (`tb/`) written from the specification. The collision cases of the design review (R1, R2, R4)
-  and the outer lane (R5) decode on the RTL as in the model.
+  top-level testbench (`tb/`) written from the specification. The collision cases of the design review decode on
+  the RTL as in the model, and the bench checks each pass's counts of processed, failed and residual hits against
+  the model.
+- The retry of failed hits after a subtraction (S4 in `doc/design_review.rst`): a stack of four bursts 10 dB apart
+  decodes three in one pass. The fourth lies at the first burst's residual level and is not decoded in any pass.
 - The flow from synthesis to a routed GDS (`Makefile`, `flow/`), with constraints for both modes (`constraints/`).
   The placed netlist is proved equal to the RTL.
 - Own checks in `checks/`: scan shift through every chain, four-state reset check, core reset release, outline and
@@ -49,21 +55,15 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-- dsp_clk insertion delay is 5.0 to 5.6 ns against 3.5 ns. The clock pin is 5.1 mm from the east SRAM column, so
-  the designed trunk cannot reach it in 3.5 ns at ss. Only a clock entry nearer the array would.
-- The design is 60,061 cells against the customer's estimate of 37,000, because a correlator lane costs about
-  3,260 cells against the planned 1,100. `runs/first-synthesis.rst` gives the counts and the lane decision.
-- Crossing entries still name units rather than synchronizer stages, and two of them catch logic that can glitch
-  ahead of a qualified register.
-- Coverage passes (99% of lines, 97% of branches), but the mutants catch 24 of 30 over all modules against 26; the
-  survivors need better tests.
-- After synthesis 1,433 of 8,090 registers' next states are not matched to the RTL by the sign-off's comparison,
-  while the final netlist is proved equal to the synthesized one and the placed netlist to the RTL by the team's
-  equivalence check.
+- dsp_clk insertion delay is 5.58 ns against 3.5 ns. The clock pin is 5.1 mm from the east SRAM column, so the
+  designed trunk cannot reach it in 3.5 ns at ss. Only a clock entry nearer the array would.
+- No whole sign-off run has finished on the frozen RTL, so runs/signoff.csv has no row, and the sign-off's register
+  comparison with the RTL has not reported since synthesis was changed to name array bits as the RTL reader does.
+- The design is about 60,600 cells against the customer's estimate of 37,000, because a correlator lane costs
+  about 3,260 cells against the planned 1,100. `runs/first-synthesis.rst` gives the counts and the lane decision.
+- The core's nine scan chains hold 1,201 flip-flops each, against the architecture's "about 1,200"; the flow holds
+  them to 1,212.
 - Placement leaves the west millimetre of the strip almost empty and puts remodulator logic in the central channel.
-- RTL freeze is not declared.
-- The retry of failed hits after a subtraction, from the second review of the plan (S4 in
-  `doc/design_review.rst`), is not built.
 
 ## Documents
 
@@ -78,11 +78,11 @@ Open (each in `signoff/pending` with its figure):
 bash .ci/run
 ```
 
-It installs what it uses, runs the model tests (`python3 -m pytest -q tests`), the sign-off command's lock, design and
-bench checks (`signoff run signoff/dronne_ais.toml --only lock,design,bench`), and the flow through global placement
+It installs what it uses, runs the model tests (`python3 -m pytest -q tests`), the sign-off command's lock, design, bench,
+coverage and mutant checks (`signoff run signoff/dronne_ais.toml --only lock,design,bench,coverage,mutants`), and the flow through global placement
 with its checks, the early sign-off of the placed design and the equivalence proof
 (`make -k BUILD=build THREADS=8 synth floorplan place check-floorplan early equivalence`). `make signoff` rebuilds
-the whole block to GDS and runs every sign-off check and the own checks.
+the whole block to GDS, runs every sign-off check, records its figures in `runs/signoff.csv` and runs the own checks.
 
 ## Tools
 
