@@ -74,3 +74,14 @@ Area is the standard-cell area in um2 without the macros.
      - 0 (DRC and LVS clean on the merged GDS)
      - 919,033 routed, without fill and decap
      - signoff-frozen.rst
+   * - signoff-whole
+     - 60dfd86
+     - routed GDS, whole sign-off with verdict
+     - 76,013 placed; 59,955 after synthesis
+     - +0.251
+     - 0
+     - +0.136 (ff_n40C_1v95)
+     - 0 router markers
+     - 0 (DRC 3 of 3, LVS 11 of 11)
+     - 919,033
+     - signoff-whole.rst
