@@ -313,8 +313,16 @@ core.
   stream, stops and test on the north edge.
 - Signal routing uses met1 to met4. The power grid uses met1 rails and met4 straps, with the supply pins on met4 for
   the SoC's met5. The SRAM rings are joined by straps that end on them.
-- The dsp_clk tree reaches the SRAM interface registers, 4.1 mm from the root, through a trunk of large clock buffers
-  on met4 along the central channel, with the west half's leaves and the ungated registers delayed to match.
+- The dsp_clk tree starts at the root gate beside the clock pin. A spine of three clkinv_16 stages, about 1.7 mm
+  apart, runs along the central channel to the east edge, and each tap takes its clock from the spine segment at
+  its x through a tap buffer (clkinv_8 where the segment is inverted), which drives the wire to the tap's leaf tree.
+  Logic taps stand about 320 um apart in four rows, and the SRAM taps in the central channel and in each column
+  channel. The ungated registers hang on one tap of their own, fed from beside the pin. Delay cells ahead of the
+  tap buffers bring every tap to the latest one. They are chosen afresh on the global routes and again on the
+  extracted wires, since the estimates misjudge the long tap wires unevenly and a delay can only be added.
+- At ss with 5% OCV the clock reaches the last spine segment about 2.3 ns after the pin, and a far tap's buffer
+  and leaf tree add about 2 ns, so the latest taps reach about 4.3 ns before any balancing, against the 3.5 ns
+  limit. The trunk of the architecture assumed 3.1 ns.
 
 Verification
 ------------

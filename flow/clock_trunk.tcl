@@ -1,7 +1,10 @@
 # CORE CLOCK TRUNK
 # The core clock's pin is about 5 mm west of the last SRAM column, too far for the tree builder alone. A spine of
-# large buffers runs from the pin along the central channel; taps fed from it get leaf trees from the tree builder.
+# large inverters runs from the root gate at the pin along the central channel; taps fed from it get leaf trees
+# from the tree builder.
 set trunk_master [[ord::get_db] findMaster $trunk_cell]
+set inverter_master [[ord::get_db] findMaster $trunk_inverter]
+set tap_inverter_master [[ord::get_db] findMaster $tap_inverter]
 
 # ROOT GATE
 # The root gate is the clock gate on the clock port's net; its output net carries the gated core clock.
@@ -111,8 +114,10 @@ proc nearest_tap {taps x y} {
 }
 
 # CELLS AND NETS
-proc trunk_cell {name x y input} {
-    upvar #0 trunk_master master
+proc trunk_cell {name x y input {master ""}} {
+    if {$master eq ""} {
+        set master $::trunk_master
+    }
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [database_units $x] [database_units $y]
@@ -120,7 +125,11 @@ proc trunk_cell {name x y input} {
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
-    [$inst findITerm X] connect $output
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        }
+    }
     return $output
 }
 
@@ -150,85 +159,82 @@ foreach iterm [$root_net getITerms] {
     }
 }
 
-# UNGATED SPINE
-# From the port along the spine to the root gate, which moves onto the spine at its placed x.
-set gate_x [microns [lindex [$root_gate getLocation] 0]]
+# ROOT GATE AND UNGATED BRANCH
+# The root gate stands at the clock pin, on the spine's line. The ungated registers hang on one tap of their own
+# at their centre, fed from a node beside the pin.
 set port_box [[lindex [[$block findBTerm $trunk_clock] getBPins] 0] getBBox]
-set port_x [expr {max($core_left, [microns [$port_box xMin]])}]
-set steps [expr {max(1, int(ceil(($gate_x - $port_x) / $trunk_step)))}]
-set net $root_net
-for {set step 0} {$step < $steps} {incr step} {
-    set x [expr {$port_x + $step * ($gate_x - $port_x) / $steps}]
-    set net [trunk_cell trunk_ungated_$step $x [expr {$spine_y + 8.0}] $net]
+set gate_x [expr {max($core_left, [microns [$port_box xMax]]) + 4.0}]
+$root_gate setLocation [database_units $gate_x] [database_units $spine_y]
+
+set ungated_sinks {}
+set ungated_x 0.0
+set ungated_y 0.0
+foreach iterm [$root_net getITerms] {
+    if {[$iterm getInst] ne $root_gate} {
+        lappend ungated_sinks $iterm
+        lassign [iterm_xy $iterm] x y
+        set ungated_x [expr {$ungated_x + $x}]
+        set ungated_y [expr {$ungated_y + $y}]
+    }
 }
 foreach iterm $ungated_sinks {
     $iterm disconnect
 }
-[$root_gate findITerm CLK] disconnect
-[$root_gate findITerm CLK] connect $net
-$root_gate setLocation [database_units $gate_x] [database_units $spine_y]
-set node_net [trunk_cell trunk_ungated_node $gate_x [expr {$spine_y + 16.0}] $net]
-set ungated_tap [trunk_cell trunk_ungated_tap [expr {$gate_x - 100.0}] [expr {$spine_y + 200.0}] $node_net]
+set node_net [trunk_cell trunk_ungated_node $gate_x [expr {$spine_y + 16.0}] $root_net]
+set ungated_tap [trunk_cell trunk_ungated_tap [expr {$ungated_x / [llength $ungated_sinks]}] \
+    [expr {$ungated_y / [llength $ungated_sinks]}] $node_net]
 foreach iterm $ungated_sinks {
     $iterm connect $ungated_tap
 }
 lappend tap_nets $ungated_tap
 
 # GATED SPINE
-# Spine buffers stand every trunk_step from the root gate to the west and east ends; a node on the spine is
-# driven by the spine segment that it lies on.
-set nodes [lsort -real -unique [lmap tap $taps { lindex $tap 0 }]]
-set west_end [lindex $nodes 0]
-set east_end [lindex $nodes end]
+# The spine is a chain of large inverters at equal steps of at most trunk_step from the root gate to the east
+# end, since at the slow corner an inverter stage drives a segment in about two thirds of a buffer's delay. A tap is
+# driven by the segment that its x lies on, through an inverter where the segment is inverted.
+set east_end [tcl::mathfunc::max {*}[lmap tap $taps { lindex $tap 0 }]]
 foreach iterm [$gated_net getITerms] {
     if {![$iterm isOutputSignal]} {
         $iterm disconnect
     }
 }
 
-proc spine {direction from to input} {
-    upvar #0 trunk_step step spine_y y
-    set length [expr {abs($to - $from)}]
-    set count [expr {max(1, int(ceil($length / $step)))}]
-    set segments {}
-    set net $input
-    for {set index 0} {$index < $count} {incr index} {
-        set x [expr {$from + $index * ($to - $from) / double($count)}]
-        set net [trunk_cell trunk_${direction}_$index $x $y $net]
-        lappend segments [list $x [expr {$from + ($index + 1) * ($to - $from) / double($count)}] $net]
-    }
-    return $segments
+set segments {}
+set count [expr {max(1, int(ceil(($east_end - $gate_x) / $trunk_step)))}]
+set net $gated_net
+for {set index 0} {$index < $count} {incr index} {
+    set from [expr {$gate_x + $index * ($east_end - $gate_x) / double($count)}]
+    set to [expr {$gate_x + ($index + 1) * ($east_end - $gate_x) / double($count)}]
+    set net [trunk_cell trunk_spine_$index [expr {$from + 4.0}] $spine_y $net $inverter_master]
+    lappend segments [list $from $to $net [expr {$index % 2 == 0}]]
 }
-set segments [concat [spine west $gate_x $west_end $gated_net] [spine east $gate_x $east_end $gated_net]]
 
-proc segment_net {segments x} {
+proc spine_segment {segments x} {
     foreach segment $segments {
-        lassign $segment from to net
-        if {min($from, $to) - 1.0 <= $x && $x <= max($from, $to) + 1.0} {
-            return $net
+        lassign $segment from to net inverted
+        if {$from - 1.0 <= $x && $x <= $to + 1.0} {
+            return [list $net $inverted]
         }
     }
     error "no spine segment reaches x $x"
 }
 
-# NODES AND TAPS
-# A central tap hangs on the spine itself. Taps off the spine hang on a node buffer at their x, so that the spine
-# does not carry the wires that reach them.
-set node_nets [dict create]
+# TAPS ON THE SPINE
+# Every tap buffer stands on the spine at its tap's x and drives the wire to its tap, where the tree builder
+# grows the leaf tree. Buffers of taps above and below the spine stand just above and below it.
 for {set index 0} {$index < [llength $taps]} {incr index} {
     lassign [lindex $taps $index] x y class
     if {![dict exists $tap_sinks $index]} {
         continue
     }
-    if {$class eq "central"} {
-        set input [segment_net $segments $x]
-    } else {
-        if {![dict exists $node_nets $x]} {
-            dict set node_nets $x [trunk_cell trunk_node_[dict size $node_nets] $x [expr {$spine_y - 8.0}] [segment_net $segments $x]]
-        }
-        set input [dict get $node_nets $x]
+    set tap_y $spine_y
+    if {$y > $spine_y + 50.0} {
+        set tap_y [expr {$spine_y + 8.0}]
+    } elseif {$y < $spine_y - 50.0} {
+        set tap_y [expr {$spine_y - 8.0}]
     }
-    set tap_net [trunk_cell trunk_tap_$index $x $y $input]
+    lassign [spine_segment $segments $x] segment_net inverted
+    set tap_net [trunk_cell trunk_tap_$index $x $tap_y $segment_net [expr {$inverted ? $tap_inverter_master : $trunk_master}]]
     foreach iterm [dict get $tap_sinks $index] {
         $iterm connect $tap_net
     }
@@ -236,5 +242,5 @@ for {set index 0} {$index < [llength $taps]} {incr index} {
 }
 global_connect
 
-puts [format "TRUNK spine at y %.1f um, %d spine segments, %d nodes, %d taps, %d ungated sinks" \
-    $spine_y [llength $segments] [dict size $node_nets] [llength $tap_nets] [llength $ungated_sinks]]
+puts [format "TRUNK spine at y %.1f um from x %.1f to %.1f um, %d spine segments, %d taps, %d ungated sinks" \
+    $spine_y $gate_x $east_end [llength $segments] [llength $tap_nets] [llength $ungated_sinks]]

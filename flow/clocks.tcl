@@ -97,16 +97,17 @@ proc trunk_tap_nets {} {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[regexp {^trunk_(tap_\d+|ungated_tap)$} [$inst getName]]} {
-            lappend nets [[$inst findITerm X] getNet]
+            lappend nets [[$inst getFirstOutput] getNet]
         }
     }
     return $nets
 }
 
 # BALANCE
-# Each tap's mean latency is brought up to the latest tap's by delay cells ahead of the tap buffer, on placed,
-# globally routed or extracted wires. The target is fixed in the first round; each cell's delay is first taken from the table below and later rounds add what is
-# still missing, so that no tap passes the target by more than a small cell.
+# Each tap's mean latency is brought up towards the latest tap's by delay cells ahead of the tap buffer, on
+# placed, globally routed or extracted wires. The target is fixed in the first round, and each round asks for a
+# share of what is still missing, with each cell's delay taken from the table below. A cell's delay grows with
+# what it drives, so a share under 1 keeps taps from passing the target.
 proc tap_means {tap_nets estimate} {
     upvar #0 extraction_rules rules
     if {$estimate eq "-extracted"} {
@@ -134,7 +135,44 @@ proc tap_means {tap_nets estimate} {
     return $means
 }
 
-proc balance_taps {tap_nets rounds estimate prefix {first_share 1.0}} {
+# Delay cells ahead of every tap whose names match the pattern are taken out, each tap reconnected to the net
+# above its chain. Returns the count. On a routed database the caller routes the changed nets again.
+proc remove_delay_cells {pattern} {
+    set removed 0
+    foreach net [trunk_tap_nets] {
+        set tap [[$net getFirstOutput] getInst]
+        set chain {}
+        set top $tap
+        while {[string match $pattern [[cell_above $top] getName]]} {
+            set top [cell_above $top]
+            lappend chain $top
+        }
+        if {![llength $chain]} {
+            continue
+        }
+        set input [[$top findITerm A] getNet]
+        [$tap findITerm A] disconnect
+        foreach cell $chain {
+            set output [[$cell getFirstOutput] getNet]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+            incr removed
+        }
+        [$tap findITerm A] connect $input
+
+        # The net above the chain gains the tap's pin, so its wires are taken off for the router to redo.
+        if {[$input getWire] ne "NULL"} {
+            odb::dbWire_destroy [$input getWire]
+        }
+    }
+    return $removed
+}
+
+proc cell_above {inst} {
+    [[[$inst findITerm A] getNet] getFirstOutput] getInst
+}
+
+proc balance_taps {tap_nets rounds estimate prefix {share 1.0}} {
     upvar #0 balance_cells cells
     set guess [dict create]
     foreach cell $cells delay {1.00 0.60 0.42 0.15} {
@@ -146,20 +184,29 @@ proc balance_taps {tap_nets rounds estimate prefix {first_share 1.0}} {
     foreach {net mean} [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 7] {
         puts [format "BALANCE tap %s mean %.3f ns, %d sinks" [$net getName] $mean [llength [sinks_below $net]]]
     }
+
     for {set round 0} {$round < $rounds} {incr round} {
         set changed 0
         if {$estimate ne "-placement"} {
             global_route -start_incremental
         }
         dict for {net mean} $means {
-            set need [expr {($round ? 1.0 : $first_share) * ($target - $mean)}]
+            set need [expr {$share * ($target - $mean)}]
             set driver [[$net getFirstOutput] getInst]
             lassign [$driver getLocation] x y
+
+            # New cells go at the top of the tap's chain, so that the cell that drives the tap is the first and
+            # largest one.
+            set top $driver
+            while {[string match balance_* [[cell_above $top] getName]]} {
+                set top [cell_above $top]
+            }
             foreach cell $cells {
                 while {$need > [dict get $guess $cell] || ($cell eq [lindex $cells end] && $need > 0.6 * [dict get $guess $cell])} {
-                    insert_buffer -buffer_cell $cell -load_pins [list [sta::db_to_sta_pin [$driver findITerm A]]] \
+                    insert_buffer -buffer_cell $cell -load_pins [list [sta::db_to_sta_pin [$top findITerm A]]] \
                         -location [list [microns $x] [microns $y]] -buffer_name ${prefix}_$added -net_name ${prefix}_clock_$added
                     set need [expr {$need - [dict get $guess $cell]}]
+                    set top [cell_above $top]
                     incr added
                     set changed 1
                 }

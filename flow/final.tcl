@@ -7,9 +7,14 @@ set out $::env(FLOW_OUT)
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
 # CLOCK BALANCE
-# The extracted trunk differs from its global-route estimate, so the taps are balanced once more on extracted
-# wires; each round routes its delay cells before it extracts again.
-balance_taps [trunk_tap_nets] 3 -extracted balance_final 0.7
+# The global routes misjudge the long tap wires unevenly, and delay cells can only be added, so the cells that
+# they chose are taken out and the taps are balanced afresh on extracted wires. Each round routes its delay cells
+# before it extracts again.
+global_route -start_incremental
+puts "BALANCE removed [remove_delay_cells balance_*] routed delay cells"
+global_route -end_incremental
+detailed_route
+balance_taps [trunk_tap_nets] 4 -extracted balance_final 0.7
 foreach inst [$block getInsts] {
     if {[string match balance_* [$inst getName]]} {
         $inst setPlacementStatus FIRM

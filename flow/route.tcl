@@ -9,7 +9,11 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $::env(FLOW_OUT)/congestion.rpt -verbose
 
 # CLOCK BALANCE
-# The routed trunk and leaves differ from their estimate, so the taps are balanced again on the routes.
+# The placement estimate misjudges the long tap wires unevenly, and delay cells can only be added, so the
+# cells that it chose are taken out and the taps are balanced afresh on the routes.
+global_route -start_incremental
+puts "BALANCE removed [remove_delay_cells balance_tree_*] placement delay cells"
+global_route -end_incremental
 balance_taps [trunk_tap_nets] 3 -global_routing balance_route
 foreach inst [$block getInsts] {
     if {[string match balance_* [$inst getName]]} {

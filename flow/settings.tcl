@@ -190,13 +190,16 @@ set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 # Options of the tree builder beyond OpenROAD's own, as the tool layer gives them.
 set tree_options [expr {[info exists ::env(FLOW_TREE_OPTIONS)] ? $::env(FLOW_TREE_OPTIONS) : ""}]
 
-# The core clock gets its own trunk: a spine of large buffers along the central channel and through the logic,
-# nodes along it that feed taps, and leaf trees under the taps that the tree builder grows.
+# The core clock gets its own trunk: a spine of large inverters along the central channel and through the logic,
+# tap buffers on it (inverters where the spine is inverted), and leaf trees under the taps that the tree builder
+# grows. Logic taps stand about 320 um apart in four rows, so that no leaf tree holds much over 1,000 sinks.
 set trunk_clock dsp_clk
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_step 1500.0
-set logic_tap_pitch 400.0
-set logic_tap_rows 3
+set trunk_inverter sky130_fd_sc_hd__clkinv_16
+set tap_inverter sky130_fd_sc_hd__clkinv_8
+set trunk_step 2000.0
+set logic_tap_pitch 320.0
+set logic_tap_rows 4
 
 # Delay cells that bring early taps up to the latest one, longest first.
 set balance_cells {

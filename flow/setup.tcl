@@ -35,7 +35,7 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # CONSTRAINTS
 # Once the core trunk stands, the clock trees are built and port budgets count from their mean arrival.
-set ::clock_tree_built [expr {[$block findInst trunk_ungated_0] ne "NULL"}]
+set ::clock_tree_built [expr {[$block findInst trunk_ungated_node] ne "NULL"}]
 
 # The reader's messages are kept, so that the checks can fail on a query that found nothing.
 with_output_to_variable sdc_messages { read_sdc $::env(FLOW_SDC) }

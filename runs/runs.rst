@@ -85,3 +85,14 @@ Area is the standard-cell area in um2 without the macros.
      - 0 (DRC 3 of 3, LVS 11 of 11)
      - 919,033
      - signoff-whole.rst
+   * - trunk-final
+     - flow of the next commit on the layout of 60dfd86
+     - routed GDS, sign-off layout, timing and DRC checks
+     - same netlist
+     - +0.311
+     - 0
+     - +0.139 (ff_n40C_1v95)
+     - 0 router markers
+     - 0 (DRC 3 of 3)
+     - not read
+     - clock-trunk.rst
