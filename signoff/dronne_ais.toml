@@ -60,15 +60,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
-# REGISTERS THAT SYNTHESIS RENAMES OR MERGES
-# Synthesis joins rows of two-dimensional arrays, recodes state registers and shares bits of the binary and Gray
-# write pointers, so the comparison with the RTL pairs these units' registers with none or the wrong partner.
-# eqcheck proves the placed netlist equal to the RTL, so the check's random runs judge them.
-[[retimed]]
-registers = ["u_corr_bank.*", "u_axis_out.*", "u_msg_buffer.*", "u_pass_scheduler.*", "u_viterbi.*",
-    "u_clock_control.bus_gate_closed"]
-reason = "synthesis renames, joins or recodes these registers; eqcheck proves the placed netlist equal to the RTL"
-
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
