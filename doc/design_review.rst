@@ -82,10 +82,10 @@ First round
    * - B1
      - A plain dsp_clk tree reaches the east SRAMs in about 4.1 ns at ss, over the 3.5 ns limit.
      - critical
-     - A designed met4 trunk of large clock buffers along the central channel, and the ungated registers delayed to
-       match.
-     - own clock-tree check after the tree: skew 0.23 ns passes, insertion 5.46 ns against 3.5 ns is open
-       (the pin is 5.1 mm from the east column)
+     - A designed trunk from the root gate at the pin, three large inverter stages along the central channel with
+       tap buffers on it, and the ungated registers delayed to match.
+     - own clock-tree check on the routed layout of run signoff-trunk: skew 0.410 ns passes, insertion 4.417 ns
+       against 3.5 ns is open (the pin is 5.1 mm from the east column)
    * - B2
      - The unit table under-counted the window and the lanes.
      - major

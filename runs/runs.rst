@@ -96,3 +96,14 @@ Area is the standard-cell area in um2 without the macros.
      - 0 (DRC 3 of 3)
      - not read
      - clock-trunk.rst
+   * - signoff-trunk
+     - 526e7c0
+     - routed GDS, whole sign-off with verdict
+     - 75,334 placed; 59,955 after synthesis
+     - +0.311
+     - 0
+     - +0.139 (ff_n40C_1v95)
+     - 0 router markers
+     - 0 (DRC 3 of 3, LVS 11 of 11)
+     - 926,464
+     - signoff-trunk.rst

@@ -39,8 +39,9 @@ points.txt in the check's folder shows what is left:
 
 eqcheck proves the placed netlist equal to the RTL in CI, and the sign-off's own equiv check proves the final
 netlist equal to the synthesized one, so these are pairing failures and not differences in function. The
-following commit lists the affected units under ``[[retimed]]``, as the check's description allows for registers
-that synthesis moved, so that they rest on the random runs too. Both rows stay open until a whole run passes.
+next commit listed the affected units under ``[[retimed]]``, as the check's description allows for registers
+that synthesis moved, so that they would rest on the random runs too. That made the check fail on more registers
+(``signoff-trunk.rst``) and the list was taken back. Both rows stay open.
 
 Own checks
 ----------

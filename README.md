@@ -7,10 +7,11 @@ the CRC, sends good messages on AXI4-Stream, and subtracts every decoded burst f
 bursts under it are found in the same pass. The core runs at 82 MHz; capture, APB and stream have clocks of their
 own, and the core, capture and stream domains can be stopped and reset on their own.
 
-![Routed layout of the whole sign-off run on the frozen RTL](runs/layout.png)
+![Routed layout of the whole sign-off run signoff-trunk](runs/layout.png)
 
-The block is **not signed off**. The last whole sign-off run (`runs/signoff-frozen.rst`) was stopped by memory after
-its timing, power and crossing checks, with LVS failing on a GDS merge fault that is now fixed; its open items stand
+The block is **not signed off**. The last whole sign-off run (`runs/signoff-trunk.rst`) fails the sign-off's
+register comparison with the RTL, which the run of 60dfd86 (`runs/signoff-whole.rst`) traced to synthesis
+renaming and merging registers, and the own clock-tree check fails on dsp_clk insertion delay. Its open items stand
 in `signoff/pending` with their figures. RTL freeze is declared at commit 104e264 (see the plan's RTL freeze
 section): the 46% outline is 5,124.40 x 1,281.12 um, 6,564,981 um2.
 
@@ -21,22 +22,22 @@ power rest on the kit's typical-only SRAM views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| dsp_clk setup at ss_100C_1v60, func | 12.195 ns, 3% uncertainty, 5% OCV | +0.251 ns | signoff-frozen |
-| hold at ff_n40C_1v95, both modes | 50 ps uncertainty | +0.136 ns | signoff-frozen |
-| smp_clk, pclk, bus_clk, shift mode at 20 MHz | met | all met (48 of 48 slack items) | signoff-frozen |
-| recovery and removal on every reset pin, both modes | met | met (worst removal +0.157 ns at ff) | signoff-frozen |
-| dsp_clk skew | 0.6 ns | 0.226 ns | signoff-frozen, own clock-tree check |
-| dsp_clk insertion delay | 3.5 ns | 5.584 ns, **missed** | signoff-frozen, own clock-tree check |
-| other clocks skew and insertion | 0.8 ns and 4 ns | met (at most 2.90 ns and 0.134 ns) | signoff-frozen, own clock-tree check |
-| outline and utilization | 4:1, 46% | 4.000, 46.11% at the floorplan (47.93% routed) | own outline check |
-| static IR drop | 3% per rail | 0.44% | signoff-frozen |
-| routing, DRC, LVS, antennas | clean | 0 router markers, DRC and LVS clean, 0 antenna violations | signoff-frozen, DRC and LVS on the merged GDS of fee1eb2 |
-| clock-domain crossings | every crossing listed with its structure | 12 of 12 items pass | signoff-frozen |
-| size | about 37,000 cells (estimate) | about 60,600 synthesized at 8 lanes, the fewest the requirements allow | signoff-frozen |
-| pass time | pass_cycles at most 1.10 x (49,152 + 1,500 x bursts) | 65,383 cycles for 40 bursts, ratio 0.60 | bench workload run, CI of 11edc49 |
-| reset and restart run | under 50,000 core cycles, nothing lost or repeated | 45,539 core cycles, 200 resets of each domain, passing | bench resets run, CI of 11edc49 |
-| core leaves reset | within 4 dsp_clk cycles | on the 3rd edge, running or stopped | own reset-release check |
-| mutants | 85% over all modules, 70% in the control set | 90% (27 of 30), 85% (17 of 20) | CI of 11edc49 |
+| dsp_clk setup at ss_100C_1v60, func | 12.195 ns, 3% uncertainty, 5% OCV | +0.311 ns | signoff-trunk |
+| hold at ff_n40C_1v95, both modes | 50 ps uncertainty | +0.139 ns | signoff-trunk |
+| smp_clk, pclk, bus_clk, shift mode at 20 MHz | met | all met (48 of 48 slack items) | signoff-trunk |
+| recovery and removal on every reset pin, both modes | met | met (worst removal +0.159 ns at ff) | signoff-trunk |
+| dsp_clk skew | 0.6 ns | 0.410 ns | signoff-trunk, own clock-tree check |
+| dsp_clk insertion delay | 3.5 ns | 4.417 ns, **missed** (5.584 ns before the trunk rework) | signoff-trunk, own clock-tree check |
+| other clocks skew and insertion | 0.8 ns and 4 ns | met (at most 2.91 ns and 0.136 ns) | signoff-trunk, own clock-tree check |
+| outline and utilization | 4:1, 46% | 4.000, 46.11% at the floorplan (48.04% routed) | own outline check, signoff-trunk |
+| static IR drop | 3% per rail | 0.44% | signoff-trunk |
+| routing, DRC, LVS, antennas | clean | 0 router markers, DRC 3 of 3 and LVS 11 of 11 items pass, 0 antenna violations | signoff-trunk |
+| clock-domain crossings | every crossing listed with its structure | 12 of 12 items pass | signoff-trunk |
+| size | about 37,000 cells (estimate) | 59,955 synthesized at 8 lanes, the fewest the requirements allow | signoff-trunk |
+| pass time | pass_cycles at most 1.10 x (49,152 + 1,500 x bursts) | 65,383 cycles for 40 bursts, ratio 0.60 | bench workload run, signoff-trunk |
+| reset and restart run | under 50,000 core cycles, nothing lost or repeated | 45,539 core cycles, 200 resets of each domain, passing | bench resets run, signoff-trunk |
+| core leaves reset | within 4 dsp_clk cycles | on the 3rd edge, running or stopped | own reset-release check, signoff-trunk |
+| mutants | 85% over all modules, 70% in the control set | 90% (27 of 30), 85% (17 of 20) | signoff-trunk |
 
 ## State
 
@@ -55,10 +56,14 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-- dsp_clk insertion delay is 5.58 ns against 3.5 ns. The clock pin is 5.1 mm from the east SRAM column, so the
-  designed trunk cannot reach it in 3.5 ns at ss. Only a clock entry nearer the array would.
-- No whole sign-off run has finished on the frozen RTL, so runs/signoff.csv has no row, and the sign-off's register
-  comparison with the RTL has not reported since synthesis was changed to name array bits as the RTL reader does.
+- dsp_clk insertion delay is 4.42 ns against 3.5 ns. The root gate now stands at the pin and the spine is built of
+  inverters (`runs/clock-trunk.rst`), but the clock pin is 5.1 mm from the east SRAM column and the far taps are
+  reached in about 4.3 ns before any balancing. Only a clock entry nearer the array would close it.
+- The sign-off's register comparison with the RTL (`rtl`) fails on 642 of 12,837 registers and 9 of 468 macro
+  inputs (`runs/signoff-whole.rst`). Synthesis joins rows of two-dimensional arrays, recodes state registers and
+  merges equal pointer bits, so those registers pair with none or the wrong partner. eqcheck proves the same
+  netlist equal to the RTL. Listing the units under `[[retimed]]` made the check fail on more registers
+  (`runs/signoff-trunk.rst`) and was taken back.
 - The design is about 60,600 cells against the customer's estimate of 37,000, because a correlator lane costs
   about 3,260 cells against the planned 1,100. `runs/first-synthesis.rst` gives the counts and the lane decision.
 - The core's nine scan chains hold 1,201 flip-flops each, against the architecture's "about 1,200"; the flow holds
