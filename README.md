@@ -64,8 +64,9 @@ Open (each in `signoff/pending` with its figure):
   merges equal pointer bits, so those registers pair with none or the wrong partner. eqcheck proves the same
   netlist equal to the RTL. Listing the units under `[[retimed]]` made the check fail on more registers
   (`runs/signoff-trunk.rst`) and was taken back.
-- The design is about 60,600 cells against the customer's estimate of 37,000, because a correlator lane costs
-  about 3,260 cells against the planned 1,100. `runs/first-synthesis.rst` gives the counts and the lane decision.
+- The design is 59,955 cells after synthesis (signoff-trunk) against the customer's estimate of 37,000, because a
+  correlator lane costs about 3,260 cells against the planned 1,100. `runs/first-synthesis.rst` gives the counts
+  and the lane decision.
 - The core's nine scan chains hold 1,201 flip-flops each, against the architecture's "about 1,200"; the flow holds
   them to 1,212.
 - Placement leaves the west millimetre of the strip almost empty and puts remodulator logic in the central channel.
