@@ -78,10 +78,11 @@ module corr_bank #(
   // The window sits between the two middle groups, and each group registers the taps from its neighbour nearer
   // to the window, so no broadcast wire spans more than one group.
   logic        group_valid [GROUPS];
-  logic        group_first [GROUPS];
-  logic        group_last [GROUPS];
-  logic [3:0]  group_index [GROUPS];
-  logic [95:0] group_taps [GROUPS];
+  // The registered broadcast is packed, so that synthesis and the RTL readers name each bit alike.
+  logic [GROUPS-1:0]       group_first;
+  logic [GROUPS-1:0]       group_last;
+  logic [GROUPS-1:0][3:0]  group_index;
+  logic [GROUPS-1:0][95:0] group_taps;
 
   logic [119:0] lane_segments [LANES];
   logic [17:0]  lane_metric [LANES];

@@ -31,7 +31,8 @@ module corr_window (
   // slots 0 and 8. An evaluation rotates eight times, so the phase alternates between 0 and 8 from one shift to the
   // next and the slots present every value once over 16 cycles from the two read points at slots 0 and 8.
 
-  logic [SAMPLE_BITS-1:0] ring [RINGS][RING_LENGTH];
+  // Packed, so that synthesis and the RTL readers name each bit alike; as an unpacked array its rows were joined.
+  logic [RINGS-1:0][RING_LENGTH-1:0][SAMPLE_BITS-1:0] ring;
 
   logic        input_valid;
   logic [31:0] input_sample;

@@ -11,7 +11,8 @@ module sync_bit #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] stage [STAGES];
+  // Packed, so that synthesis and the RTL readers name each stage alike.
+  logic [STAGES-1:0][WIDTH-1:0] stage;
 
   generate
     if (HAS_RESET) begin : g_reset

@@ -134,10 +134,11 @@ module viterbi
   logic signed [SAMPLE_BITS-1:0] s1_q0;
   logic signed [SAMPLE_BITS-1:0] s1_i1;
   logic signed [SAMPLE_BITS-1:0] s1_q1;
-  logic signed [3:0]             s1_re0 [2];
-  logic signed [3:0]             s1_side0 [2];
-  logic signed [3:0]             s1_re1 [2];
-  logic signed [3:0]             s1_im1 [2];
+  // Packed, so that synthesis and the RTL readers name each bit alike; the products read the taps as signed.
+  logic [1:0][3:0]               s1_re0;
+  logic [1:0][3:0]               s1_side0;
+  logic [1:0][3:0]               s1_re1;
+  logic [1:0][3:0]               s1_im1;
   logic [1:0]                    position0;
   logic [1:0]                    position1;
 
@@ -189,14 +190,14 @@ module viterbi
       logic signed [PAIR_BITS-1:0] main1;
       logic signed [PAIR_BITS-1:0] side1;
       // first sample, real parts only
-      main0 = PAIR_BITS'((s1_odd ? s1_q0 : s1_i0) * s1_re0[bit_index]);
-      side0 = PAIR_BITS'((s1_odd ? s1_i0 : s1_q0) * s1_side0[bit_index]);
+      main0 = PAIR_BITS'((s1_odd ? s1_q0 : s1_i0) * $signed(s1_re0[bit_index]));
+      side0 = PAIR_BITS'((s1_odd ? s1_i0 : s1_q0) * $signed(s1_side0[bit_index]));
 
       // second sample
-      rr1 = PAIR_BITS'(s1_i1 * s1_re1[bit_index]);
-      ii1 = PAIR_BITS'(s1_q1 * s1_im1[bit_index]);
-      ir1 = PAIR_BITS'(s1_q1 * s1_re1[bit_index]);
-      ri1 = PAIR_BITS'(s1_i1 * s1_im1[bit_index]);
+      rr1 = PAIR_BITS'(s1_i1 * $signed(s1_re1[bit_index]));
+      ii1 = PAIR_BITS'(s1_q1 * $signed(s1_im1[bit_index]));
+      ir1 = PAIR_BITS'(s1_q1 * $signed(s1_re1[bit_index]));
+      ri1 = PAIR_BITS'(s1_i1 * $signed(s1_im1[bit_index]));
       main1 = s1_odd ? ir1 : rr1;
       side1 = s1_odd ? ri1 : -ii1;
 
@@ -374,8 +375,9 @@ module viterbi
   // TENTATIVE PATH
   // The best state picks the pattern for the phase error and the fit sums. Within one (sign, a_{m-1})
   // the two a_m differ by the branch value alone, so the first round compares branch values.
-  logic       upper_wins [2];
-  logic       upper_ties [2];
+  // Packed, so that synthesis and the RTL readers name each bit alike.
+  logic [1:0] upper_wins;
+  logic [1:0] upper_ties;
   logic       tentative_valid;
   logic signed [WINDOW_BITS-1:0] held_branch [2][2];
   logic signed [WINDOW_BITS-1:0] held_error [2][2];
