@@ -107,3 +107,14 @@ Area is the standard-cell area in um2 without the macros.
      - 0 (DRC 3 of 3, LVS 11 of 11)
      - 926,464
      - signoff-trunk.rst
+   * - signoff-packed
+     - 264d5fd
+     - routed GDS, whole sign-off with verdict
+     - 77,626 placed; 60,196 after synthesis
+     - +0.590
+     - 0
+     - +0.139 (ff_n40C_1v95)
+     - 0 router markers
+     - 0 (DRC 3 of 3, LVS 11 of 11)
+     - 937,392
+     - signoff-packed.rst
