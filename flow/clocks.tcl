@@ -105,9 +105,12 @@ proc trunk_tap_nets {} {
 
 # BALANCE
 # Each tap's mean latency is brought up towards the latest tap's by delay cells ahead of the tap buffer, on
-# placed, globally routed or extracted wires. The target is fixed in the first round, and each round asks for a
-# share of what is still missing, with each cell's delay taken from the table below. A cell's delay grows with
-# what it drives, so a share under 1 keeps taps from passing the target.
+# placed, globally routed or extracted wires. Each round asks for a share of what is still missing, with each
+# cell's delay taken from the table below. A cell's delay grows with what it drives, so a share under 1 keeps taps
+# from passing the target. A delay cell loads the spine less than the tap that it drives, so the spine, and with it
+# every tap, becomes earlier as cells go in (0.4 ns at the east end of the spine, runs/clock-balance.rst). The
+# target is therefore taken again in every round, as the latest mean of the taps that have no delay cell, and a tap
+# that has passed it by more than half of its top cell's delay loses that cell.
 proc tap_means {tap_nets estimate} {
     upvar #0 extraction_rules rules
     if {$estimate eq "-extracted"} {
@@ -172,6 +175,29 @@ proc cell_above {inst} {
     [[[$inst findITerm A] getNet] getFirstOutput] getInst
 }
 
+proc chain_top {driver} {
+    set top $driver
+    while {[string match balance_* [[cell_above $top] getName]]} {
+        set top [cell_above $top]
+    }
+    return $top
+}
+
+# The topmost delay cell ahead of a tap buffer is taken out, and the cell below it reconnected to the net above.
+proc remove_top_cell {driver} {
+    set top [chain_top $driver]
+    set input [[$top findITerm A] getNet]
+    set output [[$top getFirstOutput] getNet]
+    set below [lindex [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    $below disconnect
+    odb::dbInst_destroy $top
+    odb::dbNet_destroy $output
+    $below connect $input
+    if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+    }
+}
+
 proc balance_taps {tap_nets rounds estimate prefix {share 1.0}} {
     upvar #0 balance_cells cells
     set guess [dict create]
@@ -179,13 +205,25 @@ proc balance_taps {tap_nets rounds estimate prefix {share 1.0}} {
         dict set guess $cell $delay
     }
     set added 0
+    set removed 0
     set means [tap_means $tap_nets $estimate]
-    set target [tcl::mathfunc::max {*}[dict values $means]]
     foreach {net mean} [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 7] {
         puts [format "BALANCE tap %s mean %.3f ns, %d sinks" [$net getName] $mean [llength [sinks_below $net]]]
     }
 
     for {set round 0} {$round < $rounds} {incr round} {
+        set free {}
+        dict for {net mean} $means {
+            set driver [[$net getFirstOutput] getInst]
+            if {[chain_top $driver] eq $driver} {
+                lappend free $mean
+            }
+        }
+        if {[llength $free]} {
+            set target [tcl::mathfunc::max {*}$free]
+        } elseif {$round == 0} {
+            set target [tcl::mathfunc::max {*}[dict values $means]]
+        }
         set changed 0
         if {$estimate ne "-placement"} {
             global_route -start_incremental
@@ -195,12 +233,19 @@ proc balance_taps {tap_nets rounds estimate prefix {share 1.0}} {
             set driver [[$net getFirstOutput] getInst]
             lassign [$driver getLocation] x y
 
+            # A tap past the target loses its topmost delay cell if it is late by more than half of that cell.
+            set top [chain_top $driver]
+            if {$need < 0} {
+                if {$top ne $driver && $mean - $target > 0.5 * [dict get $guess [[$top getMaster] getName]]} {
+                    remove_top_cell $driver
+                    incr removed
+                    set changed 1
+                }
+                continue
+            }
+
             # New cells go at the top of the tap's chain, so that the cell that drives the tap is the first and
             # largest one.
-            set top $driver
-            while {[string match balance_* [[cell_above $top] getName]]} {
-                set top [cell_above $top]
-            }
             foreach cell $cells {
                 while {$need > [dict get $guess $cell] || ($cell eq [lindex $cells end] && $need > 0.6 * [dict get $guess $cell])} {
                     insert_buffer -buffer_cell $cell -load_pins [list [sta::db_to_sta_pin [$top findITerm A]]] \
@@ -221,8 +266,8 @@ proc balance_taps {tap_nets rounds estimate prefix {share 1.0}} {
         }
         set means [tap_means $tap_nets $estimate]
         set values [dict values $means]
-        puts [format "BALANCE round %d: target %.3f ns, tap means %.3f to %.3f ns, %d delay cells" \
-            $round $target [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $added]
+        puts [format "BALANCE round %d: target %.3f ns, tap means %.3f to %.3f ns, %d delay cells added, %d taken out" \
+            $round $target [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $added $removed]
         if {!$changed} {
             break
         }

@@ -118,3 +118,14 @@ Area is the standard-cell area in um2 without the macros.
      - 0 (DRC 3 of 3, LVS 11 of 11)
      - 937,392
      - signoff-packed.rst
+   * - balance-free
+     - flow of the next commit on the build of signoff-packed
+     - routed database and DEF, own clock-tree check
+     - same netlist
+     - +0.081 (flow's extraction)
+     - 0
+     - +0.116 (ff_n40C_1v95, pclk)
+     - not read
+     - not run
+     - not read
+     - clock-balance.rst
