@@ -129,3 +129,14 @@ Area is the standard-cell area in um2 without the macros.
      - not run
      - not read
      - clock-balance.rst
+   * - signoff-balance
+     - d95d866
+     - routed GDS, whole sign-off with verdict (SIGNOFF PASS)
+     - 75,231 placed; 60,196 after synthesis
+     - +0.137
+     - 0
+     - +0.144 (ff_n40C_1v95)
+     - 0 router markers
+     - 0 (DRC 3 of 3, LVS 11 of 11)
+     - 923,636
+     - signoff-balance.rst
