@@ -84,8 +84,9 @@ First round
      - critical
      - A designed trunk from the root gate at the pin, three large inverter stages along the central channel with
        tap buffers on it, and the ungated registers delayed to match.
-     - own clock-tree check on the routed layout of run signoff-trunk: skew 0.410 ns passes, insertion 4.417 ns
-       against 3.5 ns is open (the pin is 5.1 mm from the east column)
+     - own clock-tree check on the routed layout of run signoff-balance: skew 0.349 ns passes, insertion 4.019 ns
+       against 3.5 ns is open (the pin is 5.1 mm from the east column; the east taps reach 3.6 to 3.7 ns with no
+       delay cell)
    * - B2
      - The unit table under-counted the window and the lanes.
      - major

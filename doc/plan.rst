@@ -319,10 +319,12 @@ core.
   Logic taps stand about 320 um apart in four rows, and the SRAM taps in the central channel and in each column
   channel. The ungated registers hang on one tap of their own, fed from beside the pin. Delay cells ahead of the
   tap buffers bring every tap to the latest one. They are chosen afresh on the global routes and again on the
-  extracted wires, since the estimates misjudge the long tap wires unevenly and a delay can only be added.
-- At ss with 5% OCV the clock reaches the last spine segment about 2.3 ns after the pin, and a far tap's buffer
-  and leaf tree add about 2 ns, so the latest taps reach about 4.3 ns before any balancing, against the 3.5 ns
-  limit. The trunk of the architecture assumed 3.1 ns.
+  extracted wires, since the estimates misjudge the long tap wires unevenly and a delay can only be added. Each
+  round aims at the latest tap that has no delay cell as it is then, since delay cells unload the spine and make
+  it earlier.
+- At ss with 5% OCV the clock leaves the last spine segment about 2.3 ns after the pin, and a far tap's buffer and
+  leaf tree add about 1.4 ns, so the latest taps reach 3.6 to 3.7 ns with no delay cell once the other taps' delay
+  cells have unloaded the spine, against the 3.5 ns limit. The trunk of the architecture assumed 3.1 ns.
 
 Verification
 ------------
@@ -341,3 +343,13 @@ The RTL is frozen at commit 104e264, which added the retry of failed hits (S4), 
 registered pass status. At that size (about 60,600 cells after synthesis) the 46% outline is 5,124.40 x 1,281.12 um, a die
 of 6,564,981 um2, and the core is 5,104.16 x 1,259.36 um. A later RTL change needs a reason from a report, a review
 finding or a failing test, given in its commit.
+
+Changes after the freeze:
+
+- Commit 264d5fd declares the arrays whose rows synthesis joined as packed arrays (the correlator window's ring,
+  the broadcast registers, the synchronizer stages and six small arrays of the Viterbi detector). Reason: the
+  sign-off's register comparison with the RTL left 642 registers unpaired in runs signoff-whole and signoff-trunk,
+  because their bits carried other names in the netlist than in the RTL. No function changed: the bench gave the
+  same cycle counts and mutant survivors, and the comparison passes in run signoff-packed. Synthesis then gives
+  60,196 cells, and the 46% outline becomes 5,135.44 x 1,283.84 um, a die of 6,593,083 um2, with a core of
+  5,115.20 x 1,262.08 um.

@@ -37,7 +37,7 @@ points.txt in the check's folder shows what is left:
 - 594 further registers (lane sums, products, CORDIC and Viterbi metrics) are not proved and rest on the check's
   random runs, which found no difference.
 
-eqcheck proves the placed netlist equal to the RTL in CI, and the sign-off's own equiv check proves the final
+The equivalence checker proves the placed netlist equal to the RTL in CI, and the sign-off's own equiv check proves the final
 netlist equal to the synthesized one, so these are pairing failures and not differences in function. The
 next commit listed the affected units under ``[[retimed]]``, as the check's description allows for registers
 that synthesis moved, so that they would rest on the random runs too. That made the check fail on more registers

@@ -7,13 +7,14 @@ the CRC, sends good messages on AXI4-Stream, and subtracts every decoded burst f
 bursts under it are found in the same pass. The core runs at 82 MHz; capture, APB and stream have clocks of their
 own, and the core, capture and stream domains can be stopped and reset on their own.
 
-![Routed layout of the whole sign-off run signoff-trunk](runs/layout.png)
+![Routed layout of the whole sign-off run signoff-balance](runs/layout.png)
 
-The block is **not signed off**. The last whole sign-off run (`runs/signoff-trunk.rst`) fails the sign-off's
-register comparison with the RTL, which the run of 60dfd86 (`runs/signoff-whole.rst`) traced to synthesis
-renaming and merging registers, and the own clock-tree check fails on dsp_clk insertion delay. Its open items stand
-in `signoff/pending` with their figures. RTL freeze is declared at commit 104e264 (see the plan's RTL freeze
-section): the 46% outline is 5,124.40 x 1,281.12 um, 6,564,981 um2.
+The last whole sign-off run (`runs/signoff-balance.rst`, commit d95d866) ends in **SIGNOFF PASS**: every check of
+the sign-off command passes in both modes and at every corner. The block still misses one target of the
+specification, which the project's own clock-tree check judges: dsp_clk insertion delay is 4.019 ns against 3.5 ns.
+That item stands in `signoff/pending` with its figure. RTL freeze is declared at commit 104e264, with one later
+change for the sign-off's register comparison (commit 264d5fd; see the plan's RTL freeze section): the 46% outline
+is 5,135.44 x 1,283.84 um, 6,593,083 um2.
 
 ## Targets and results
 
@@ -22,22 +23,23 @@ power rest on the kit's typical-only SRAM views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| dsp_clk setup at ss_100C_1v60, func | 12.195 ns, 3% uncertainty, 5% OCV | +0.311 ns | signoff-trunk |
-| hold at ff_n40C_1v95, both modes | 50 ps uncertainty | +0.139 ns | signoff-trunk |
-| smp_clk, pclk, bus_clk, shift mode at 20 MHz | met | all met (48 of 48 slack items) | signoff-trunk |
-| recovery and removal on every reset pin, both modes | met | met (worst removal +0.159 ns at ff) | signoff-trunk |
-| dsp_clk skew | 0.6 ns | 0.410 ns | signoff-trunk, own clock-tree check |
-| dsp_clk insertion delay | 3.5 ns | 4.417 ns, **missed** (5.584 ns before the trunk rework) | signoff-trunk, own clock-tree check |
-| other clocks skew and insertion | 0.8 ns and 4 ns | met (at most 2.91 ns and 0.136 ns) | signoff-trunk, own clock-tree check |
-| outline and utilization | 4:1, 46% | 4.000, 46.11% at the floorplan (48.04% routed) | own outline check, signoff-trunk |
-| static IR drop | 3% per rail | 0.44% | signoff-trunk |
-| routing, DRC, LVS, antennas | clean | 0 router markers, DRC 3 of 3 and LVS 11 of 11 items pass, 0 antenna violations | signoff-trunk |
-| clock-domain crossings | every crossing listed with its structure | 12 of 12 items pass | signoff-trunk |
-| size | about 37,000 cells (estimate) | 59,955 synthesized at 8 lanes, the fewest the requirements allow | signoff-trunk |
-| pass time | pass_cycles at most 1.10 x (49,152 + 1,500 x bursts) | 65,383 cycles for 40 bursts, ratio 0.60 | bench workload run, signoff-trunk |
-| reset and restart run | under 50,000 core cycles, nothing lost or repeated | 45,539 core cycles, 200 resets of each domain, passing | bench resets run, signoff-trunk |
-| core leaves reset | within 4 dsp_clk cycles | on the 3rd edge, running or stopped | own reset-release check, signoff-trunk |
-| mutants | 85% over all modules, 70% in the control set | 90% (27 of 30), 85% (17 of 20) | signoff-trunk |
+| dsp_clk setup at ss_100C_1v60, func | 12.195 ns, 3% uncertainty, 5% OCV | +0.137 ns | signoff-balance |
+| hold at ff_n40C_1v95, both modes | 50 ps uncertainty | +0.144 ns | signoff-balance |
+| smp_clk, pclk, bus_clk, shift mode at 20 MHz | met | all met (48 of 48 slack items) | signoff-balance |
+| recovery and removal on every reset pin, both modes | met | met (worst removal +0.145 ns at ff) | signoff-balance |
+| dsp_clk skew | 0.6 ns | 0.349 ns | signoff-balance, own clock-tree check |
+| dsp_clk insertion delay | 3.5 ns | 4.019 ns, **missed** (4.357 ns before the balancing change, 5.584 ns before the trunk rework) | signoff-balance, own clock-tree check |
+| other clocks skew and insertion | 0.8 ns and 4 ns | met (at most 0.066 ns and 3.195 ns) | signoff-balance, own clock-tree check |
+| outline and utilization | 4:1, 46% | 4.000, 45.94% at the floorplan (47.80% routed) | own outline check, signoff-balance |
+| static IR drop | 3% per rail | 0.44% | signoff-balance |
+| routing, DRC, LVS, antennas | clean | 0 router markers, DRC 3 of 3 and LVS 11 of 11 items pass, 0 antenna violations | signoff-balance |
+| clock-domain crossings | every crossing listed with its structure | 12 of 12 items pass | signoff-balance |
+| size | about 37,000 cells (estimate) | 60,196 synthesized at 8 lanes, the fewest the requirements allow | signoff-balance |
+| pass time | pass_cycles at most 1.10 x (49,152 + 1,500 x bursts) | 65,383 cycles for 40 bursts, ratio 0.60 | bench workload run, signoff-balance |
+| reset and restart run | under 50,000 core cycles, nothing lost or repeated | 45,539 core cycles, 200 resets of each domain, passing | bench resets run, signoff-balance |
+| core leaves reset | within 4 dsp_clk cycles | on the 3rd edge, running or stopped | own reset-release check, signoff-balance |
+| sign-off register comparison with the RTL (`rtl`) | every register and macro input matches | passes, 7 of 7 items | signoff-balance |
+| mutants | 85% over all modules, 70% in the control set | 90% (27 of 30), 85% (17 of 20) | signoff-balance |
 
 ## State
 
@@ -53,18 +55,21 @@ Closed:
   The placed netlist is proved equal to the RTL.
 - Own checks in `checks/`: scan shift through every chain, four-state reset check, core reset release, outline and
   utilization, clock skew and insertion.
+- The sign-off's register comparison with the RTL: synthesis joined rows of unpacked arrays that only constant
+  indexes reach, so 642 registers had other names than in the RTL. Those arrays are packed since commit 264d5fd,
+  the bench gives the same cycle counts and mutant survivors as before (`runs/signoff-packed.rst`), and the
+  comparison passes.
 
-Open (each in `signoff/pending` with its figure):
+Open (the first item stands in `signoff/pending` with its figure; the others are weaknesses that no limit fails):
 
-- dsp_clk insertion delay is 4.42 ns against 3.5 ns. The root gate now stands at the pin and the spine is built of
-  inverters (`runs/clock-trunk.rst`), but the clock pin is 5.1 mm from the east SRAM column and the far taps are
-  reached in about 4.3 ns before any balancing. Only a clock entry nearer the array would close it.
-- The sign-off's register comparison with the RTL (`rtl`) fails on 642 of 12,837 registers and 9 of 468 macro
-  inputs (`runs/signoff-whole.rst`). Synthesis joins rows of two-dimensional arrays, recodes state registers and
-  merges equal pointer bits, so those registers pair with none or the wrong partner. eqcheck proves the same
-  netlist equal to the RTL. Listing the units under `[[retimed]]` made the check fail on more registers
-  (`runs/signoff-trunk.rst`) and was taken back.
-- The design is 59,955 cells after synthesis (signoff-trunk) against the customer's estimate of 37,000, because a
+- dsp_clk insertion delay is 4.019 ns against 3.5 ns. The root gate stands at the pin and the spine is built of
+  inverters (`runs/clock-trunk.rst`), and the balancing now aims at the latest tap as it stands in each round
+  (`runs/clock-balance.rst`), but the clock pin is 5.1 mm from the east SRAM column and the east taps reach 3.6 to
+  3.7 ns with no delay cell at all. Only a clock entry nearer the array, or faster leaf trees at the east taps,
+  could close it.
+- Setup at ss in func has +0.137 ns of margin in signoff-balance (+0.590 ns in signoff-packed); the margin was
+  given up for 0.34 ns less insertion delay, and the path's clock arrivals were not traced.
+- The design is 60,196 cells after synthesis (signoff-balance) against the customer's estimate of 37,000, because a
   correlator lane costs about 3,260 cells against the planned 1,100. `runs/first-synthesis.rst` gives the counts
   and the lane decision.
 - The core's nine scan chains hold 1,201 flip-flops each, against the architecture's "about 1,200"; the flow holds
