@@ -68,5 +68,8 @@ Figures
      - 98.6%, 96.7%, 90% and 85%
      - 98.6%, 96.7%, 90% and 85%
 
-The setup margin fell by 0.45 ns, with 0.12 ns more skew in the tree and fewer delay cells; the worst path is now
-in the Viterbi detector. Its clock arrivals were not traced in this run. It still meets.
+The setup margin fell by 0.45 ns, with 0.12 ns more skew in the tree. The worst path, read again after the run
+with the router's timer on the final DEF and its max-corner parasitics at ss_100C_1v60 (slack +0.112 ns there),
+launches from ``u_viterbi.held_error[16]`` on ``trunk_tap_45``, the latest east tap without delay cells, at
+3.958 ns, and captures at ``u_viterbi.unwrapped[19]`` on ``trunk_tap_33`` at 3.414 ns after the edge, behind one
+delay cell. The spread that the balancing leaves between taps thus falls on this path. It still meets.

@@ -67,8 +67,9 @@ Open (the first item stands in `signoff/pending` with its figure; the others are
   (`runs/clock-balance.rst`), but the clock pin is 5.1 mm from the east SRAM column and the east taps reach 3.6 to
   3.7 ns with no delay cell at all. Only a clock entry nearer the array, or faster leaf trees at the east taps,
   could close it.
-- Setup at ss in func has +0.137 ns of margin in signoff-balance (+0.590 ns in signoff-packed); the margin was
-  given up for 0.34 ns less insertion delay, and the path's clock arrivals were not traced.
+- Setup at ss in func has +0.137 ns of margin in signoff-balance (+0.590 ns in signoff-packed). The worst path, in
+  the Viterbi detector, launches on the latest east tap (3.96 ns) and captures on a tap that arrives at 3.41 ns,
+  so most of the skew that the new balancing leaves falls on it (`runs/signoff-balance.rst`).
 - The design is 60,196 cells after synthesis (signoff-balance) against the customer's estimate of 37,000, because a
   correlator lane costs about 3,260 cells against the planned 1,100. `runs/first-synthesis.rst` gives the counts
   and the lane decision.
