@@ -134,6 +134,21 @@ else:
             miss("the table SRAMs do not stand west of the sample array")
         if message_box[1] < burst_box[3]:
             miss("the message buffer is not north of the burst table")
+
+        # LOGIC REGION
+        # The logic fills the core from the west edge at the stated density of its cells after the scan swap, the
+        # tables stand at its east edge and the array a column channel east of them. A macro may stand up to
+        # 30 um east of its place, where its rings clear the core straps.
+        logic_area = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan["cells"].values()
+                         if master in sizes and not master.startswith("sky130_sram_") and "tapvpwrvgnd" not in master)
+        logic_east = core[0] + logic_area / (settings["logic_density"] * (core[3] - core[1]))
+        table_west = min(message_box[0], burst_box[0])
+        table_east = max(message_box[2], burst_box[2])
+        print(f"logic region to x {logic_east:.1f} um, tables from {table_west:.1f} um, array from {array_west:.1f} um")
+        if not logic_east - 0.5 <= table_west <= logic_east + 30:
+            miss(f"the tables stand at x {table_west:.1f} um, not at the logic region's east edge {logic_east:.1f} um")
+        if not settings["column_channel"] - 0.5 <= array_west - table_east <= settings["column_channel"] + 30:
+            miss(f"the sample array stands {array_west - table_east:.1f} um east of the tables, not one column channel")
     # KEEP-OUTS
     def covered(x0, y0, x1, y1):
         return any(b[0] <= x0 + 0.5 and b[2] >= x1 - 0.5 and b[1] <= y0 + 0.5 and b[3] >= y1 - 0.5 for b in placed["soft"])

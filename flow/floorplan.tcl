@@ -81,27 +81,55 @@ set south_y [snap_macro_y [expr {$core_bottom + $outer_channel}] $sample_height]
 set north_y [snap_macro_y [expr {$south_y + $sample_height + $central_channel}] $sample_height]
 set north_top [expr {$north_y + $sample_height}]
 
-# Columns are placed from the east, each on the first site west of its place at which its rings clear the core
-# straps, so that no channel becomes narrower than planned.
+# Each macro stands on the first site east of its place at which its rings clear the core straps, so that no
+# channel becomes narrower than planned.
 proc clear_site {master x} {
     upvar #0 margin_x origin
     set step 0.46
-    set x [expr {$origin + floor(($x - $origin) / $step + 1e-6) * $step}]
+    set x [expr {$origin + ceil(($x - $origin) / $step - 1e-6) * $step}]
     for {set tries 0} {![clear_of_straps $master $x]} {incr tries} {
         if {$tries > 60} {
             error "no site near x $x lets the rings of [$master getName] clear the core straps"
         }
-        set x [expr {$x - $step}]
+        set x [expr {$x + $step}]
     }
     return [expr {round($x * 1000) / 1000.0}]
 }
 
+# LOGIC REGION
+set logic_width [expr {($cell_area + $scan_area) / ($logic_density * $core_height)}]
+set logic_east [expr {$core_left + $logic_width}]
+puts [format "FLOORPLAN logic region %.1f um wide at density %.2f" $logic_width $logic_density]
+
+# MESSAGE BUFFER AND BURST TABLE
+# Both stand at the east edge of the logic: the message buffer north, its read port facing the stream pins, and
+# the burst table south, its read port facing the scheduler.
+set table_master [[lindex $table_macros 0] getMaster]
+set table_width [um [$table_master getWidth]]
+set table_height [um [$table_master getHeight]]
+set table_x [clear_site $table_master $logic_east]
+foreach inst $table_macros {
+    if {[string match $message_macro_pattern [$inst getName]]} {
+        set message_ram $inst
+        set y [snap_macro_y [expr {$north_top - $table_height}] $table_height]
+    } else {
+        set y [snap_macro_y $south_y $table_height]
+    }
+    place_macro -macro_name [$inst getName] -location [list $table_x $y] -orientation R0 -exact
+}
+
+# SAMPLE ARRAY
+# Columns follow the tables a column channel apart, from the west.
 set column_x {}
-set x [expr {$core_right - $east_channel - $sample_width}]
-foreach column {2 1 0} {
+set x [expr {$table_x + $table_width + $column_channel}]
+foreach column {0 1 2} {
     set x [clear_site $sample_master $x]
     dict set column_x $column $x
-    set x [expr {$x - $column_channel - $sample_width}]
+    set x [expr {$x + $sample_width + $column_channel}]
+}
+set array_east [expr {[dict get $column_x 2] + $sample_width}]
+if {$array_east + $east_channel > $core_right} {
+    error [format "the sample array ends at %.1f um, too far east for the core's %.1f um" $array_east $core_right]
 }
 foreach inst $sample_macros {
     set index [sample_index $inst]
@@ -113,54 +141,55 @@ foreach inst $sample_macros {
     }
 }
 set array_west [dict get $column_x 0]
-
-# MESSAGE BUFFER AND BURST TABLE
-# Both stand a column channel west of the array: the message buffer north, its read port facing the stream pins,
-# and the burst table south, its read port facing the scheduler in the middle of the strip.
-set table_master [[lindex $table_macros 0] getMaster]
-set table_width [um [$table_master getWidth]]
-set table_height [um [$table_master getHeight]]
-set table_x [clear_site $table_master [expr {$array_west - $column_channel - $table_width}]]
-foreach inst $table_macros {
-    if {[string match $message_macro_pattern [$inst getName]]} {
-        set message_ram $inst
-        set y [snap_macro_y [expr {$north_top - $table_height}] $table_height]
-    } else {
-        set y [snap_macro_y $south_y $table_height]
-    }
-    place_macro -macro_name [$inst getName] -location [list $table_x $y] -orientation R0 -exact
-}
 foreach inst [concat $sample_macros $table_macros] {
     $inst setPlacementStatus FIRM
 }
 
 # CHANNELS
 # The narrow channels between macros get soft blockages, so that global placement leaves their mouths free for
-# wires. The central and outer channels stay open, since they hold the registers at the SRAM ports.
-set array_east [expr {[dict get $column_x 2] + $sample_width}]
+# wires. The central and outer channels stay open, since they hold the registers at the SRAM ports. The spare
+# area east of the array is blocked the same way, so that no logic strays far from the clock root.
 foreach column {1 2} {
     set x [expr {[dict get $column_x [expr {$column - 1}]] + $sample_width}]
     create_blockage -soft -region [list $x $south_y [dict get $column_x $column] $north_top]
 }
-create_blockage -soft -region [list $array_east $south_y $core_right $north_top]
+create_blockage -soft -region [list $array_east $core_bottom $core_right $core_top]
 create_blockage -soft -region [list [expr {$table_x + $table_width}] $south_y $array_west $north_top]
+
+# The outer and central channels along the array hold the registers at the SRAM ports. Soft blockages keep the
+# rest of the logic out of them, and leave a band of port_band along each row's edge for those registers, so that
+# few nets have to pass the array's west column.
+set south_top [expr {$south_y + $sample_height}]
+foreach {bottom top} [list $core_bottom [expr {$south_y - $port_band}] \
+        [expr {$south_top + $port_band}] [expr {$north_y - $port_band}] \
+        [expr {$north_top + $port_band}] $core_top] {
+    if {$top > $bottom} {
+        create_blockage -soft -region [list $array_west $bottom $array_east $top]
+    }
+}
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
 # Each interface faces its neighbour: the clock controller west, the down-converter south, the processor north.
+# Along the edges the pins follow their logic: APB, stops and test over the west part of the logic, the samples
+# under its east part beside capture and the sample FIFO, and the stream over the message buffer.
 proc span {edge from to} {
     return [format "%s:%.2f-%.2f" $edge $from $to]
+}
+proc logic_span {edge from to} {
+    upvar #0 core_left left logic_width width
+    span $edge [expr {$left + $from * $width}] [expr {$left + $to * $width}]
 }
 set stream_from [um [lindex [$message_ram getLocation] 0]]
 set stream_to [expr {$stream_from + [um [[$message_ram getMaster] getWidth]]}]
 
 set_io_pin_constraint -pin_names {dsp_clk dsp_rst_n} -region left:*
-set_io_pin_constraint -pin_names [port_names {smp_clk smp_rst_n smp_data* smp_chan smp_valid}] -region [span bottom [expr {0.30 * $die_width}] [expr {0.45 * $die_width}]]
-set_io_pin_constraint -pin_names [port_names {pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq}] -region [span top [expr {0.08 * $die_width}] [expr {0.30 * $die_width}]]
-set_io_pin_constraint -pin_names [port_names {*_stop_req *_stop_ack}] -region [span top [expr {0.30 * $die_width}] [expr {0.33 * $die_width}]]
-set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in* scan_out*}] -region [span top [expr {0.33 * $die_width}] [expr {0.38 * $die_width}]]
+set_io_pin_constraint -pin_names [port_names {smp_clk smp_rst_n smp_data* smp_chan smp_valid}] -region [logic_span bottom 0.55 0.95]
+set_io_pin_constraint -pin_names [port_names {pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq}] -region [logic_span top 0.05 0.55]
+set_io_pin_constraint -pin_names [port_names {*_stop_req *_stop_ack}] -region [logic_span top 0.55 0.65]
+set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in* scan_out*}] -region [logic_span top 0.65 0.80]
 set_io_pin_constraint -pin_names [port_names {bus_clk bus_rst_n m_axis_*}] -region [span top $stream_from $stream_to]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 

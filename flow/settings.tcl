@@ -13,6 +13,14 @@ set column_channel 60.0
 set east_channel 40.0
 set macro_halo 2.0
 
+# LOGIC REGION
+# The logic fills the core from the west edge at this density of its cells, scan flip-flops counted, and the
+# table SRAMs and the sample array follow directly east of it. What the outline leaves over lies east of the array.
+# At 0.55 the correlator lanes spilled into the array's channels and 2,377 nets had to pass its west column, so
+# the logic is given more room, and the channels keep only a band along the SRAM edges open for the port registers.
+set logic_density 0.45
+set port_band 25.0
+
 # SRAM columns routed clean with their top edge 0.8 um above a multiple of the 6.9 um grid.
 set macro_grid 6.9
 set macro_grid_offset 0.8
@@ -32,7 +40,7 @@ set pin_layer_vertical met2
 # SCAN
 set scan_enable scan_en
 set scan_domains {dsp_clk {0 1 2 3 4 5 6 7 8} smp_clk {9 10} pclk {11} bus_clk {12}}
-# The architecture bounds a chain at about 1,200 flip-flops; nine core chains of the frozen netlist hold 1,201, and a
+# The specification bounds a chain at about 1,200 flip-flops (Modes and scan); nine core chains of the frozen netlist hold 1,201, and a
 # tenth would change the scan ports fixed at the first synthesis, so the bound is read as 1,200 plus 1%.
 set scan_chain_limit 1212
 set scan_band 40.0
