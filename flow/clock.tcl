@@ -15,7 +15,6 @@ clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell {*}$tree_
 
 # CORE CLOCK
 source [file join [file dirname [info script]] clock_trunk.tcl]
-clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -buf_list $clock_cells {*}$tree_options
 detailed_placement
 balance_taps $tap_nets 4 -placement balance_tree
 foreach inst [$block getInsts] {

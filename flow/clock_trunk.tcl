@@ -1,9 +1,10 @@
 # CORE CLOCK TRUNK
-# The core clock's pin is about 5 mm west of the last SRAM column, too far for the tree builder alone. A spine of
-# large inverters runs from the root gate at the pin along the central channel; taps fed from it get leaf trees
-# from the tree builder.
+# The core clock's pin is about 4 mm west of the last SRAM column, too far for the tree builder. A spine of large
+# inverters runs from the root gate at the pin along the central channel, and every tap drives one level of leaf
+# buffers.
 set trunk_master [[ord::get_db] findMaster $trunk_cell]
-set inverter_master [[ord::get_db] findMaster $trunk_inverter]
+set spine_master [[ord::get_db] findMaster $spine_cell]
+set spine_inverts [string match *inv* $spine_cell]
 set tap_inverter_master [[ord::get_db] findMaster $tap_inverter]
 
 # ROOT GATE
@@ -72,10 +73,11 @@ foreach {west east} $column_edges {
 
 # Outer channel taps stand at each column channel and at quarters along each column, fed down the column channels.
 set channel_west [lindex $column_edges 1]
-foreach {west east} [concat [lrange $column_edges 2 end] [list $core_right $core_right]] {
+set east_edge [expr {min($core_right, [lindex $column_edges end] + $east_channel)}]
+foreach {west east} [concat [lrange $column_edges 2 end] [list $east_edge $east_edge]] {
     set x [expr {($channel_west + $west) / 2.0}]
     lappend taps [list $x $north_channel_y north] [list $x $south_channel_y south]
-    if {$west < $core_right} {
+    if {$west < $east_edge} {
         foreach share {0.25 0.5 0.75} {
             set x [expr {$west + $share * ($east - $west)}]
             lappend taps [list $x $north_channel_y north] [list $x $south_channel_y south]
@@ -141,6 +143,32 @@ proc iterm_xy {iterm} {
     list [microns $x] [microns $y]
 }
 
+# SINK GROUPS
+# Groups of sinks, as {x y iterm}, come from halving a set across its longer extent until each part is small
+# enough, so that they stay compact.
+proc leaf_groups {points size} {
+    if {[llength $points] <= $size} {
+        return [list $points]
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [leaf_groups [lrange $sorted $half end] $size]
+}
+
+proc group_centre {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0] / [llength $points]}]
+        set y [expr {$y + [lindex $point 1] / [llength $points]}]
+    }
+    list $x $y
+}
+
 # SINKS TO TAPS
 # Every gated sink joins its tap's net; the ungated registers join one tap of their own beside the root gate.
 set tap_nets {}
@@ -152,10 +180,21 @@ foreach iterm [$gated_net getITerms] {
     dict lappend tap_sinks [nearest_tap $taps {*}[iterm_xy $iterm]] $iterm
 }
 
-set ungated_sinks {}
-foreach iterm [$root_net getITerms] {
-    if {[$iterm getInst] ne $root_gate} {
-        lappend ungated_sinks $iterm
+# A tap with more than tap_size sinks is split into taps at the centres of groups of its sinks, so that no tap
+# buffer drives more than tap_size / leaf_size leaves.
+foreach index [lsort -integer [dict keys $tap_sinks]] {
+    set sinks [dict get $tap_sinks $index]
+    if {[llength $sinks] <= $tap_size} {
+        continue
+    }
+    set class [lindex $taps $index 2]
+    set points [lmap iterm $sinks { concat [iterm_xy $iterm] [list $iterm] }]
+    set groups [leaf_groups $points $tap_size]
+    dict set tap_sinks $index [lmap point [lindex $groups 0] { lindex $point 2 }]
+    lset taps $index [concat [group_centre [lindex $groups 0]] [list $class]]
+    foreach group [lrange $groups 1 end] {
+        dict set tap_sinks [llength $taps] [lmap point $group { lindex $point 2 }]
+        lappend taps [concat [group_centre $group] [list $class]]
     }
 }
 
@@ -189,9 +228,8 @@ foreach iterm $ungated_sinks {
 lappend tap_nets $ungated_tap
 
 # GATED SPINE
-# The spine is a chain of large inverters at equal steps of at most trunk_step from the root gate to the east
-# end, since at the slow corner an inverter stage drives a segment in about two thirds of a buffer's delay. A tap is
-# driven by the segment that its x lies on, through an inverter where the segment is inverted.
+# The spine is a chain of large drivers at equal steps of at most trunk_step from the root gate to the east end.
+# A tap is driven by the segment that its x lies on, through an inverter where the segment is inverted.
 set east_end [tcl::mathfunc::max {*}[lmap tap $taps { lindex $tap 0 }]]
 foreach iterm [$gated_net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -205,8 +243,8 @@ set net $gated_net
 for {set index 0} {$index < $count} {incr index} {
     set from [expr {$gate_x + $index * ($east_end - $gate_x) / double($count)}]
     set to [expr {$gate_x + ($index + 1) * ($east_end - $gate_x) / double($count)}]
-    set net [trunk_cell trunk_spine_$index [expr {$from + 4.0}] $spine_y $net $inverter_master]
-    lappend segments [list $from $to $net [expr {$index % 2 == 0}]]
+    set net [trunk_cell trunk_spine_$index [expr {$from + 4.0}] $spine_y $net $spine_master]
+    lappend segments [list $from $to $net [expr {$spine_inverts && $index % 2 == 0}]]
 }
 
 proc spine_segment {segments x} {
@@ -219,9 +257,14 @@ proc spine_segment {segments x} {
     error "no spine segment reaches x $x"
 }
 
+# LOGIC BRANCH
+# Taps in the logic hang on a branch of their own, driven from beside the root gate, so that the spine carries
+# only the taps of the SRAM channels and reaches the east end sooner. The logic's taps are early all the same.
+set logic_net [trunk_cell trunk_logic_root $gate_x [expr {$spine_y - 16.0}] $gated_net]
+
 # TAPS ON THE SPINE
-# Every tap buffer stands on the spine at its tap's x and drives the wire to its tap, where the tree builder
-# grows the leaf tree. Buffers of taps above and below the spine stand just above and below it.
+# Every tap buffer stands on the spine at its tap's x and drives the wire to its tap, where its leaves stand.
+# Buffers of taps above and below the spine stand just above and below it.
 for {set index 0} {$index < [llength $taps]} {incr index} {
     lassign [lindex $taps $index] x y class
     if {![dict exists $tap_sinks $index]} {
@@ -233,14 +276,45 @@ for {set index 0} {$index < [llength $taps]} {incr index} {
     } elseif {$y < $spine_y - 50.0} {
         set tap_y [expr {$spine_y - 8.0}]
     }
-    lassign [spine_segment $segments $x] segment_net inverted
+    if {$class eq "logic"} {
+        lassign [list $logic_net 0] segment_net inverted
+    } else {
+        lassign [spine_segment $segments $x] segment_net inverted
+    }
     set tap_net [trunk_cell trunk_tap_$index $x $tap_y $segment_net [expr {$inverted ? $tap_inverter_master : $trunk_master}]]
     foreach iterm [dict get $tap_sinks $index] {
         $iterm connect $tap_net
     }
     lappend tap_nets $tap_net
 }
+
+# LEAVES
+# Each tap drives one level of leaf buffers, each at the centre of a group of at most leaf_size sinks.
+set leaf_master [[ord::get_db] findMaster $leaf_cell]
+set leaf_count 0
+foreach tap_net $tap_nets {
+    set points {}
+    foreach iterm [$tap_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend points [concat [iterm_xy $iterm] [list $iterm]]
+        }
+    }
+    set group_index 0
+    foreach group [leaf_groups $points $leaf_size] {
+        lassign [group_centre $group] x y
+        foreach point $group {
+            [lindex $point 2] disconnect
+        }
+        set leaf_net [trunk_cell [[[$tap_net getFirstOutput] getInst] getName]_leaf_$group_index $x $y $tap_net $leaf_master]
+        foreach point $group {
+            [lindex $point 2] connect $leaf_net
+        }
+        incr group_index
+        incr leaf_count
+    }
+}
 global_connect
 
 puts [format "TRUNK spine at y %.1f um from x %.1f to %.1f um, %d spine segments, %d taps, %d ungated sinks" \
     $spine_y $gate_x $east_end [llength $segments] [llength $tap_nets] [llength $ungated_sinks]]
+puts "TRUNK $leaf_count leaf buffers of at most $leaf_size sinks"

@@ -110,7 +110,8 @@ proc trunk_tap_nets {} {
 # from passing the target. A delay cell loads the spine less than the tap that it drives, so the spine, and with it
 # every tap, becomes earlier as cells go in (0.4 ns at the east end of the spine, runs/clock-balance.rst). The
 # target is therefore taken again in every round, as the latest mean of the taps that have no delay cell, and a tap
-# that has passed it by more than half of its top cell's delay loses that cell.
+# that has passed it loses its top cell. Taps are brought only into a window below the target, since every delay
+# cell adds to the insertion delay through the spine that it unloads and to the on-chip variation.
 proc tap_means {tap_nets estimate} {
     upvar #0 extraction_rules rules
     if {$estimate eq "-extracted"} {
@@ -199,7 +200,7 @@ proc remove_top_cell {driver} {
 }
 
 proc balance_taps {tap_nets rounds estimate prefix {share 1.0}} {
-    upvar #0 balance_cells cells
+    upvar #0 balance_cells cells balance_window balance_window balance_tolerance balance_tolerance
     set guess [dict create]
     foreach cell $cells delay {1.00 0.60 0.42 0.15} {
         dict set guess $cell $delay
@@ -229,14 +230,14 @@ proc balance_taps {tap_nets rounds estimate prefix {share 1.0}} {
             global_route -start_incremental
         }
         dict for {net mean} $means {
-            set need [expr {$share * ($target - $mean)}]
             set driver [[$net getFirstOutput] getInst]
             lassign [$driver getLocation] x y
 
-            # A tap past the target loses its topmost delay cell if it is late by more than half of that cell.
+            # A tap later than the target loses its topmost delay cell; the next round fills it up again with
+            # smaller cells.
             set top [chain_top $driver]
-            if {$need < 0} {
-                if {$top ne $driver && $mean - $target > 0.5 * [dict get $guess [[$top getMaster] getName]]} {
+            if {$mean > $target + $balance_tolerance} {
+                if {$top ne $driver} {
                     remove_top_cell $driver
                     incr removed
                     set changed 1
@@ -244,8 +245,13 @@ proc balance_taps {tap_nets rounds estimate prefix {share 1.0}} {
                 continue
             }
 
-            # New cells go at the top of the tap's chain, so that the cell that drives the tap is the first and
-            # largest one.
+            # A tap within the window below the target is left as it is; one below the window is brought to its
+            # middle. New cells go at the top of the tap's chain, so that the cell that drives the tap is the
+            # first and largest one.
+            if {$target - $mean <= $balance_window} {
+                continue
+            }
+            set need [expr {$share * ($target - 0.5 * $balance_window - $mean)}]
             foreach cell $cells {
                 while {$need > [dict get $guess $cell] || ($cell eq [lindex $cells end] && $need > 0.6 * [dict get $guess $cell])} {
                     insert_buffer -buffer_cell $cell -load_pins [list [sta::db_to_sta_pin [$top findITerm A]]] \

@@ -198,16 +198,28 @@ set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 # Options of the tree builder beyond OpenROAD's own, as the tool layer gives them.
 set tree_options [expr {[info exists ::env(FLOW_TREE_OPTIONS)] ? $::env(FLOW_TREE_OPTIONS) : ""}]
 
-# The core clock gets its own trunk: a spine of large inverters along the central channel and through the logic,
-# tap buffers on it (inverters where the spine is inverted), and leaf trees under the taps that the tree builder
-# grows. Logic taps stand about 320 um apart in four rows, so that no leaf tree holds much over 1,000 sinks.
+# The core clock gets its own trunk: a spine of large inverters along the central channel, tap buffers on it
+# (inverters where the spine is inverted) for the SRAM channels, a branch of its own from beside the root gate for
+# the taps in the logic, and one level of leaf buffers under every tap. Logic taps stand about 320 um apart in four
+# rows, and a tap with more than tap_size sinks is split, so that no tap drives more than ten leaves.
 set trunk_clock dsp_clk
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_inverter sky130_fd_sc_hd__clkinv_16
+set spine_cell sky130_fd_sc_hd__clkinv_16
 set tap_inverter sky130_fd_sc_hd__clkinv_8
 set trunk_step 2000.0
 set logic_tap_pitch 320.0
 set logic_tap_rows 4
+
+# Leaves are one level of buffers under each tap, since a second level cost 0.35 ns of insertion.
+set leaf_cell sky130_fd_sc_hd__clkbuf_16
+set leaf_size 24
+set tap_size 240
+
+# Taps are balanced into a window of 0.15 ns below the latest tap that has no delay cell, and one later than that
+# by 0.05 ns loses a delay cell. With about 0.15 ns of spread inside a tap, the skew stays near 0.35 ns, so that
+# 0.25 ns of the 0.6 ns limit is left for the routes and extraction.
+set balance_window 0.15
+set balance_tolerance 0.05
 
 # Delay cells that bring early taps up to the latest one, longest first.
 set balance_cells {
