@@ -3,7 +3,9 @@ Runs
 
 One row for each run that decided something. Figures are from the run's own reports. WNS, TNS and hold are at
 ss_100C_1v60 (hold at ff_n40C_1v95 once the clock tree exists), in ns, on dsp_clk unless the record says otherwise.
-Area is the standard-cell area in um2 without the macros.
+Area is the standard-cell area in um2 without the macros. Overflow is the global router's total overflow, in
+gcell edges, in the final congestion report of the first global route; the detailed router's markers stand under
+DRC with the results of the sign-off's DRC decks.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +61,8 @@ Area is the standard-cell area in um2 without the macros.
      - +0.161
      - 0
      - +0.095 (ff_n40C_1v95)
-     - 0 router markers
-     - 15 (npc.2)
+     - not kept (the global route log was not committed)
+     - 0 router markers; 15 (npc.2)
      - 914,222
      - signoff-first.rst
    * - signoff-frozen
@@ -70,8 +72,8 @@ Area is the standard-cell area in um2 without the macros.
      - +0.251
      - 0
      - +0.136 (ff_n40C_1v95)
-     - 0 router markers
-     - 0 (DRC and LVS clean on the merged GDS)
+     - not kept (the global route log was not committed)
+     - 0 router markers; 0 (DRC and LVS clean on the merged GDS)
      - 919,033 routed, without fill and decap
      - signoff-frozen.rst
    * - signoff-whole
@@ -81,8 +83,8 @@ Area is the standard-cell area in um2 without the macros.
      - +0.251
      - 0
      - +0.136 (ff_n40C_1v95)
-     - 0 router markers
-     - 0 (DRC 3 of 3, LVS 11 of 11)
+     - not kept (the global route log was not committed)
+     - 0 router markers; 0 (DRC 3 of 3, LVS 11 of 11)
      - 919,033
      - signoff-whole.rst
    * - trunk-final
@@ -92,8 +94,8 @@ Area is the standard-cell area in um2 without the macros.
      - +0.311
      - 0
      - +0.139 (ff_n40C_1v95)
-     - 0 router markers
-     - 0 (DRC 3 of 3)
+     - not kept (the global route log was not committed)
+     - 0 router markers; 0 (DRC 3 of 3)
      - not read
      - clock-trunk.rst
    * - signoff-trunk
@@ -103,8 +105,8 @@ Area is the standard-cell area in um2 without the macros.
      - +0.311
      - 0
      - +0.139 (ff_n40C_1v95)
-     - 0 router markers
-     - 0 (DRC 3 of 3, LVS 11 of 11)
+     - not kept (the global route log was not committed)
+     - 0 router markers; 0 (DRC 3 of 3, LVS 11 of 11)
      - 926,464
      - signoff-trunk.rst
    * - signoff-packed
@@ -114,8 +116,8 @@ Area is the standard-cell area in um2 without the macros.
      - +0.590
      - 0
      - +0.139 (ff_n40C_1v95)
-     - 0 router markers
-     - 0 (DRC 3 of 3, LVS 11 of 11)
+     - not kept (the global route log was not committed)
+     - 0 router markers; 0 (DRC 3 of 3, LVS 11 of 11)
      - 937,392
      - signoff-packed.rst
    * - balance-free
@@ -125,7 +127,7 @@ Area is the standard-cell area in um2 without the macros.
      - +0.081 (flow's extraction)
      - 0
      - +0.116 (ff_n40C_1v95, pclk)
-     - not read
+     - not kept (the global route log was not committed)
      - not run
      - not read
      - clock-balance.rst
@@ -136,7 +138,40 @@ Area is the standard-cell area in um2 without the macros.
      - +0.137
      - 0
      - +0.144 (ff_n40C_1v95)
-     - 0 router markers
-     - 0 (DRC 3 of 3, LVS 11 of 11)
+     - 1,890 (first global route)
+     - 0 router markers; 0 (DRC 3 of 3, LVS 11 of 11)
      - 923,636
      - signoff-balance.rst
+   * - floorplan-west-055
+     - flow of 0666e1d and 2174293 at logic density 0.55, open channels
+     - global route, stopped by overflow (GRT-0116)
+     - not read
+     - +0.296 (after repair, placement estimate)
+     - 0
+     - +0.100 (ff_n40C_1v95, after repair)
+     - 64,559
+     - not run
+     - not read
+     - floorplan-west.rst
+   * - floorplan-west-045-open
+     - same at logic density 0.45, open channels
+     - global route, stopped by overflow (GRT-0116)
+     - not read
+     - +0.298 (after repair, placement estimate)
+     - 0
+     - +0.101 (ff_n40C_1v95, after repair)
+     - 103,466
+     - not run
+     - not read
+     - floorplan-west.rst
+   * - floorplan-west
+     - 0666e1d and 2174293
+     - final database of the flow, no sign-off
+     - 132,933 components placed with taps
+     - +0.051 (flow's extraction)
+     - 0
+     - +0.157 (ff_n40C_1v95, flow's extraction)
+     - 627
+     - 0 router markers; decks not run
+     - 992,350 (flow's design area less the SRAMs)
+     - floorplan-west.rst
