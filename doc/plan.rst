@@ -116,8 +116,8 @@ We derive the main sizes here. The cell counts come from the first synthesis and
 
 - Lane count. The first synthesis at 16 lanes gave 83,734 cells, of which the correlator took 54,266, and a lane
   about 3,260 cells against the planned 1,100. A lane forms 32 real products per cycle and holds its four segment
-  sums until the bank picks the best lane. The count falls by about 3,260 cells a lane, so 8 lanes, the lowest the
-  requirements accept, gives the count nearest 37,000: 57,630 cells. We set ``LANES = 8``. The planned size is
+  sums until the bank picks the best lane. ``LANES`` may lie between 8 and 24. The count falls by about 3,260 cells
+  a lane, so 8 lanes give the count nearest 37,000: 57,630 cells. We set ``LANES = 8``. The planned size is
   therefore about 58,000 cells, and the eight lanes cover Doppler from -2 kHz to +2 kHz in 500 Hz bins.
 
 - FIFO depth. A core stop lasts up to 0.8 ms, in which 0.8 ms x 76.8 kS/s = 61.4, so 62 samples arrive. The core
@@ -302,29 +302,36 @@ Floorplan
 The outline is 4:1 with the long edges north and south, sized at 46% utilization of cells, taps and macros over the
 core.
 
-- The six sample SRAMs stand at the east end in two rows of three. Channel A is the north row (MX) and channel B the
-  south row (R0), so both read ports face the 120 um central channel and the write ports face 80 um channels along the
-  north and south edges. Columns are 60 um apart, with 40 um at the east edge.
-- The core logic fills the west half, near the ``dsp_clk`` pin. The correlator window sits in the middle of the lanes.
-- The message buffer sits on the north side next to the stream unit, the burst table on the south side next to the
-  scheduler, both just west of the sample array.
-- The channels between macros carry soft placement blockages.
-- Pins face their neighbours: the core clock and reset on the west edge, the sample port on the south edge, APB,
-  stream, stops and test on the north edge.
+- The logic fills the core from the west edge, at a density of 0.45 of its cells after the scan swap, which at
+  the frozen size gives a region 1,425 um wide. The correlator window sits in the middle of the lanes.
+- The message buffer (north) and the burst table (south) stand at the east edge of the logic, the message buffer
+  under the stream pins and the burst table near the scheduler.
+- The six sample SRAMs follow one column channel east of them, in two rows of three. Channel A is the north row
+  (MX) and channel B the south row (R0), so both read ports face the 120 um central channel and the write ports
+  face the outer channels along the north and south edges. Columns are 60 um apart. The array ends at 4,137 um, and
+  the core's last 981 um to the east hold only taps and the power grid.
+- The channels between macros, and the outer and central channels along the array but for a 25 um band beside
+  each SRAM edge, carry soft placement blockages. The bands hold the registers at the SRAM ports, and the rest of
+  the logic stays west of the array, so that few nets pass its west column.
+- Pins face their neighbours and follow their logic: the core clock and reset on the west edge, the sample port on
+  the south edge under the east part of the logic, APB, stops and test on the north edge over its west part, and
+  the stream over the message buffer.
 - Signal routing uses met1 to met4. The power grid uses met1 rails and met4 straps, with the supply pins on met4 for
   the SoC's met5. The SRAM rings are joined by straps that end on them.
-- The dsp_clk tree starts at the root gate beside the clock pin. A spine of three clkinv_16 stages, about 1.7 mm
-  apart, runs along the central channel to the east edge, and each tap takes its clock from the spine segment at
-  its x through a tap buffer (clkinv_8 where the segment is inverted), which drives the wire to the tap's leaf tree.
-  Logic taps stand about 320 um apart in four rows, and the SRAM taps in the central channel and in each column
-  channel. The ungated registers hang on one tap of their own, fed from beside the pin. Delay cells ahead of the
-  tap buffers bring every tap to the latest one. They are chosen afresh on the global routes and again on the
-  extracted wires, since the estimates misjudge the long tap wires unevenly and a delay can only be added. Each
-  round aims at the latest tap that has no delay cell as it is then, since delay cells unload the spine and make
-  it earlier.
-- At ss with 5% OCV the clock leaves the last spine segment about 2.3 ns after the pin, and a far tap's buffer and
-  leaf tree add about 1.4 ns, so the latest taps reach 3.6 to 3.7 ns with no delay cell once the other taps' delay
-  cells have unloaded the spine, against the 3.5 ns limit. The trunk of the architecture assumed 3.1 ns.
+- The dsp_clk tree starts at the root gate beside the clock pin. A spine of clkinv_16 stages, at most 2 mm apart,
+  runs along the central channel to the east end of the array and feeds the taps of the SRAM channels, each through
+  a tap buffer (clkinv_8 where the segment is inverted). The logic's taps, about 320 um apart in four rows, hang
+  on a branch of their own, a clkbuf_16 beside the root gate, so that the spine carries only the channel taps. A
+  tap with more than 240 sinks is split, and every tap drives one level of clkbuf_16 leaves of at most 24 sinks.
+  The ungated registers hang on one tap of their own, fed from beside the pin.
+- Delay cells ahead of the tap buffers bring each tap into a 0.15 ns window below the latest tap that has no delay
+  cell, and a tap more than 0.05 ns past it loses its top cell. With about 0.15 ns of spread inside a tap the
+  skew stays near 0.35 ns, which leaves 0.25 ns of the 0.6 ns limit for the routes and extraction. The cells are
+  chosen afresh on the global routes and again on the extracted wires, since the estimates misjudge the long tap
+  wires unevenly, and the target is taken again in every round, since delay cells unload the spine.
+- At ss with 5% OCV the clock reaches the root gate's output at 0.88 ns and the third spine stage at 1.76 ns, and
+  the latest sinks arrive at about 3.3 ns (run floorplan-west), against the 3.5 ns limit. The first floorplan, with
+  the array against the east edge and the logic in the middle of the strip, reached 4.02 ns (run signoff-balance).
 
 Verification
 ------------

@@ -26,7 +26,7 @@ The worst paths showed three causes:
 Fixes
 -----
 
-- The root gate stands at the pin, as the architecture places it, and the ungated registers hang on one tap at
+- The root gate stands at the pin, as the specification places it (Clocks, resets and stops), and the ungated registers hang on one tap at
   their centre, fed from beside the pin.
 - The spine is three clkinv_16 stages, about 1.7 mm apart. An inverter stage took 0.33 to 0.56 ns against 0.47 to
   0.87 ns for the buffer in the same place. Taps on inverted segments take a clkinv_8.
@@ -87,6 +87,8 @@ What is still open
 ------------------
 
 The insertion delay misses 3.5 ns by 0.92 ns. Before any balancing the far taps in the south column channels
-reach 4.3 ns: 2.3 ns to the last spine segment, then the tap buffer and a leaf tree of two levels. The
-architecture's 3.1 ns assumed buffer delays that the ss corner with 5% OCV does not give. Only a clock entry nearer
-the array, or a shorter strip, would close it, and both are fixed by the architecture.
+reach 4.3 ns: 2.3 ns to the last spine segment, then the tap buffer and a leaf tree of two levels. The 3.1 ns first
+estimated in the specification's Floorplan section assumed buffer delays that the ss corner with 5% OCV does not
+give. We wrote here that only a clock entry nearer the array, or a shorter strip, would close it. That was wrong:
+where the array stands along the strip is the floorplan's choice, and run floorplan-west moved it 0.95 mm nearer
+the pin.

@@ -34,7 +34,7 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | static IR drop | 3% per rail | 0.44% | signoff-balance |
 | routing, DRC, LVS, antennas | clean | 0 router markers, DRC 3 of 3 and LVS 11 of 11 items pass, 0 antenna violations | signoff-balance |
 | clock-domain crossings | every crossing listed with its structure | 12 of 12 items pass | signoff-balance |
-| size | about 37,000 cells (estimate) | 60,196 synthesized at 8 lanes, the fewest the requirements allow | signoff-balance |
+| size | about 37,000 cells (estimate) | 60,196 synthesized at 8 lanes, the fewest that the specification allows (Sizes and margins) | signoff-balance |
 | pass time | pass_cycles at most 1.10 x (49,152 + 1,500 x bursts) | 65,383 cycles for 40 bursts, ratio 0.60 | bench workload run, signoff-balance |
 | reset and restart run | under 50,000 core cycles, nothing lost or repeated | 45,539 core cycles, 200 resets of each domain, passing | bench resets run, signoff-balance |
 | core leaves reset | within 4 dsp_clk cycles | on the 3rd edge, running or stopped | own reset-release check, signoff-balance |
@@ -73,8 +73,8 @@ Open (the first item stands in `signoff/pending` with its figure; the others are
 - The design is 60,196 cells after synthesis (signoff-balance) against the customer's estimate of 37,000, because a
   correlator lane costs about 3,260 cells against the planned 1,100. `runs/first-synthesis.rst` gives the counts
   and the lane decision.
-- The core's nine scan chains hold 1,201 flip-flops each, against the architecture's "about 1,200"; the flow holds
-  them to 1,212.
+- The core's nine scan chains hold 1,201 flip-flops each, against "about 1,200" in the specification's Modes and
+  scan section; the flow holds them to 1,212.
 - Placement leaves the west millimetre of the strip almost empty and puts remodulator logic in the central channel.
 
 ## Documents
