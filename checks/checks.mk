@@ -12,7 +12,7 @@ OUTLINE_DEF ?= $(BUILD)/place/place.def
 CLOCK_TREE_DEF ?= $(BUILD)/clock/clock.def
 CLOCK_TREE_SPEF ?=
 
-.PHONY: checks check-scan check-reset-release check-outline check-clock-tree check-xcheck
+.PHONY: checks check-scan check-reset-release check-outline check-clock-tree check-xcheck report-clocks
 
 checks: check-xcheck check-reset-release check-scan check-outline check-clock-tree
 
@@ -48,3 +48,19 @@ check-clock-tree: $(CLOCK_TREE_DEF) $(SRAM_VIEWS) checks/clock_tree.tcl
 check-xcheck: $(RTL_FILES) checks/run_bench.py tests/xcheck/xcheck_tb.sv
 	python3 checks/run_bench.py --name XCHECK --top xcheck_tb --out $(CHECKS)/xcheck \
 		--seed $(CHECK_SEED) --simulate '$(CHECK_SIMULATOR)' $(RTL_FILES) tests/xcheck/xcheck_tb.sv
+
+# CLOCK ARRIVALS BY CORNER
+# Mean arrival at the registers, latest sink and skew of every clock at ss, tt and ff on the final netlist, each
+# corner in a run of its own with its own extraction, for the integration notes.
+CLOCK_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+
+report-clocks: $(BUILD)/final/final.def $(SRAM_VIEWS) checks/clock_corners.tcl
+	@mkdir -p $(CHECKS)/clock_corners
+	@for entry in $(CLOCK_CORNERS); do \
+		corner=$${entry%%:*}; rc=$${entry##*:}; \
+		env CHECK_CORNER=$$corner CHECK_NETLIST=$(BUILD)/final/final.v CHECK_SPEF=$(BUILD)/final/final_$$rc.spef \
+			CHECK_SDC=$(FLOW_SDC) CHECK_VIEWS=$(VIEWS) sta -no_splash -exit checks/clock_corners.tcl \
+			> $(CHECKS)/clock_corners/$$corner.log 2>&1; \
+		grep '^CLOCK ' $(CHECKS)/clock_corners/$$corner.log; \
+		grep -q '^CLOCK CORNER DONE' $(CHECKS)/clock_corners/$$corner.log || { echo "no result at $$corner"; exit 1; }; \
+	done

@@ -63,6 +63,8 @@ report_slack extracted_max
 foreach miss [report_clock_tree] {
     puts "CLOCK MISS $miss"
 }
+extract_parasitics -ext_model_file $extraction_rules.nom.calibre
+write_spef $out/final_nom.spef
 extract_parasitics -ext_model_file $extraction_rules.min.calibre
 write_spef $out/final_min.spef
 read_spef $out/final_min.spef
