@@ -97,7 +97,8 @@ First round
      - major
      - The core acknowledges at the next sweep step or burst stage boundary with nothing in flight and at most two
        FIFO entries; the latency is bounded in the interface note.
-     - bench ``stops`` (worst acknowledge 759 ns against the bound) and ``resets``, passing
+     - bench ``stops`` in run signoff-balance (worst acknowledge 719.0 ns in mid-pass and 7,479.0 ns over 242 stops,
+       against the 14,954 ns bound) and ``resets``, passing
    * - B4
      - The stop acknowledge was launched from the domain's clock onto a ``pclk``-timed pin, and the regional release
        registers on the gated tree kept a stopped core in reset.
