@@ -24,6 +24,12 @@ reference = gatesyn ref --top $(2) --names slang $(foreach setting,$(4),-G $(set
 layout = env FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_TOP=$(TOP) FLOW_SDC=$(FLOW_SDC) FLOW_VIEWS=$(VIEWS) FLOW_TREE_OPTIONS="-max_skew 0.3" \
 	laypnr -threads $(THREADS) -no_splash -exit -log $(3)/$(notdir $(basename $(1))).log $(1) > /dev/null
 
+# HAND-OFF VIEWS
+# $(call write_view,SCRIPT,OUT,LOG,SETTINGS): one run on the final database, with the script's own settings given
+# as environment words, such as FLOW_CORNER=tt_025C_1v80.
+write_view = env FLOW_IN=$(BUILD)/final/final.odb FLOW_OUT=$(2) FLOW_TOP=$(TOP) FLOW_VIEWS=$(VIEWS) $(4) \
+	laypnr -threads $(THREADS) -no_splash -exit -log $(3) $(1) > /dev/null
+
 # EQUIVALENCE
 # $(call equivalence,FOLDER,NETLIST,STAGES): the placed netlist against the RTL in functional mode, with the
 # scan enable held low and the scan outputs taken off both sides. eqcheck wants real folders, inputs one below.
