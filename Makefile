@@ -14,7 +14,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place clock route final gds signoff check-floorplan early equivalence picture clean FORCE
+.PHONY: all ci synth floorplan place clock route final gds views signoff check-floorplan early equivalence picture clean FORCE
 
 all: gds
 ci: synth floorplan place check-floorplan early equivalence
@@ -132,8 +132,10 @@ $(BUILD)/picture/layout.png: $(BUILD)/final/final.def flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/report \
-		$(BUILD)/clock $(BUILD)/repair $(BUILD)/route $(BUILD)/final $(BUILD)/equivalence $(BUILD)/picture $(VIEWS)
+		$(BUILD)/clock $(BUILD)/repair $(BUILD)/route $(BUILD)/final $(BUILD)/equivalence $(BUILD)/picture $(VIEWS) \
+		$(BUILD)/handoff
 
 FORCE:
 
 include checks/checks.mk
+include flow/views.mk
