@@ -231,7 +231,9 @@ set clock_latency_limit {dsp_clk 3.5 smp_clk 4.0 pclk 4.0 bus_clk 4.0}
 set clock_skew_limit {dsp_clk 0.6 smp_clk 0.8 pclk 0.8 bus_clk 0.8}
 
 # REPAIR
-set setup_margin 0.05
+# With the logic packed at the west end the correlator lanes' adder paths came out of repair at +0.051 ns on the
+# extracted wires (run floorplan-west); a margin of 0.15 ns gave +0.152 ns for 4,800 um2 more cells.
+set setup_margin 0.15
 set hold_margin 0.10
 set slew_margin 15
 
