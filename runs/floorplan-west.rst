@@ -114,5 +114,7 @@ Flow figures at ss (largest RC, 5% OCV) and ff (least RC), from the flow's own e
      - 3,081,006 um2
 
 The latest sinks are now east channel registers (u_remodulator) and the ungated tap, both within 0.05 ns of the
-target. The sign-off's own figures for this layout come from the next whole run, recorded on its own page; until
-then setup at +0.051 ns is the flow's figure only, and the worst path was not yet read.
+target. The worst setup paths at ss were the correlator lanes' segment adders (``part_re`` and ``part_im``), now
+in the dense logic region, at +0.051 to +0.071 ns. With a setup margin of 0.15 ns in repair (commit 11a32a5) the
+same flow ends at +0.152 ns, with the clock at 3.009 to 3.285 ns, 770 of global route overflow, 0 router markers
+and 3,085,849 um2 of design area. The sign-off's own figures for this layout come from the next whole run.

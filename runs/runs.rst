@@ -175,3 +175,14 @@ DRC with the results of the sign-off's DRC decks.
      - 0 router markers; decks not run
      - 992,350 (flow's design area less the SRAMs)
      - floorplan-west.rst
+   * - floorplan-west-margin
+     - 11a32a5
+     - final database of the flow, no sign-off
+     - not read
+     - +0.152 (flow's extraction)
+     - 0
+     - +0.155 (ff_n40C_1v95, flow's extraction)
+     - 770
+     - 0 router markers; decks not run
+     - 997,193 (flow's design area less the SRAMs)
+     - floorplan-west.rst
