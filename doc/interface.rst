@@ -459,8 +459,9 @@ Shared resources
 Where two requests meet on one address or resource, the outcome is fixed as follows.
 
 - Sample buffer write port (port 0 of each macro): capture writes and subtraction writes. Subtraction has priority
-  while a burst is read or subtracted, and capture writes wait in the FIFO. They never meet on one address, because a
-  burst is processed only 1,000 to 1,436 samples behind the write position.
+  while a burst is read or subtracted, and capture writes wait in the FIFO, also through the rebuild's fit that
+  comes before the first subtraction write. They never meet on one address, because a burst is processed only 1,000
+  to 1,436 samples behind the write position.
 - Sample buffer read port (port 1): window fills and burst reads never overlap, since the sweep waits during burst
   processing.
 - A read and a write of one address in one cycle are never issued to one macro. The read of a sample being subtracted
