@@ -97,7 +97,9 @@ set_output_delay {*}$bus_mean -min 0.000 [get_ports {scan_out[12]}]
 # CROSSINGS
 # Each chain stays in one clock domain, so while shifting no data crosses between the clock pins. The functional
 # crossings keep a bound of one shift period so that they stay timed, and hold between the pins is not checked
-# because their trees are balanced apart.
+# because their trees are balanced apart. Hold from pclk is taken off only for paths that pclk's registers
+# launch, since presetn drives the counters of the other three domains directly in this mode and their removal
+# must be checked.
 set_max_delay -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks dsp_clk] 50.000
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks dsp_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks smp_clk] 50.000
@@ -107,14 +109,14 @@ set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks bus_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks bus_clk] -to [get_clocks dsp_clk] 50.000
 set_false_path -hold -from [get_clocks bus_clk] -to [get_clocks dsp_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks dsp_clk] 50.000
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks dsp_clk]
+set_false_path -hold -from [all_registers -clock pclk -clock_pins] -to [get_clocks dsp_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks pclk] 50.000
 set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks smp_clk] 50.000
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks smp_clk]
+set_false_path -hold -from [all_registers -clock pclk -clock_pins] -to [get_clocks smp_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks pclk] 50.000
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks bus_clk] 50.000
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks bus_clk]
+set_false_path -hold -from [all_registers -clock pclk -clock_pins] -to [get_clocks bus_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks bus_clk] -to [get_clocks pclk] 50.000
 set_false_path -hold -from [get_clocks bus_clk] -to [get_clocks pclk]
