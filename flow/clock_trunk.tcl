@@ -257,10 +257,26 @@ proc spine_segment {segments x} {
     error "no spine segment reaches x $x"
 }
 
-# LOGIC BRANCH
-# Taps in the logic hang on a branch of their own, driven from beside the root gate, so that the spine carries
-# only the taps of the SRAM channels and reaches the east end sooner. The logic's taps are early all the same.
-set logic_net [trunk_cell trunk_logic_root $gate_x [expr {$spine_y - 16.0}] $gated_net]
+# LOGIC BRANCHES
+# Taps in the logic hang on branches of their own, so that the spine carries only the taps of the SRAM channels
+# and reaches the east end sooner. Each branch is a buffer beside the root gate that drives at most
+# logic_branch_taps taps, taken from the west, since one branch for all of them broke the slew limit. The
+# logic's taps are early all the same.
+set logic_taps {}
+for {set index 0} {$index < [llength $taps]} {incr index} {
+    if {[lindex $taps $index 2] eq "logic" && [dict exists $tap_sinks $index]} {
+        lappend logic_taps [list $index [lindex $taps $index 0]]
+    }
+}
+set logic_taps [lsort -real -index 1 $logic_taps]
+set branch_nets [dict create]
+for {set first 0} {$first < [llength $logic_taps]} {incr first $logic_branch_taps} {
+    set branch [expr {$first / $logic_branch_taps}]
+    set branch_net [trunk_cell trunk_logic_root_$branch $gate_x [expr {$spine_y - 16.0 - 8.0 * $branch}] $gated_net]
+    foreach entry [lrange $logic_taps $first [expr {$first + $logic_branch_taps - 1}]] {
+        dict set branch_nets [lindex $entry 0] $branch_net
+    }
+}
 
 # TAPS ON THE SPINE
 # Every tap buffer stands on the spine at its tap's x and drives the wire to its tap, where its leaves stand.
@@ -277,7 +293,7 @@ for {set index 0} {$index < [llength $taps]} {incr index} {
         set tap_y [expr {$spine_y - 8.0}]
     }
     if {$class eq "logic"} {
-        lassign [list $logic_net 0] segment_net inverted
+        lassign [list [dict get $branch_nets $index] 0] segment_net inverted
     } else {
         lassign [spine_segment $segments $x] segment_net inverted
     }

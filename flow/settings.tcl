@@ -199,8 +199,8 @@ set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set tree_options [expr {[info exists ::env(FLOW_TREE_OPTIONS)] ? $::env(FLOW_TREE_OPTIONS) : ""}]
 
 # The core clock gets its own trunk: a spine of large inverters along the central channel, tap buffers on it
-# (inverters where the spine is inverted) for the SRAM channels, a branch of its own from beside the root gate for
-# the taps in the logic, and one level of leaf buffers under every tap. Logic taps stand about 320 um apart in four
+# (inverters where the spine is inverted) for the SRAM channels, branches of their own from beside the root gate
+# for the taps in the logic, and one level of leaf buffers under every tap. Logic taps stand about 320 um apart in four
 # rows, and a tap with more than tap_size sinks is split, so that no tap drives more than ten leaves.
 set trunk_clock dsp_clk
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
@@ -214,6 +214,7 @@ set logic_tap_rows 4
 set leaf_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_size 24
 set tap_size 240
+set logic_branch_taps 12
 
 # Taps are balanced into a window of 0.15 ns below the latest tap that has no delay cell, and one later than that
 # by 0.05 ns loses a delay cell. With about 0.15 ns of spread inside a tap, the skew stays near 0.35 ns, so that
