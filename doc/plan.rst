@@ -321,7 +321,8 @@ core.
 - The dsp_clk tree starts at the root gate beside the clock pin. A spine of clkinv_16 stages, at most 2 mm apart,
   runs along the central channel to the east end of the array and feeds the taps of the SRAM channels, each through
   a tap buffer (clkinv_8 where the segment is inverted). The logic's taps, about 320 um apart in four rows, hang
-  on a branch of their own, a clkbuf_16 beside the root gate, so that the spine carries only the channel taps. A
+  on branches of their own, clkbuf_16 buffers beside the root gate that drive at most twelve taps each, so that the
+  spine carries only the channel taps. A
   tap with more than 240 sinks is split, and every tap drives one level of clkbuf_16 leaves of at most 24 sinks.
   The ungated registers hang on one tap of their own, fed from beside the pin.
 - Delay cells ahead of the tap buffers bring each tap into a 0.15 ns window below the latest tap that has no delay

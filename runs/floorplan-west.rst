@@ -118,3 +118,10 @@ target. The worst setup paths at ss were the correlator lanes' segment adders (`
 in the dense logic region, at +0.051 to +0.071 ns. With a setup margin of 0.15 ns in repair (commit 11a32a5) the
 same flow ends at +0.152 ns, with the clock at 3.009 to 3.285 ns, 770 of global route overflow, 0 router markers
 and 3,085,849 um2 of design area. The sign-off's own figures for this layout come from the next whole run.
+
+The whole sign-off run of commit 12691da then failed its electrical check in both modes: the one branch buffer
+of the logic's taps drove about 50 tap and delay cell inputs along 1.4 mm, with 0.82 to 0.88 ns of transition
+at ss against the 0.75 ns limit at 49 pins. The flow's repair leaves clock nets alone, so nothing had caught it.
+Each branch buffer now drives at most twelve taps (commit 3630bd2). On the flow's final database the branch
+outputs reach 0.22 to 0.45 ns, no pin breaks the limit, the clock spans 2.866 to 3.204 ns with 0.338 ns of skew,
+and setup ends at +0.180 ns.
