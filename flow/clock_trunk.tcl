@@ -144,19 +144,19 @@ proc iterm_xy {iterm} {
 }
 
 # SINK GROUPS
-# Groups of sinks, as {x y iterm}, come from halving a set across its longer extent until each part is small
-# enough, so that they stay compact.
-proc leaf_groups {points size} {
-    if {[llength $points] <= $size} {
-        return [list $points]
-    }
+# Groups of sinks, as {x y iterm}, come from halving a set across its longer extent until each part has few enough
+# sinks and, for leaves, a small enough width and height together, so that they stay compact.
+proc leaf_groups {points size {span 1e9}} {
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $size && ($width + $height <= $span || [llength $points] == 1)} {
+        return [list $points]
+    }
     set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
     set half [expr {[llength $sorted] / 2}]
-    concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [leaf_groups [lrange $sorted $half end] $size]
+    concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] [leaf_groups [lrange $sorted $half end] $size $span]
 }
 
 proc group_centre {points} {
@@ -305,7 +305,8 @@ for {set index 0} {$index < [llength $taps]} {incr index} {
 }
 
 # LEAVES
-# Each tap drives one level of leaf buffers, each at the centre of a group of at most leaf_size sinks.
+# Each tap drives one level of leaf buffers, each at the centre of a group of at most leaf_size sinks whose width
+# and height add up to at most leaf_span.
 set leaf_master [[ord::get_db] findMaster $leaf_cell]
 set leaf_count 0
 foreach tap_net $tap_nets {
@@ -316,7 +317,7 @@ foreach tap_net $tap_nets {
         }
     }
     set group_index 0
-    foreach group [leaf_groups $points $leaf_size] {
+    foreach group [leaf_groups $points $leaf_size $leaf_span] {
         lassign [group_centre $group] x y
         foreach point $group {
             [lindex $point 2] disconnect

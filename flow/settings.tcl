@@ -210,9 +210,13 @@ set trunk_step 2000.0
 set logic_tap_pitch 320.0
 set logic_tap_rows 4
 
-# Leaves are one level of buffers under each tap, since a second level cost 0.35 ns of insertion.
+# Leaves are one level of buffers under each tap, since a second level cost 0.35 ns of insertion. A leaf over
+# scattered sinks, the ungated registers, gave 250 ps of clock transition at tt against the 150 ps limit, so a
+# leaf's sinks also keep within leaf_span of width and height together; 150 um cost 0.17 ns of insertion and
+# 250 um 0.04 ns.
 set leaf_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_size 24
+set leaf_span 250.0
 set tap_size 240
 set logic_branch_taps 12
 
