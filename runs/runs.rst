@@ -186,3 +186,14 @@ DRC with the results of the sign-off's DRC decks.
      - 0 router markers; decks not run
      - 997,193 (flow's design area less the SRAMs)
      - floorplan-west.rst
+   * - signoff-west-first
+     - 12691da
+     - routed GDS, whole sign-off with verdict (SIGNOFF FAIL: clocks, electrical)
+     - 75,276 placed; 60,196 after synthesis
+     - +0.280
+     - 0
+     - +0.079 (ff_n40C_1v95, shift)
+     - 770
+     - DRC 3 of 3, LVS 11 of 11, routing 6 of 6
+     - 923,960
+     - signoff-west-first.rst
