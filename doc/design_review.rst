@@ -82,11 +82,12 @@ First round
    * - B1
      - A plain dsp_clk tree reaches the east SRAMs in about 4.1 ns at ss, over the 3.5 ns limit.
      - critical
-     - A designed trunk from the root gate at the pin, three large inverter stages along the central channel with
-       tap buffers on it, and the ungated registers delayed to match.
-     - own clock-tree check on the routed layout of run signoff-balance: skew 0.349 ns passes, insertion 4.019 ns
-       against 3.5 ns is open (the pin is 5.1 mm from the east column; the east taps reach 3.6 to 3.7 ns with no
-       delay cell)
+     - The logic stands at the west edge with the SRAMs directly east of it, so the far sinks are 0.95 mm nearer
+       the pin. A designed trunk from the root gate at the pin: large inverter stages along the central channel
+       for the SRAM channels' taps, branch buffers beside the root gate for the logic's taps, one level of leaves
+       under every tap, and the ungated registers delayed to match.
+     - own clock-tree check on the routed layout of run signoff-west: insertion 3.243 ns against 3.5 ns and skew
+       0.293 ns against 0.6 ns, passing (4.019 ns in run signoff-balance, before the floorplan change)
    * - B2
      - The unit table under-counted the window and the lanes.
      - major

@@ -197,3 +197,14 @@ DRC with the results of the sign-off's DRC decks.
      - DRC 3 of 3, LVS 11 of 11, routing 6 of 6
      - 923,960
      - signoff-west-first.rst
+   * - signoff-west
+     - a0ae9ef
+     - routed GDS, whole sign-off with verdict (SIGNOFF PASS)
+     - 75,486 placed; 60,196 after synthesis
+     - +0.488
+     - 0
+     - +0.073 (ff_n40C_1v95, shift removal)
+     - 697
+     - 0 router violations; DRC 3 of 3, LVS 11 of 11
+     - 927,691
+     - signoff-west.rst
