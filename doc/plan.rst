@@ -308,8 +308,9 @@ core.
   under the stream pins and the burst table near the scheduler.
 - The six sample SRAMs follow one column channel east of them, in two rows of three. Channel A is the north row
   (MX) and channel B the south row (R0), so both read ports face the 120 um central channel and the write ports
-  face the outer channels along the north and south edges. Columns are 60 um apart. The array ends at 4,137 um, and
-  the core's last 981 um to the east hold only taps and the power grid.
+  face the outer channels along the north and south edges. Columns are at least 60 um apart (63 um where the rings
+  clear the core straps). The array ends at 4,144 um, and the core's last 981 um to the east hold taps, the power
+  grid and a few repair buffers.
 - The channels between macros, and the outer and central channels along the array but for a 25 um band beside
   each SRAM edge, carry soft placement blockages. The bands hold the registers at the SRAM ports, and the rest of
   the logic stays west of the array, so that few nets pass its west column.

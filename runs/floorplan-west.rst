@@ -23,7 +23,7 @@ Floorplan
   under them counts as blocked, so they were dropped.
 - At 0.45 with soft blockages over the channels, but for a 25 um band along each SRAM edge for the port
   registers, the lanes stay in the logic and the design routes. The logic region is 1,425 um wide, the array runs
-  from 1,968 to 4,137 um, and the east 981 um of the core hold only taps and the grid.
+  from 1,968 to 4,144 um, and the east 981 um of the core hold taps, the grid and a few repair buffers.
 - Pins follow their logic: APB, stops and test over the west part of the logic on the north edge, the samples
   under its east part on the south edge, and the stream over the message buffer.
 - The floorplan check gained the rule for the tables' and the array's position. On the placed DEF of run
