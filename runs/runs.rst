@@ -208,3 +208,14 @@ DRC with the results of the sign-off's DRC decks.
      - 0 router violations; DRC 3 of 3, LVS 11 of 11
      - 927,691
      - signoff-west.rst
+   * - release-1.0
+     - 7112fd3 on the build of signoff-west
+     - release run of the sign-off command (SIGNOFF PASS, record compared)
+     - same layout
+     - +0.488
+     - 0
+     - +0.073 (ff_n40C_1v95, shift removal)
+     - same layout
+     - DRC 3 of 3, LVS 11 of 11
+     - 927,691
+     - release-1.0.rst

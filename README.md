@@ -12,8 +12,8 @@ own, and the core, capture and stream domains can be stopped and reset on their 
 The block is signed off. The whole run signoff-west (`runs/signoff-west.rst`), `make signoff` from a clean
 checkout of commit a0ae9ef with an empty build folder, ends in **SIGNOFF PASS** in both modes and at every corner,
 and every own check passes, so `signoff/pending` is empty. Release 1.0 is tagged `v1.0`; its design, flow,
-constraints and sign-off files are those of a0ae9ef, and `doc/release.rst` gives the release notes and the result
-of the sign-off's release run. The RTL is frozen at commit 104e264, with one later change for the sign-off's
+constraints and sign-off files are those of a0ae9ef, and `doc/release.rst` gives the release notes. The sign-off's release run on the
+same build (`runs/release-1.0.rst`) gives SIGNOFF PASS with 29 checks, the record check among them. The RTL is frozen at commit 104e264, with one later change for the sign-off's
 register comparison (commit 264d5fd; see the plan's RTL freeze section). The 46% outline is 5,135.44 x 1,283.84 um,
 6,593,083 um2.
 
