@@ -283,7 +283,7 @@ runs, and left at their last value while it is stopped or in reset.
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [0] message committed, [1] stop breach, [2] sample dropped
+     - [0] message committed, [1] stop breach, [2] sample dropped, [3] pass completed (from release 1.1)
    * - 0x024
      - ``IRQ_STATUS``
      - RW1C
@@ -375,6 +375,26 @@ them no events. ``presetn`` reaches each domain's counters through that domain's
 two domains start again two of their own clock edges after ``presetn`` rises. A sample offered before the third
 ``smp_clk`` edge after ``presetn`` rises may therefore be counted in ``SMP_WRITTEN`` but not in ``SMP_TAKEN``; the
 accounting holds for samples offered from that edge on. Configuration registers reach the core as static values that it copies at the start of each pass.
+
+Interrupts
+----------
+
+Each ``IRQ_STATUS`` bit is set by its event, stays set until a write of 1 to that bit or ``presetn`` clears it, and
+is set whether or not it is enabled. ``irq`` is a ``pclk`` register holding the OR of the enabled status bits, so it
+follows a change of ``IRQ_STATUS`` or ``IRQ_ENABLE`` one ``pclk`` cycle later. When a clearing write and a new event of
+the same bit fall in one ``pclk`` cycle, the event wins and the bit stays set.
+
+Bits 0 and 3 come from the core's counter snapshot and bit 2 from the capture snapshot: a bit is set in the
+``pclk`` cycle in which a snapshot arrives with a new value of its counter (``MSG_COMMITTED``, ``SMP_DROPPED``,
+``PASS_COUNT``). Several events between two snapshots, or between two reads, set the bit once.
+
+Bit 3 (from release 1.1) is set when a pass completes, that is when ``PASS_COUNT`` advances. Regular passes and
+passes started by ``PASS_START`` set it alike. A pass cut by a core reset does not advance ``PASS_COUNT`` and sets
+nothing. While the core runs, bit 3 is set at most 9 ``pclk`` cycles after ``STATUS`` bit 4 falls at the end of the
+pass, so ``irq`` rises at most 10 cycles after it. The snapshot runs on the gated core clock: if the core stops
+before the snapshot has taken the new count, the bit is set at most 10 ``pclk`` cycles after ``dsp_stop_ack``
+falls, and the completion is never lost. ``presetn`` clears the bit and ``PASS_COUNT`` together, so a reset of the
+APB domain while the bit is set neither keeps it nor sets it again.
 
 Stops
 -----
