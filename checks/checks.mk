@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-CHECKS := $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 CHECK_LEFS := $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	$(foreach macro,$(SRAMS),$(VIEWS)/$(macro).lef)
@@ -18,14 +18,18 @@ checks: check-xcheck check-reset-release check-scan check-outline check-clock-tr
 
 # SCAN SHIFT
 # Every chain of the placed netlist, at its length in the placement log's chain record.
-check-scan: $(BUILD)/place/place.def checks/run_bench.py checks/scan/scan_shift.py checks/scan/scan_shift_tb.sv
-	python3 checks/scan/scan_shift.py --chains $(BUILD)/place/place.log --netlist $(BUILD)/place/place.v \
+SCAN_CHAINS ?= $(BUILD)/place/place.log
+SCAN_NETLIST ?= $(BUILD)/place/place.v
+CHECK_RTL ?= $(RTL_FILES)
+
+check-scan: $(SCAN_NETLIST) checks/run_bench.py checks/scan/scan_shift.py checks/scan/scan_shift_tb.sv
+	python3 checks/scan/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
 		--out $(CHECKS)/scan --seed $(CHECK_SEED) --simulate '$(CHECK_SIMULATOR)'
 
 # CORE RESET RELEASE
-check-reset-release: $(RTL_FILES) checks/run_bench.py checks/reset_release/reset_release_tb.sv
+check-reset-release: $(CHECK_RTL) checks/run_bench.py checks/reset_release/reset_release_tb.sv
 	python3 checks/run_bench.py --name 'RESET RELEASE' --top reset_release_tb --out $(CHECKS)/reset_release \
-		--seed $(CHECK_SEED) --simulate '$(CHECK_SIMULATOR)' $(RTL_FILES) checks/reset_release/reset_release_tb.sv
+		--seed $(CHECK_SEED) --simulate '$(CHECK_SIMULATOR)' $(CHECK_RTL) checks/reset_release/reset_release_tb.sv
 
 # UTILIZATION AND OUTLINE
 # Utilization is judged on the floorplan after the scan swap, the outline on the layout given.
@@ -45,9 +49,9 @@ check-clock-tree: $(CLOCK_TREE_DEF) $(SRAM_VIEWS) checks/clock_tree.tcl
 		grep -q '^CLOCK TREE PASS' $(CLOCK_TREE_LOG) && test $$status -eq 0
 
 # FOUR-STATE RESET CHECK
-check-xcheck: $(RTL_FILES) checks/run_bench.py tests/xcheck/xcheck_tb.sv
+check-xcheck: $(CHECK_RTL) checks/run_bench.py tests/xcheck/xcheck_tb.sv
 	python3 checks/run_bench.py --name XCHECK --top xcheck_tb --out $(CHECKS)/xcheck \
-		--seed $(CHECK_SEED) --simulate '$(CHECK_SIMULATOR)' $(RTL_FILES) tests/xcheck/xcheck_tb.sv
+		--seed $(CHECK_SEED) --simulate '$(CHECK_SIMULATOR)' $(CHECK_RTL) tests/xcheck/xcheck_tb.sv
 
 # CLOCK ARRIVALS BY CORNER
 # Mean arrival at the registers, latest sink and skew of every clock at ss, tt and ff on the final netlist, each
