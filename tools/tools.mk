@@ -25,9 +25,9 @@ layout = env FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_TOP=$(TOP) FLOW_SDC=$(FLOW_SDC) FLO
 	laypnr -threads $(THREADS) -no_splash -exit -log $(3)/$(notdir $(basename $(1))).log $(1) > /dev/null
 
 # HAND-OFF VIEWS
-# $(call write_view,SCRIPT,OUT,LOG,SETTINGS): one run on the final database, with the script's own settings given
+# $(call write_view,SCRIPT,OUT,LOG,SETTINGS): one run on the final database of VIEW_FINAL, with the script's own settings given
 # as environment words, such as FLOW_CORNER=tt_025C_1v80.
-write_view = env FLOW_IN=$(BUILD)/final/final.odb FLOW_OUT=$(2) FLOW_TOP=$(TOP) FLOW_VIEWS=$(VIEWS) $(4) \
+write_view = env FLOW_IN=$(VIEW_FINAL)/final.odb FLOW_OUT=$(2) FLOW_TOP=$(TOP) FLOW_VIEWS=$(VIEWS) $(4) \
 	laypnr -threads $(THREADS) -no_splash -exit -log $(3) $(1) > /dev/null
 
 # EQUIVALENCE
