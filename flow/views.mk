@@ -1,8 +1,10 @@
 # HAND-OFF VIEWS
-# The views for chip integration come from the final layout of the build folder and are never committed.
-HANDOFF := $(BUILD)/handoff
+# The views for chip integration come from the final layout of the build folder and are never committed. Release
+# 1.1 hands off the ECO's layout; VIEW_FINAL=$(BUILD)/final HANDOFF=$(BUILD)/handoff-1.0 gives those of 1.0.
+VIEW_FINAL ?= $(BUILD)/eco/final
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-FINAL_DEF := $(BUILD)/final/final.def
+FINAL_DEF := $(VIEW_FINAL)/final.def
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # Extraction rules of each Liberty corner: largest RC at ss, nominal at tt, least at ff.
@@ -13,7 +15,7 @@ HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v
 	$(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/README.rst
 
 # LAYOUT
-$(HANDOFF)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
+$(HANDOFF)/$(TOP).gds: $(VIEW_FINAL)/$(TOP).gds
 	@mkdir -p $(HANDOFF_WORK)
 	cp $< $@
 
@@ -24,13 +26,13 @@ $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_supplies.v &: $(FINAL_DEF) flow/views_ab
 
 $(HANDOFF)/$(TOP).v: $(FINAL_DEF)
 	@mkdir -p $(HANDOFF_WORK)
-	cp $(BUILD)/final/final.v $@
+	cp $(VIEW_FINAL)/final.v $@
 
 # PARASITICS
 # The final stage extracts the largest, nominal and least RC.
 $(HANDOFF)/$(TOP)_%.spef: $(FINAL_DEF)
 	@mkdir -p $(HANDOFF_WORK)
-	cp $(BUILD)/final/final_$*.spef $@
+	cp $(VIEW_FINAL)/final_$*.spef $@
 
 # TIMING MODELS
 # Functional mode, one run a corner. The models are written from a copy of the SDC without set_driving_cell,
@@ -108,8 +110,19 @@ check_view = env CHECK_STEP=$(1) CHECK_TOP=$(TOP) CHECK_HANDOFF=$(HANDOFF) CHECK
 	grep '^VIEWS' $(3); \
 	test $$result -eq 0 && grep -q '^VIEWS $(1)[ A-Za-z0-9_]* PASS$$' $(3) || { status=1; echo "VIEWS $(1) FAIL: exit $$result, see $(3)"; }
 
-views: $(HANDOFF_VIEWS) flow/views_check.tcl flow/views_check.py
+# The ECO keeps the block's boundary, so its abstract must give the outline and pins of release 1.0.
+RELEASED_ABSTRACT := $(BUILD)/handoff-1.0/$(TOP).lef
+
+ifneq ($(HANDOFF),$(BUILD)/handoff-1.0)
+$(RELEASED_ABSTRACT): $(BUILD)/final/final.def flow/views_abstract.tcl flow/settings.tcl $(SRAM_VIEWS)
+	$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) VIEW_FINAL=$(BUILD)/final HANDOFF=$(BUILD)/handoff-1.0 $@
+endif
+
+views: $(HANDOFF_VIEWS) $(RELEASED_ABSTRACT) flow/views_check.tcl flow/views_check.py flow/lef_compare.py
 	@status=0; \
+	if [ "$(VIEW_FINAL)" != "$(BUILD)/final" ]; then \
+		python3 flow/lef_compare.py $(RELEASED_ABSTRACT) $(HANDOFF)/$(TOP).lef || status=1; \
+	fi; \
 	python3 flow/views_check.py $(HANDOFF)/$(TOP).gds --lef $(HANDOFF)/$(TOP).lef --top $(TOP) \
 		> $(HANDOFF_WORK)/check_gds.log 2>&1 || status=1; \
 	cat $(HANDOFF_WORK)/check_gds.log; \
