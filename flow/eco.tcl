@@ -43,7 +43,13 @@ proc nearest_copy {net point} {
     lassign $point x y
     set best $net
     set best_distance ""
-    foreach copy [buffered_copies $net] {
+    set copies [buffered_copies $net]
+    # A port's own net feeds only its input buffer, so new loads go on the buffered copies.
+    if {[llength $copies] > 1 && [llength [$net getBTerms]]} {
+        set copies [lrange $copies 1 end]
+        set best [lindex $copies 0]
+    }
+    foreach copy $copies {
         foreach iterm [$copy getITerms] {
             if {![$iterm isInputSignal]} { continue }
             lassign [inst_centre [$iterm getInst]] load_x load_y
@@ -88,6 +94,27 @@ proc reference_net {reference} {
         set net [odb::dbNet_create $block $name]
     }
     return $net
+}
+
+# Nets of every added cell and every net whose pins changed lose their wires, so that the incremental global
+# route that follows gives them new guides and the detailed router routes them again; all other wires stay.
+proc clear_touched_wires {} {
+    upvar #0 block block touched touched original_insts original_insts
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match eco_fill_* $name] || [dict exists $original_insts $name]} { continue }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
 }
 
 # APB LOGIC
@@ -473,6 +500,7 @@ foreach {clock chains} $scan_domains {
 global_connect
 check_placement -verbose
 
+clear_touched_wires
 global_route -end_incremental
 
 # REPAIR OF THE NEW NETS
@@ -525,6 +553,7 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {test_mode scan_en}]
 place_added
+clear_touched_wires
 global_route -end_incremental
 
 estimate_parasitics -global_routing
@@ -548,6 +577,7 @@ foreach pin $hold_pins {
     puts "ECO hold [get_full_name $pin] slack [format %.3f $slack], delay cell $name"
 }
 place_added
+clear_touched_wires
 global_route -end_incremental
 hold_cells 0
 puts "ECO hold delay cells $delay_count"
@@ -555,26 +585,7 @@ puts "ECO fill cells removed $fill_removed, fill cells added beside new cells $e
 global_connect
 check_placement -verbose
 
-# ROUTING
-# Nets of every added cell and every net whose pins changed lose their wires and are routed again; all other
-# wires stay.
-foreach inst [$block getInsts] {
-    if {[string match eco_fill_* [$inst getName]]} { continue }
-    set name [$inst getName]
-    if {[string match eco_* $name] || $name in $new_registers || ![dict exists $original_insts $name]} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                dict set touched [[$iterm getNet] getName] 1
-            }
-        }
-    }
-}
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+clear_touched_wires
 puts "ECO nets rerouted [dict size $touched]"
 
 detailed_route -output_drc $out/route_drc.rpt -verbose 1

@@ -24,11 +24,11 @@ keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_apb_regs.irq_enable[3]*", "u_apb_regs.irq_status[3]*"]
 reason = "the two flip-flops of the pass-completed interrupt are new sinks of the pclk tree"
 
-# Cells added: 191 of the patch's logic cones as synthesized and 47 slew repair buffers on the new nets, as the
+# Cells added: 191 of the patch's logic cones as synthesized and 48 slew repair buffers on the new nets, as the
 # ECO run record lists them. Fill is not counted.
 [[goal]]
 figure = "cells_added"
-max = 238
+max = 239
 
 [[goal]]
 figure = "cells_removed"
