@@ -63,6 +63,11 @@ proc nearest_copy {net point} {
     return $best
 }
 
+# The database holds bus brackets of synthesis names escaped, as the released netlist was read.
+proc escaped {name} {
+    string map [list "\[" "\\\[" "\]" "\\\]"] $name
+}
+
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
@@ -338,7 +343,7 @@ foreach entry [lsort -decreasing -integer -index 3 [lmap entry $new_cells {
     list {*}$entry [[$db findMaster [lindex $entry 1]] getWidth]
 }]] {
     lassign $entry name master_name pins
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] [escaped $name]]
     place_in_fill $inst [dict get $place $name]
 }
 
@@ -347,7 +352,7 @@ set touched [dict create]
 # Register outputs of the new registers go on nets named as in synthesis, which the new cells read.
 foreach register [dict get $patch registers] {
     dict for {pin net_name} [dict get $register outputs] {
-        set net [odb::dbNet_create $block $net_name]
+        set net [odb::dbNet_create $block [escaped $net_name]]
         [[$block findInst [dict get $register name]] findITerm $pin] connect $net
     }
 }

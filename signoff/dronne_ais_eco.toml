@@ -21,7 +21,7 @@ gds = "$build/eco/final/dronne_ais.gds"
 [frozen]
 start = "$build/final/final.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_apb_regs.irq_enable[3]*", "u_apb_regs.irq_status[3]*"]
+except = ["u_apb_regs.irq_enable*3*", "u_apb_regs.irq_status*3*"]
 reason = "the two flip-flops of the pass-completed interrupt are new sinks of the pclk tree"
 
 # Cells added: 191 of the patch's logic cones as synthesized and 48 slew repair buffers on the new nets, as the
