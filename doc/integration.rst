@@ -10,6 +10,20 @@ says otherwise. That run ends in SIGNOFF PASS, and every own check of the projec
 behaviour, registers, resets and stops are specified in the interface note (*Dronne-AIS interface*), and the
 floorplan and clocking in the plan (*Dronne-AIS plan*).
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the pass-completed interrupt as an ECO on the routed layout of release 1.0. At the boundary:
+
+- ``irq`` has a fourth source, ``IRQ_STATUS`` bit 3, set when a pass completes and enabled by ``IRQ_ENABLE`` bit 3
+  (interface note, Interrupts). ``irq`` stays a ``pclk`` register and the OR of the enabled bits.
+- The ``pclk`` scan chain (chain 11) is two flip-flops longer, 591 in place of 589, and the block holds 13,517
+  scan flip-flops. The new flip-flops sit ahead of ``u_apb_regs.pass_interval_p[9]`` in that chain.
+- Outline, pins, pin order, supply pins and the abstract are those of release 1.0, which ``make views`` checks.
+
+Every 1.0 cell keeps its place, so the changed logic stands in sites that fill held, and the base layers
+differ from 1.0. Unless a row says otherwise, the figures below are those of release 1.0.
+
 Outline and orientation
 -----------------------
 
@@ -574,13 +588,13 @@ The block has 13 scan chains, each in one clock domain, stitched by location aft
    * - 11
      - ``scan_in[11]``, ``scan_out[11]``
      - ``pclk``
-     - 589
+     - 591 (589 in release 1.0)
    * - 12
      - ``scan_in[12]``, ``scan_out[12]``
      - ``bus_clk``
      - 246
 
-The 13,515 flip-flops are shifted in mode ``shift``:
+The 13,517 flip-flops (13,515 in release 1.0) are shifted in mode ``shift``:
 
 - ``test_mode`` and ``scan_en`` are 1. In mission mode the chip holds both at 0, since mode ``func`` was signed off
   only with both low.

@@ -362,3 +362,28 @@ Changes after the freeze:
   same cycle counts and mutant survivors, and the comparison passes in run signoff-packed. Synthesis then gives
   60,196 cells, and the 46% outline becomes 5,135.44 x 1,283.84 um, a die of 6,593,083 um2, with a core of
   5,115.20 x 1,262.08 um.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the pass-completed interrupt (interface note, Interrupts) after the layout of release 1.0 was
+handed over, so it is made as an ECO on that routed database and the 1.0 RTL, constraints, flow scripts and
+sign-off configuration stay as they are.
+
+- The RTL and testbench changes are patches in ``eco/``. ``make eco`` applies them to a copy of the sources in the
+  build folder and synthesizes the copy with the 1.0 synthesis script.
+- The changed registers are named in ``flow/eco.mk``: ``irq_enable[3]`` and ``irq_status[3]`` (new), ``irq`` and
+  ``prdata[3]``. We name them from the patch because flat synthesis remaps the whole netlist after any change, so
+  the two netlists can't be compared structure by structure. Both equivalence checks of the result fail if the
+  list leaves out a register.
+- ``flow/eco_cones.py`` takes each changed register's fan-in cone from the patched netlist back to registers and
+  ports. A net is reused from the 1.0 layout where the layout's own netlist has the same structure, with buffers and
+  inverter pairs seen through, and clocks and resets come from registers that the patch leaves alone.
+- ``flow/eco.tcl`` places each new cell in the fill nearest its drivers and loads, one site clear of its
+  neighbours, removing fill only where it stands. The new flip-flops are scan flip-flops on the nearest pclk leaf,
+  reset and scan enable nets, and join the pclk chain at the link nearest them. Repair runs with every 1.0 cell and
+  every untouched 1.0 net held, so it can only buffer the new nets, and hold is checked on the new pins alone. The
+  touched nets are routed again incrementally, and every other wire stays.
+- ``signoff/dronne_ais_eco.toml`` signs the result off against the same locked limits, with a frozen table that holds
+  placement, pins, pin order, outline and clock tree to the 1.0 final layout, and goals of no cell moved, resized
+  or removed and at most 239 cells added.

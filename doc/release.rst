@@ -1,12 +1,42 @@
-Dronne-AIS release 1.0
-======================
+Dronne-AIS releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the pass-completed interrupt, ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3 (interface note,
+Interrupts), as a functional ECO on the routed database of release 1.0. ``rtl/``, ``constraints/``, the flow
+scripts of 1.0 and ``signoff/dronne_ais.toml`` are unchanged, so ``make`` rebuilds the 1.0 database first. The
+change stands in ``eco/`` as patches of the RTL and the testbench. ``make eco`` applies them to a copy of the sources
+in the build folder, synthesizes the copy, and brings the changed registers' logic into the 1.0 database
+(``flow/eco_cones.py``, ``flow/eco.tcl``). The reference model covers no register, so it has no patch. No crossing
+was added, since the bit is taken from the core counter snapshot that ``PASS_COUNT`` already uses.
+
+What changed in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 238 cells were added: 189 of the changed registers' fan-in cones as the patched synthesis gives them, the two new
+  flip-flops as scan flip-flops, and 47 buffers that slew repair added on the new nets. No 1.0 cell was moved,
+  resized or removed. Two 1.0 cells of the old ``irq`` and read data cones lost their loads and stay in place.
+- The new cells stand in sites that fill held, nearest their drivers and loads in the APB logic. 345 fill cells were
+  removed where they stand, and 518 smaller ones fill what they left beside them.
+- 357 nets were rerouted: the new nets and every released net that gained or lost a pin, the pclk leaf, reset and
+  scan enable nets among them. All other wires are those of 1.0.
+- The two new flip-flops join the pclk scan chain, which grows from 589 to 591.
+
+The 1.0 layout has no spare cells, so this ECO changes the base layers while every 1.0 cell keeps its place. A later
+metal-only change would need spare cells placed in the base layers first (a few of each common gate and some scan
+flip-flops, inputs tied, near each unit), or the two unloaded cells above, which are too few to serve.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``dronne_ais`` is tagged ``v1.0``. It is the block as signed off by run signoff-west (flow and RTL
 of commit a0ae9ef) and by the sign-off command's release run release-1.0 on the same build, both SIGNOFF PASS, with
 every own check passing and nothing pending.
 
 What is delivered
------------------
+~~~~~~~~~~~~~~~~~
 
 - RTL (``rtl/``), frozen at commit 104e264 with one later change for the register comparison (264d5fd).
 - Constraints of the functional and shift modes (``constraints/``).
@@ -17,7 +47,7 @@ What is delivered
   restart results*).
 
 Changes since run signoff-balance
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The logic stands at the west edge of the strip and the SRAMs directly east of it, so the core clock's far sinks
   are 0.95 mm nearer its pin. dsp_clk insertion is 3.243 ns against 3.5 ns (4.019 ns before).
@@ -27,7 +57,7 @@ Changes since run signoff-balance
   rebuild.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - SRAM timing, power and IR drop rest on the kit's typical-only SRAM views and are estimates. The timing models
   carry no OCV derate, uncertainty or path exception, which the chip's constraints must bring.

@@ -219,3 +219,26 @@ DRC with the results of the sign-off's DRC decks.
      - DRC 3 of 3, LVS 11 of 11
      - 927,691
      - release-1.0.rst
+   * - eco-first (three layouts)
+     - ad77519 and the commits before it, on the 1.0 database of 660ad61
+     - ECO on the routed 1.0 database, flow's reports and equivalence, no sign-off
+     - 238 added to 1.0 in the last (189 cone cells, 2 flip-flops, 47 buffers)
+     - -0.641, +0.951, +0.731 (pclk, flow's extraction)
+     - 0 in the last
+     - +0.148 (ff_n40C_1v95, flow's extraction)
+     - incremental only, not read
+     - 0 router violations
+     - not read
+     - eco-first.rst
+   * - signoff-1.1-first
+     - ad77519
+     - routed GDS of 1.0 and of the ECO, whole sign-off of both (1.0 SIGNOFF PASS; ECO failed parasitics,
+       electrical, power and IR, then stopped by the out-of-memory killer)
+     - 1.0: 75,486 placed; ECO: 238 added
+     - 1.0: +0.488; ECO: not read
+     - 0
+     - 1.0: +0.073 (ff_n40C_1v95, shift removal)
+     - 697 (1.0)
+     - 1.0: DRC 3 of 3, LVS 11 of 11; ECO: LVS 11 of 11, DRC not reached
+     - 1.0: 927,691
+     - signoff-1.1-first.rst
