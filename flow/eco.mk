@@ -10,7 +10,7 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # and read data bit 3. The equivalence checks of the result find any that this list leaves out.
 ECO_REGISTERS := 'u_apb_regs.irq_enable[[]3]*' 'u_apb_regs.irq_status[[]3]*' 'u_apb_regs.irq$$*' 'u_apb_regs.prdata[[]3]*'
 
-.PHONY: eco-sources eco-synth eco eco-gds eco-signoff eco-equivalence
+.PHONY: eco-sources eco-synth eco eco-gds eco-signoff eco-equivalence eco-picture
 
 eco-sources: $(ECO)/src/design.json
 eco-synth: $(ECO)/synth/netlist.v
@@ -76,3 +76,13 @@ $(ECO)/equivalence/pass: RTL_FILES = $(ECO_RTL_FILES)
 $(ECO)/equivalence/pass: $(ECO)/final/final.def $(EQUIVALENCE_INPUTS)
 	$(call equivalence,$(BUILD_REAL)/eco/equivalence,$(ECO)/final/final.v,$(ECO)/synth/stages)
 	touch $@
+
+# PICTURE
+eco-picture: $(ECO)/picture/layout.png
+
+# The routed ECO layout as the 1.0 picture is drawn, rewritten with a palette to keep the file small.
+$(ECO)/picture/layout.png: $(ECO)/final/final.def flow/picture.tcl flow/png_palette.py
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) PICTURE_DEF=$< PICTURE_PNG=$(@D)/layout_rgba.png \
+		openroad -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+	python3 flow/png_palette.py $(@D)/layout_rgba.png $@
