@@ -15,14 +15,37 @@ was added, since the bit is taken from the core counter snapshot that ``PASS_COU
 What changed in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- 238 cells were added: 189 of the changed registers' fan-in cones as the patched synthesis gives them, the two new
-  flip-flops as scan flip-flops, and 47 buffers that slew repair added on the new nets. No 1.0 cell was moved,
+- 239 cells were added: 189 of the changed registers' fan-in cones as the patched synthesis gives them, the two new
+  flip-flops as scan flip-flops, and 48 buffers that slew repair added on the new nets. No 1.0 cell was moved,
   resized or removed. Two 1.0 cells of the old ``irq`` and read data cones lost their loads and stay in place.
-- The new cells stand in sites that fill held, nearest their drivers and loads in the APB logic. 345 fill cells were
-  removed where they stand, and 518 smaller ones fill what they left beside them.
-- 357 nets were rerouted: the new nets and every released net that gained or lost a pin, the pclk leaf, reset and
-  scan enable nets among them. All other wires are those of 1.0.
+- The new cells stand in sites that fill held, nearest their drivers and loads in the APB logic. 346 fill cells were
+  removed where they stand, and 523 smaller ones fill what they left beside them.
+- 445 nets were rerouted, as the sign-off's frozen check counts them: the new nets and every released net that
+  gained or lost a pin, the pclk leaf, reset and scan enable nets among them. All other wires are those of 1.0.
 - The two new flip-flops join the pclk scan chain, which grows from 589 to 591.
+
+Sign-off
+~~~~~~~~
+
+Run signoff-1.1 (commit 5b45afa, 97 minutes from a clean checkout) gives SIGNOFF PASS for release 1.0 and for the
+ECO configuration, and every own check passes on both layouts. The sign-off's release run on the ECO configuration
+has not been made yet, so release 1.1 is not tagged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup at ss, func and shift
+     - +0.488 ns, +6.939 ns
+     - +0.488 ns, +6.861 ns
+   * - hold at ff, func and shift
+     - +0.121 ns, +0.073 ns
+     - +0.120 ns, +0.075 ns
+   * - static IR drop, power at tt
+     - 0.44% (7.88 mV), 170.69 mW
+     - 0.44% (7.88 mV), 170.71 mW
 
 The 1.0 layout has no spare cells, so this ECO changes the base layers while every 1.0 cell keeps its place. A later
 metal-only change would need spare cells placed in the base layers first (a few of each common gate and some scan

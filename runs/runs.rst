@@ -242,3 +242,14 @@ DRC with the results of the sign-off's DRC decks.
      - 1.0: DRC 3 of 3, LVS 11 of 11; ECO: LVS 11 of 11, DRC not reached
      - 1.0: 927,691
      - signoff-1.1-first.rst
+   * - signoff-1.1
+     - 5b45afa
+     - routed GDS of 1.0 and of the ECO, whole sign-off of both (SIGNOFF PASS for both)
+     - 1.0: 75,486 placed; ECO: 75,725 placed, 239 added
+     - +0.488 (both)
+     - 0
+     - +0.073 (1.0), +0.075 (ECO) (ff_n40C_1v95, shift removal)
+     - 697 (1.0); ECO incremental
+     - 0 router violations; DRC 3 of 3, LVS 11 of 11 (both)
+     - 927,691 (1.0), 929,102 (ECO)
+     - signoff-1.1.rst

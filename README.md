@@ -7,46 +7,48 @@ the CRC, sends good messages on AXI4-Stream, and subtracts every decoded burst f
 bursts under it are found in the same pass. The core runs at 82 MHz; capture, APB and stream have clocks of their
 own, and the core, capture and stream domains can be stopped and reset on their own.
 
-![Routed layout of the whole sign-off run signoff-west](runs/layout.png)
+![Routed layout of release 1.1, run signoff-1.1](runs/layout.png)
 
-The block is signed off. The whole run signoff-west (`runs/signoff-west.rst`), `make signoff` from a clean
-checkout of commit a0ae9ef with an empty build folder, ends in **SIGNOFF PASS** in both modes and at every corner,
-and every own check passes, so `signoff/pending` is empty. Release 1.0 is tagged `v1.0`; its design, flow,
-constraints and sign-off files are those of a0ae9ef, and `doc/release.rst` gives the release notes. The sign-off's release run on the
-same build (`runs/release-1.0.rst`) gives SIGNOFF PASS with 29 checks, the record check among them. The RTL is frozen at commit 104e264, with one later change for the sign-off's
-register comparison (commit 264d5fd; see the plan's RTL freeze section). The 46% outline is 5,135.44 x 1,283.84 um,
-6,593,083 um2.
+Release 1.1 adds a pass-completed interrupt as an ECO on the routed database of release 1.0 (`doc/release.rst`,
+`runs/eco-first.rst`). The whole run signoff-1.1 (`runs/signoff-1.1.rst`), `make signoff` from a clean checkout of
+commit 5b45afa with an empty build folder, rebuilds release 1.0 and signs it off, then builds the ECO and signs it
+off with its own configuration (`signoff/dronne_ais_eco.toml`). Both configurations give **SIGNOFF PASS** (29 checks for release 1.0, 30 for the ECO, the frozen check among them), and every own check passes on both layouts, so `signoff/pending` is empty. The sign-off's release run on the ECO configuration has not been made yet, so release 1.1 is not tagged. Release 1.0 is tagged `v1.0`, on commit
+660ad61. The 46% outline is 5,135.44 x 1,283.84 um, 6,593,083 um2, and the ECO keeps it, with every pin and every
+1.0 cell in place.
 
 ## Targets and results
 
-Figures from run signoff-west (flow and RTL of commit a0ae9ef) unless a row names another run; the runs, their
-commits and their records are in `runs/`. SRAM timing and power rest on the kit's typical-only SRAM views and are
-estimates.
+Figures of the ECO configuration in run signoff-1.1 (commit 5b45afa) unless a row names another run; the runs,
+their commits and their records are in `runs/`. SRAM timing and power rest on the kit's typical-only SRAM views and
+are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| dsp_clk setup at ss_100C_1v60, func | 12.195 ns, 3% uncertainty, 5% OCV | +0.488 ns | sign-off |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.121 ns in func, +0.073 ns in shift | sign-off |
-| smp_clk, pclk, bus_clk, shift mode at 20 MHz | met | all met (48 of 48 slack items; shift setup +6.939 ns) | sign-off |
-| recovery and removal on every reset pin, both modes | met | met (worst removal +0.073 ns at ff, presetn in shift) | sign-off |
+| dsp_clk setup at ss_100C_1v60, func | 12.195 ns, 3% uncertainty, 5% OCV | +0.488 ns (+0.488 ns in release 1.0) | sign-off |
+| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.120 ns in func, +0.075 ns in shift | sign-off |
+| smp_clk, pclk, bus_clk, shift mode at 20 MHz | met | all met (48 of 48 slack items; shift setup +6.861 ns) | sign-off |
+| recovery and removal on every reset pin, both modes | met | met (included in the slack items above) | sign-off |
 | dsp_clk skew | 0.6 ns | 0.293 ns | own clock-tree check |
-| dsp_clk insertion delay | 3.5 ns | 3.243 ns (4.019 ns in run signoff-balance, before the west floorplan) | own clock-tree check |
-| other clocks skew and insertion | 0.8 ns and 4 ns | at most 0.078 ns and 2.675 ns | own clock-tree check |
-| clock pin slew at tt | 150 ps | 125 ps | sign-off |
-| outline and utilization | 4:1, 46% | 4.000, 45.94% at the floorplan (47.86% routed) | own outline check |
+| dsp_clk insertion delay | 3.5 ns | 3.243 ns | own clock-tree check |
+| other clocks skew and insertion | 0.8 ns and 4 ns | at most 0.078 ns and 2.675 ns (pclk 0.030 and 1.653 ns, 591 sinks) | own clock-tree check |
+| outline and utilization | 4:1, 46% | 4.000, 45.94% at the floorplan (47.88% routed) | own outline check |
 | die area | at most 6,593,100 um2 | 6,593,083 um2 | sign-off goals |
 | static IR drop | 3% per rail | 0.44% (7.88 mV), at 171 mW | sign-off |
 | routing, DRC, LVS, antennas | clean | 0 router violations, DRC 3 of 3 and LVS 11 of 11 items pass, 0 antenna violations | sign-off |
 | clock-domain crossings | every crossing listed with its structure | 12 of 12 items pass | sign-off |
-| size | about 37,000 cells (estimate) | 60,196 synthesized at 8 lanes, the fewest that the specification allows (Sizes and margins) | sign-off |
+| ECO: 1.0 cells moved, resized, removed | none (goals of the ECO's configuration) | 0 moved, 0 resized, 0 removed; placement, pins, pin order, outline and clock tree unchanged but the two new sinks | sign-off frozen check |
+| ECO: cells added | at most 239 (patch cones 189, two flip-flops, 48 repair buffers) | 239; 445 nets rerouted | sign-off frozen check |
+| ECO: abstract against 1.0 | equal outline and pins | outline and 187 pins equal | own abstract comparison (`make views`) |
+| pass interrupt latency | bit 3 within 9, irq within 10 pclk cycles of STATUS bit 4 falling | at most 3 and 4 cycles (measured with a one-cycle uncertainty) | bench apb and reset_alone runs |
+| size | about 37,000 cells (estimate) | 60,196 synthesized in release 1.0 at 8 lanes, the fewest that the specification allows (Sizes and margins) | sign-off |
 | pass time | pass_cycles at most 1.10 x (49,152 + 1,500 x bursts) | 65,383 cycles for 40 bursts, ratio 0.60 | bench workload run |
 | reset and restart run | under 50,000 core cycles, nothing lost or repeated | 45,539 core cycles, 200 resets of each domain, passing | bench resets run |
 | core leaves reset | within 4 dsp_clk cycles | on the 3rd edge, running or stopped | own reset-release check |
-| scan shift | every chain | 13 chains, 13,515 flip-flops, each at its length | own scan shift check |
+| scan shift | every chain | 13 chains, 13,517 flip-flops, each at its length (pclk chain 591) | own scan shift check |
 | no unknown control output after reset | none | none of 8 in 1,516 checks | own four-state check |
-| sign-off register comparison with the RTL (`rtl`) | every register and macro input matches | passes, 7 of 7 items | sign-off |
-| mutants | 85% over all modules, 70% in the control set | 93% (28 of 30), 85% (17 of 20) | sign-off |
-| coverage | 90% of lines and branches | 98.6% and 96.7% | sign-off |
+| sign-off register comparison with the patched RTL (`rtl`) | every register and macro input matches | passes, 7 of 7 items | sign-off |
+| mutants | 85% over all modules, 70% in the control set | 93% (28 of 30), 85% (17 of 20); no survivor in the new logic | sign-off |
+| coverage | 90% of lines and branches | 99.0% and 96.8% | sign-off |
 
 ## State
 
@@ -59,12 +61,24 @@ estimates.
 - Own checks in `checks/`: scan shift through every chain, four-state reset check, core reset release, outline and
   utilization, clock skew and insertion, and a report of every clock's arrivals at ss, tt and ff
   (`make report-clocks`).
-- Hand-off views: `make views` builds the GDS, a LEF abstract, timing models at ss, tt and ff, the netlist with and
+- The release 1.1 ECO: patches of the RTL and testbench in `eco/`, the ECO's make targets and scripts
+  (`flow/eco.mk`, `flow/eco_cones.py`, `flow/eco.tcl`), and its sign-off configuration with a frozen table
+  (`signoff/dronne_ais_eco.toml`). The plan's Release 1.1 ECO section gives the method.
+- Hand-off views: `make views` builds, from the ECO's layout, the GDS, a LEF abstract, timing models at ss, tt and ff, the netlist with and
   without supplies, SPEF of the max, nom and min extractions and the SDC of both modes into `build/handoff/`, and
   reads each one back. `doc/integration.rst` is the note for the chip's owner, and `doc/reset_results.rst` gives
   the reset and restart results.
 
 Weaknesses that no limit fails:
+
+- The ECO names its changed registers from the RTL patch rather than finding them, since flat synthesis remaps the
+  whole netlist; the equivalence checks would catch a register left out. It reuses few 1.0 nets, because the
+  release's repair restructured them, so it adds 189 cone cells where a hand-made patch would need far fewer, and
+  48 slew buffers. Two 1.0 cells of the old `irq` and read data cones are left without loads.
+- The 1.0 layout has no spare cells, so the ECO changes the base layers; a metal-only change would need spares first.
+- The bench times the interrupt from STATUS bit 4, which it can read only every second pclk cycle, so a latency one
+  cycle over its bound is caught only in some read phases. No test stops the core inside a pass and then checks bit
+  3, and a pass that completes while `presetn` is low is not tested.
 
 - The design is 60,196 cells after synthesis against the customer's estimate of 37,000, because a correlator lane
   costs about 3,260 cells against the planned 1,100 (`runs/first-synthesis.rst`). The locked limits give
@@ -98,10 +112,11 @@ It installs what it uses and runs the model tests (`python3 -m pytest -q tests`)
 command's lock, design, bench, coverage and mutant checks
 (`signoff run signoff/dronne_ais.toml --only lock,design,bench,coverage,mutants -j 8`) and the flow through global
 placement with its checks, the early sign-off of the placed design and the equivalence proof
-(`make -k BUILD=build THREADS=6 synth floorplan place check-floorplan early equivalence`). On a clean clone of
-commit 7775662 with an empty HOME it took 606 s: the sign-off groups 596 s and the flow 384 s, side by side.
-`make signoff` rebuilds the whole block to GDS, runs every sign-off check, records its figures in
-`runs/signoff.csv` and runs the own checks (38 minutes on 8 threads in run signoff-west).
+(`make -k BUILD=build THREADS=6 synth floorplan place check-floorplan early equivalence`), then applies the ECO's
+patches (`make BUILD=build eco-sources`) and runs the ECO configuration's lock, design and bench groups
+(`signoff run signoff/dronne_ais_eco.toml --only lock,design,bench -j 8`). On a clean clone of commit 5b45afa with an empty HOME it took 708 s, 6 steps passed.
+`make signoff` rebuilds the whole block to GDS, runs every sign-off check and the own checks, then builds the ECO
+and does the same for it, recording both configurations' figures in `runs/signoff.csv` (97 minutes on 8 threads in run signoff-1.1).
 
 ## Tools
 
