@@ -28,8 +28,10 @@ Sign-off
 ~~~~~~~~
 
 Run signoff-1.1 (commit 5b45afa, 97 minutes from a clean checkout) gives SIGNOFF PASS for release 1.0 and for the
-ECO configuration, and every own check passes on both layouts. The sign-off's release run on the ECO configuration
-has not been made yet, so release 1.1 is not tagged.
+ECO configuration, and every own check passes on both layouts. The sign-off's release run on the ECO configuration,
+release-1.1 (a clean checkout of commit edf2581 on the build of signoff-1.1, 46 minutes), gives SIGNOFF PASS with
+31 checks, the frozen, goals and record checks among them, and the same figures as the whole run. Release 1.1 is
+tagged ``v1.1``, on the commit that adds the release run's record.
 
 .. list-table::
    :header-rows: 1

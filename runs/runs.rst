@@ -253,3 +253,14 @@ DRC with the results of the sign-off's DRC decks.
      - 0 router violations; DRC 3 of 3, LVS 11 of 11 (both)
      - 927,691 (1.0), 929,102 (ECO)
      - signoff-1.1.rst
+   * - release-1.1
+     - edf2581 on the build of signoff-1.1
+     - release run of the sign-off command on the ECO configuration (SIGNOFF PASS, record compared)
+     - same layout
+     - +0.488
+     - 0
+     - +0.075 (ff_n40C_1v95, shift removal)
+     - same layout
+     - DRC 3 of 3, LVS 11 of 11
+     - 929,102
+     - release-1.1.rst

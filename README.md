@@ -12,9 +12,13 @@ own, and the core, capture and stream domains can be stopped and reset on their 
 Release 1.1 adds a pass-completed interrupt as an ECO on the routed database of release 1.0 (`doc/release.rst`,
 `runs/eco-first.rst`). The whole run signoff-1.1 (`runs/signoff-1.1.rst`), `make signoff` from a clean checkout of
 commit 5b45afa with an empty build folder, rebuilds release 1.0 and signs it off, then builds the ECO and signs it
-off with its own configuration (`signoff/dronne_ais_eco.toml`). Both configurations give **SIGNOFF PASS** (29 checks for release 1.0, 30 for the ECO, the frozen check among them), and every own check passes on both layouts, so `signoff/pending` is empty. The sign-off's release run on the ECO configuration has not been made yet, so release 1.1 is not tagged. Release 1.0 is tagged `v1.0`, on commit
-660ad61. The 46% outline is 5,135.44 x 1,283.84 um, 6,593,083 um2, and the ECO keeps it, with every pin and every
-1.0 cell in place.
+off with its own configuration (`signoff/dronne_ais_eco.toml`). Both configurations give **SIGNOFF PASS** (29 checks
+for release 1.0, 30 for the ECO, the frozen check among them), and every own check passes on both layouts, so
+`signoff/pending` is empty. The sign-off's release run on the ECO configuration, release-1.1
+(`runs/release-1.1.rst`, a clean checkout of commit edf2581 on that build), gives **SIGNOFF PASS** with 31 checks,
+the record check among them. Release 1.1 is tagged `v1.1`, on the commit that adds that record. Release 1.0 is
+tagged `v1.0`, on commit 660ad61. The 46% outline is 5,135.44 x 1,283.84 um, 6,593,083 um2, and the ECO keeps it,
+with every pin and every 1.0 cell in place.
 
 ## Targets and results
 
