@@ -92,7 +92,7 @@ index dd1fe0c..2cfaebb 100644
    // ACKNOWLEDGE BOUNDS IN NS
    // The core bound is the specification's. Capture and stream have no stated bound, so we allow the handshake's own
 diff --git a/tb/dronne_ais_tests.sv b/tb/dronne_ais_tests.sv
-index a50a1e5..6f54fad 100644
+index a50a1e5..8beec3d 100644
 --- a/tb/dronne_ais_tests.sv
 +++ b/tb/dronne_ais_tests.sv
 @@ -213,6 +213,7 @@ module dronne_ais_tests;
@@ -103,7 +103,7 @@ index a50a1e5..6f54fad 100644
      total = errors + dronne_ais_tb.u_apb.errors + dronne_ais_tb.u_stream.errors + dronne_ais_tb.u_sequencer.errors;
      $display("BENCH NOTE resets core %0d capture %0d APB %0d stream %0d, stops core %0d capture %0d stream %0d",
               dronne_ais_tb.u_sequencer.reset_count[CORE], dronne_ais_tb.u_sequencer.reset_count[CAPTURE],
-@@ -1294,6 +1295,236 @@ module dronne_ais_tests;
+@@ -1294,6 +1295,382 @@ module dronne_ais_tests;
      dronne_ais_tb.u_samples.paused = 0;
    endtask
  
@@ -159,15 +159,22 @@ index a50a1e5..6f54fad 100644
 +    end
 +  endtask
 +
-+  // Times the end of one pass with bit 3 clear and enabled beforehand. STATUS is read at every second edge, so its
-+  // bit 4 fell at the edge of the first read that shows it low or at the edge before. Latencies are counted from the
-+  // earlier edge and may be one cycle over, so only a latency that is over the bound even from the later edge fails.
++  // Times the end of one pass with bit 3 clear and enabled beforehand. STATUS is read at every second edge, and a
++  // read whose access phase opens at edge N shows the level left by edge N-1, so bit 4 fell at edge N-2 or N-1.
++  // Latencies are counted from N-1 and may be one cycle short, so a latency over the bound from that edge fails.
++  // Every second timed pass starts polling one edge later, so that over the passes the fall meets both read phases
++  // and a latency one cycle over the bound is caught whichever phase its pass falls in. The seed's parity sets the
++  // delay of a run's first timed pass, so runs with one timed pass differ too.
++  int timed_passes = 0;
++  int timed_offset [2] = '{0, 0};       // passes timed with polling delayed by 0 and 1 edge
++
 +  task automatic measure_pass_end(input string where, input logic [31:0] passes, input bit end_run,
 +                                  output longint fall_edge, output longint set_edge);
 +    logic [31:0] data;
 +    logic [31:0] now;
 +    bit found;
 +    int reads;
++    int offset;
 +    longint read_edge;
 +    int status_latency;
 +    int irq_latency;
@@ -183,6 +190,12 @@ index a50a1e5..6f54fad 100644
 +    if (end_run) begin
 +      write_register(CTRL, 32'h0);
 +    end
++    offset = (timed_passes + seed) % 2;
++    timed_passes++;
++    timed_offset[offset]++;
++    if (offset == 1) begin
++      wait_pclk(1);
++    end
 +    dronne_ais_tb.u_apb.poll(STATUS, STATUS_PASS_ACTIVE, 1'b0, 200_000, data, found, reads);
 +    if (!found || reads < 2) begin
 +      fail($sformatf("%s: the end of the pass was not seen (%0d reads)", where, reads));
@@ -191,6 +204,7 @@ index a50a1e5..6f54fad 100644
 +    fall_edge = dronne_ais_tb.u_apb.access_edge - 1;
 +
 +    // Bit 3 and irq
++    // A first read that shows bit 3 set at edge R was set at R-1 or before, and at R-2 or R-1 after a clear read.
 +    dronne_ais_tb.u_apb.poll(IRQ_STATUS, IRQ_PASS, 1'b1, 24, data, found, reads);
 +    read_edge = dronne_ais_tb.u_apb.access_edge;
 +    if (!found) begin
@@ -204,22 +218,22 @@ index a50a1e5..6f54fad 100644
 +      return;
 +    end
 +    set_edge = irq_high_edge - 1;
-+    if (set_edge > read_edge || (reads > 1 && set_edge <= read_edge - 2)) begin
++    if (set_edge > read_edge - 1 || (reads > 1 && set_edge < read_edge - 2)) begin
 +      fail($sformatf("%s: irq rose at edge %0d, IRQ_STATUS bit 3 first read set at edge %0d after %0d reads", where,
 +                     irq_high_edge, read_edge, reads));
 +    end
 +    status_latency = int'(set_edge - fall_edge);
 +    irq_latency = int'(irq_high_edge - fall_edge);
-+    if (status_latency - 1 > PASS_STATUS_BOUND) begin
++    if (status_latency > PASS_STATUS_BOUND) begin
 +      fail($sformatf("%s: IRQ_STATUS bit 3 set %0d to %0d cycles after STATUS bit 4 fell, bound %0d", where,
-+                     status_latency - 1, status_latency, PASS_STATUS_BOUND));
++                     status_latency, status_latency + 1, PASS_STATUS_BOUND));
 +    end
-+    if (irq_latency - 1 > PASS_IRQ_BOUND) begin
-+      fail($sformatf("%s: irq rose %0d to %0d cycles after STATUS bit 4 fell, bound %0d", where, irq_latency - 1,
-+                     irq_latency, PASS_IRQ_BOUND));
++    if (irq_latency > PASS_IRQ_BOUND) begin
++      fail($sformatf("%s: irq rose %0d to %0d cycles after STATUS bit 4 fell, bound %0d", where, irq_latency,
++                     irq_latency + 1, PASS_IRQ_BOUND));
 +    end
-+    note($sformatf("%s: STATUS bit 4 fell at edge %0d or %0d, bit 3 set at %0d, irq rose at %0d", where, fall_edge,
-+                   fall_edge + 1, set_edge, irq_high_edge));
++    note($sformatf("%s: STATUS bit 4 fell at edge %0d or %0d (polling delay %0d), bit 3 set at %0d, irq rose at %0d",
++                   where, fall_edge - 1, fall_edge, offset, set_edge, irq_high_edge));
 +    if (status_latency > worst_status_latency) begin
 +      worst_status_latency = status_latency;
 +    end
@@ -327,10 +341,142 @@ index a50a1e5..6f54fad 100644
 +    check_pass_bit_clears("clearing sweep");
 +  endtask
 +
++  // APB RESET ACROSS A PASS END
++  // Short passes over channel A samples alone are timed with PASS_CYCLES from the edge at which PASS_START takes
++  // effect. presetn is then released at each dsp_clk cycle around a pass end, and in later rounds falls at the end,
++  // while the snapshot takes the new count, or 14 pclk cycles after it, when bit 3 must already be set. presetn
++  // clears bit 3 and PASS_COUNT together, and the core's counters start again two dsp_clk edges after it rises, so a
++  // release more than four cycles before the end must count the completion and one at the end or later must lose
++  // it. Once a snapshot has arrived, bit 3 must be set exactly when PASS_COUNT reads 1, and PASS_COUNT may read only
++  // 0 or 1.
++  localparam int SHORT_PASS_SAMPLES = 136;
++  localparam real PASS_END_DELAY = 4.5;  // dsp_clk cycles from the PASS_START edge to the pass end, beyond PASS_CYCLES
++
++  task automatic apb_reset_across_pass_end();
++    logic [31:0] passes;
++    logic [31:0] now;
++    logic [31:0] cycles;
++    logic [31:0] status;
++    logic [31:0] interrupts;
++    longint start_edge;
++    longint fall_edge;
++    longint set_edge;
++    realtime start_time;
++    realtime pass_length;
++    realtime edge_time;
++    real length;
++    real position;
++    string edge_name;
++    bit pending;
++    int counted;
++    int lost;
++    int pending_resets;
++
++    // Channel A samples in the flushed buffer, so that a pass sweeps a few offsets of one channel
++    dronne_ais_tb.u_sequencer.reset_pulse(CORE, DSP_RESET_MIN);
++    wait_pclk(16);
++    dronne_ais_tb.u_samples.channel_filter = 0;
++    dronne_ais_tb.u_samples.rate_percent = 100;
++    dronne_ais_tb.u_samples.mode = SOURCE_RANDOM;
++    wait_smp(SHORT_PASS_SAMPLES);
++    dronne_ais_tb.u_samples.pause_and_settle();
++    dronne_ais_tb.u_samples.mode = SOURCE_OFF;
++    dronne_ais_tb.u_samples.channel_filter = -1;
++    dronne_ais_tb.u_samples.paused = 0;
++    wait_dsp(200);
++
++    // Pass length, with the pass ends timed as well
++    write_register(CORR_THRESHOLD, 32'h3_FFFF);
++    write_register(IRQ_ENABLE, 32'h8);
++    for (int index = 0; index < 4; index++) begin
++      clear_pass_bit();
++      read_register(PASS_COUNT, passes);
++      start_pass(start_edge);
++      measure_pass_end("short pass", passes, 0, fall_edge, set_edge);
++    end
++    read_register(PASS_CYCLES, cycles);
++    pass_length = (real'(cycles) + PASS_END_DELAY) * DSP_PERIOD;
++    if (pass_length < APB_RESET_MIN + 40.0 * DSP_PERIOD) begin
++      fail($sformatf("short pass of %0d cycles, too short to hold presetn inside it", cycles));
++      return;
++    end
++
++    // presetn released, then falling, across the pass end
++    counted = 0;
++    lost = 0;
++    pending_resets = 0;
++    for (int round = 0; round < 14; round++) begin
++      write_register(CORR_THRESHOLD, 32'h3_FFFF);
++      write_register(IRQ_ENABLE, 32'h8);
++      clear_pass_bit();
++      start_pass(start_edge);
++      start_time = $realtime - 1.0;
++      length = random_real(APB_RESET_MIN, APB_RESET_MIN + 40.0);
++      if (round < 8) begin
++        edge_name = "released";
++        position = (real'(round - 6) + random_real(0.0, 1.0)) * DSP_PERIOD;
++        edge_time = start_time + pass_length + position - length;
++      end else begin
++        edge_name = "fell";
++        position = round < 11 ? real'(round - 9) * DSP_PERIOD : real'(6 * round - 64) * PCLK_PERIOD;
++        edge_time = start_time + pass_length + position;
++      end
++      #(edge_time - $realtime);
++      pending = irq_high_edge >= 0;
++      dronne_ais_tb.u_sequencer.drive_reset(APB, 0);
++      #(length);
++      dronne_ais_tb.u_sequencer.drive_reset(APB, 1);
++
++      // A snapshot after the release
++      wait_pclk(24);
++      read_register(STATUS, status);
++      read_register(PASS_COUNT, now);
++      read_register(IRQ_STATUS, interrupts);
++      if (status[STATUS_PASS_ACTIVE]) begin
++        fail($sformatf("APB reset round %0d: pass still active after presetn", round));
++      end
++      if (now > 1 || interrupts[IRQ_PASS] != (now != 0)) begin
++        fail($sformatf("presetn %s %0.1f ns from the pass end: PASS_COUNT %0d, IRQ_STATUS bit 3 %0d", edge_name,
++                       position, now, interrupts[IRQ_PASS]));
++      end
++      if (round < 2 && now == 0) begin
++        fail($sformatf("presetn released %0.1f ns from the pass end and the completion was not counted", position));
++      end
++      if ((round == 6 || round == 7) && now != 0) begin
++        fail($sformatf("presetn released %0.1f ns from the pass end and the completion was counted", position));
++      end
++      if (round >= 8 && now != 0) begin
++        fail($sformatf("presetn fell %0.1f ns from the pass end and PASS_COUNT reads %0d after it", position, now));
++      end
++      if (round < 8) begin
++        counted += now != 0;
++        lost += now == 0;
++      end else begin
++        pending_resets += pending;
++      end
++      write_register(IRQ_ENABLE, 32'h8);
++      wait_pclk(2);
++      if (dronne_ais_tb.irq !== interrupts[IRQ_PASS]) begin
++        fail($sformatf("irq %b after presetn with IRQ_STATUS bit 3 %0d enabled", dronne_ais_tb.irq,
++                       interrupts[IRQ_PASS]));
++      end
++    end
++    note($sformatf("presetn released across a pass end: completion counted %0d, lost %0d; presetn fell after bit 3 was set %0d of 6",
++                   counted, lost, pending_resets));
++    if (counted == 0 || lost == 0) begin
++      fail("no presetn release fell on both sides of the counter's first cycle");
++    end
++    if (pending_resets == 0) begin
++      fail("no presetn fell with bit 3 already set by the pass end");
++    end
++    write_register(IRQ_ENABLE, 32'h0);
++  endtask
++
 +  function automatic void report_pass_latency();
 +    if (worst_irq_latency > -1000) begin
-+      $display("pass irq latency %0d pclk", worst_irq_latency);
-+      $display("pass status latency %0d pclk", worst_status_latency);
++      $display("pass irq latency %0d to %0d pclk", worst_irq_latency, worst_irq_latency + 1);
++      $display("pass status latency %0d to %0d pclk", worst_status_latency, worst_status_latency + 1);
++      $display("pass ends timed %0d, polling delayed by one edge in %0d", timed_passes, timed_offset[1]);
 +    end
 +    if (worst_stop_latency > -1000) begin
 +      $display("pass status latency after a core stop %0d pclk", worst_stop_latency);
@@ -340,7 +486,7 @@ index a50a1e5..6f54fad 100644
    task automatic run_apb();
      logic [31:0] data;
      logic [31:0] status;
-@@ -1301,9 +1532,14 @@ module dronne_ais_tests;
+@@ -1301,9 +1678,14 @@ module dronne_ais_tests;
      logic [31:0] dropped;
      logic [31:0] written;
      logic [31:0] passes;
@@ -356,7 +502,7 @@ index a50a1e5..6f54fad 100644
      power_on();
  
      // Reset values
-@@ -1320,7 +1556,7 @@ module dronne_ais_tests;
+@@ -1320,7 +1702,7 @@ module dronne_ais_tests;
      check_read_write(CORR_SHIFT, 32'h7, "CORR_SHIFT");
      check_read_write(PASS_INTERVAL, 32'h7FF, "PASS_INTERVAL");
      check_read_write(SWEEP_SPAN, 32'h7FF, "SWEEP_SPAN");
@@ -365,7 +511,7 @@ index a50a1e5..6f54fad 100644
      write_register(PASS_INTERVAL, 32'h80);
      check_read_write(CTRL, 32'h1, "CTRL");
      write_register(CTRL, 32'h0);
-@@ -1468,9 +1704,13 @@ module dronne_ais_tests;
+@@ -1468,9 +1850,13 @@ module dronne_ais_tests;
      end
      read_register(PASS_COUNT, passes);
      write_register(SWEEP_SPAN, 32'h600);
@@ -379,7 +525,7 @@ index a50a1e5..6f54fad 100644
      wait_register_at_least(PASS_COUNT, passes + 1, 200_000.0, "pass on random samples", data);
      check_register(STATUS, 32'h0, 32'h10, "STATUS pass over");
      read_register(PASS_CYCLES, data);
-@@ -1491,6 +1731,38 @@ module dronne_ais_tests;
+@@ -1491,6 +1877,38 @@ module dronne_ais_tests;
  
      // Passes over an empty sample buffer end at once, so PASS_COUNT is taken past bit 8
      wait_pclk(400);
@@ -418,7 +564,7 @@ index a50a1e5..6f54fad 100644
      dronne_ais_tb.u_sequencer.reset_pulse(CORE, DSP_RESET_MIN);
      wait_pclk(16);
      read_register(PASS_COUNT, passes);
-@@ -1502,12 +1774,45 @@ module dronne_ais_tests;
+@@ -1502,12 +1920,48 @@ module dronne_ais_tests;
      check_register(PASS_COUNT, passes + 260, 32'hFFFF_FFFF, "PASS_COUNT after 260 passes over an empty buffer");
      check_empty_pass("after 260 passes");
  
@@ -461,10 +607,13 @@ index a50a1e5..6f54fad 100644
 +      fail("irq rose after an APB reset with no pass run since");
 +    end
 +    write_register(IRQ_ENABLE, 32'h0);
++
++    // APB reset across a pass end
++    apb_reset_across_pass_end();
    endtask
  
  
-@@ -1888,14 +2193,21 @@ module dronne_ais_tests;
+@@ -1888,14 +2342,21 @@ module dronne_ais_tests;
    endtask
  
    // presetn falls during an access, and the first access allowed after it is a read and then a write.
@@ -486,7 +635,7 @@ index a50a1e5..6f54fad 100644
      write_register(CORR_SHIFT, 32'h3);
      fork
        begin
-@@ -1928,6 +2240,15 @@ module dronne_ais_tests;
+@@ -1928,6 +2389,15 @@ module dronne_ais_tests;
      check_register(CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after the APB reset");
      wait_pclk(16);
      check_counters_zero($sformatf("APB reset alone %0d", round));
@@ -502,7 +651,7 @@ index a50a1e5..6f54fad 100644
      dronne_ais_tb.u_samples.paused = 0;
      set_ready(mode, 30);
    endtask
-@@ -1955,9 +2276,10 @@ module dronne_ais_tests;
+@@ -1955,9 +2425,10 @@ module dronne_ais_tests;
      int order [12];
      int swap;
      int other;
@@ -515,7 +664,7 @@ index a50a1e5..6f54fad 100644
      watchdog_ns = 700_000.0;
      power_on();
      set_ready(READY_LOW, 0);
-@@ -1967,7 +2289,11 @@ module dronne_ais_tests;
+@@ -1967,7 +2438,11 @@ module dronne_ais_tests;
        return;
      end
      configure_fast(span);
@@ -528,7 +677,7 @@ index a50a1e5..6f54fad 100644
      read_register(MSG_COMMITTED, committed);
      if (committed == 0) begin
        fail("no message decoded for the stream resets");
-@@ -2002,6 +2328,9 @@ module dronne_ais_tests;
+@@ -2002,6 +2477,9 @@ module dronne_ais_tests;
      if (dronne_ais_tb.u_stream.aborts == 0) begin
        fail("no stream reset cut a message, so the abort path went unchecked");
      end
@@ -538,7 +687,7 @@ index a50a1e5..6f54fad 100644
  
      // Capture resets at the full sample rate, each with a sample in the input register
      for (int round = 0; round < 12; round++) begin
-@@ -2731,6 +3060,92 @@ module dronne_ais_tests;
+@@ -2731,6 +3209,92 @@ module dronne_ais_tests;
                     dronne_ais_tb.u_stream.repeats_checked));
    endtask
  
@@ -631,7 +780,17 @@ index a50a1e5..6f54fad 100644
    // STOPS
    task automatic run_stops();
      int skipped;
-@@ -2752,6 +3167,9 @@ module dronne_ais_tests;
+@@ -2747,11 +3311,19 @@ module dronne_ais_tests;
+     logic [31:0] written;
+     logic [31:0] later;
+     logic [31:0] status;
++    logic [31:0] interrupts;
++    logic [31:0] stopped_interrupts;
++    longint fall_edge;
++    longint set_edge;
++    int active_stops;
+     int stops;
+     watchdog_ns = 2_000_000.0;
      power_on();
      set_ready(READY_RANDOM, 50);
  
@@ -641,3 +800,64 @@ index a50a1e5..6f54fad 100644
      // Stream stopped before any message exists, so messages wait behind the closed gate
      stop_domain(STREAM, acknowledged);
      check_register(STATUS, 32'h8, 32'h8, "STATUS stream stopped");
+@@ -2763,20 +3335,60 @@ module dronne_ais_tests;
+       return;
+     end
+     configure_fast(span);
++    write_register(IRQ_ENABLE, 32'h8);
++    clear_pass_bit();
+     read_register(PASS_COUNT, passes);
+     write_register(PASS_START, 32'h1);
+     random_traffic(4);
+     now = passes;
++    active_stops = 0;
+     for (int stop = 0; stop < 12 && now == passes; stop++) begin
+       #(random_real(4000.0, 20000.0));
+       dronne_ais_tb.u_sequencer.stop_request(CORE, 0, acknowledged);
+       check_register(STATUS, 32'h2, 32'h2, "STATUS core stopped in mid-pass");
++
++      // Bit 3 and irq stay clear through the stop and the restart
++      // PASS_COUNT is read last, so a bit seen set before it reads unchanged was set with no completion.
++      read_register(STATUS, status);
++      read_register(IRQ_STATUS, stopped_interrupts);
+       #(random_real(500.0, 3000.0));
+       dronne_ais_tb.u_sequencer.stop_release(CORE);
++      read_register(IRQ_STATUS, interrupts);
+       read_register(PASS_COUNT, now);
++      if (now == passes) begin
++        active_stops += status[STATUS_PASS_ACTIVE];
++        if (stopped_interrupts[IRQ_PASS] || interrupts[IRQ_PASS]) begin
++          fail($sformatf("IRQ_STATUS bit 3 set by core stop %0d in mid-pass (%0d while stopped, %0d after the restart)",
++                         stop, stopped_interrupts[IRQ_PASS], interrupts[IRQ_PASS]));
++        end
++        if (irq_high_edge >= 0) begin
++          fail($sformatf("irq rose at edge %0d around core stop %0d in mid-pass, with no pass completed",
++                         irq_high_edge, stop));
++        end
++
++        // Cleared again after a failure, so that each stop is judged alone
++        if (stopped_interrupts[IRQ_PASS] || interrupts[IRQ_PASS] || irq_high_edge >= 0) begin
++          clear_pass_bit();
++        end
++      end
+     end
+     note($sformatf("core stop acknowledge: worst %0.1f ns, bound %0.1f ns",
+                    dronne_ais_tb.u_sequencer.worst_ack_latency[CORE], CORE_ACK_BOUND));
++
++    // The pass completes once after the stops, and bit 3 follows within the bound
++    if (active_stops == 0) begin
++      fail("no core stop in mid-pass was seen with the pass active");
++    end
++    if (now == passes) begin
++      measure_pass_end("pass with core stops", passes, 0, fall_edge, set_edge);
++      check_pass_bit_clears("pass with core stops");
++      wait_pclk(40);
++      check_register(IRQ_STATUS, 32'h0, 32'h8, "IRQ_STATUS 40 cycles after the pass with core stops");
++    end else begin
++      fail("the pass with core stops completed during the stops, so its interrupt was not timed");
++    end
++    write_register(IRQ_ENABLE, 32'h0);
++    note($sformatf("pass with core stops: %0d stops with the pass active", active_stops));
+     wait_register_at_least(PASS_COUNT, passes + 1, 300_000.0, "pass with core stops", now);
+     read_register(MSG_COMMITTED, committed);
+     if (committed == 0) begin
