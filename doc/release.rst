@@ -53,6 +53,15 @@ The 1.0 layout has no spare cells, so this ECO changes the base layers while eve
 metal-only change would need spare cells placed in the base layers first (a few of each common gate and some scan
 flip-flops, inputs tied, near each unit), or the two unloaded cells above, which are too few to serve.
 
+Bench after the tag
+~~~~~~~~~~~~~~~~~~~
+
+After ``v1.1`` the ECO's bench patch gained tests of bit 3 across core stops inside a pass and across ``presetn``
+at a pass end, and it now polls ``STATUS`` in both read phases. The bracket of the latency in the tagged bench was
+one cycle off, so a latency of 10 cycles against the bound of 9 could not fail there. Run eco-bench (commit
+d533c79) signs off the ECO configuration with the new bench, SIGNOFF PASS with 31 checks, and the layout, RTL and
+figures are those of release 1.1.
+
 Release 1.0
 -----------
 

@@ -264,3 +264,14 @@ DRC with the results of the sign-off's DRC decks.
      - DRC 3 of 3, LVS 11 of 11
      - 929,102
      - release-1.1.rst
+   * - eco-bench
+     - d533c79 on a copy of the build of signoff-1.1
+     - whole sign-off of the ECO configuration with the new bench patch (SIGNOFF PASS)
+     - same layout
+     - +0.488
+     - 0
+     - +0.075 (ff_n40C_1v95, shift removal)
+     - same layout
+     - DRC 3 of 3, LVS 11 of 11
+     - 929,102
+     - eco-bench.rst

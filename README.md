@@ -43,7 +43,7 @@ are estimates.
 | ECO: 1.0 cells moved, resized, removed | none (goals of the ECO's configuration) | 0 moved, 0 resized, 0 removed; placement, pins, pin order, outline and clock tree unchanged but the two new sinks | sign-off frozen check |
 | ECO: cells added | at most 239 (patch cones 189, two flip-flops, 48 repair buffers) | 239; 445 nets rerouted | sign-off frozen check |
 | ECO: abstract against 1.0 | equal outline and pins | outline and 187 pins equal | own abstract comparison (`make views`) |
-| pass interrupt latency | bit 3 within 9, irq within 10 pclk cycles of STATUS bit 4 falling | at most 3 and 4 cycles (measured with a one-cycle uncertainty) | bench apb and reset_alone runs |
+| pass interrupt latency | bit 3 within 9, irq within 10 pclk cycles of STATUS bit 4 falling | at most 3 to 4 cycles to bit 3 and 4 to 5 to irq, each known to two edges, in both read phases (run eco-bench, commit d533c79) | bench apb, stops and reset_alone runs |
 | size | about 37,000 cells (estimate) | 60,196 synthesized in release 1.0 at 8 lanes, the fewest that the specification allows (Sizes and margins) | sign-off |
 | pass time | pass_cycles at most 1.10 x (49,152 + 1,500 x bursts) | 65,383 cycles for 40 bursts, ratio 0.60 | bench workload run |
 | reset and restart run | under 50,000 core cycles, nothing lost or repeated | 45,539 core cycles, 200 resets of each domain, passing | bench resets run |
@@ -80,9 +80,11 @@ Weaknesses that no limit fails:
   release's repair restructured them, so it adds 189 cone cells where a hand-made patch would need far fewer, and
   48 slew buffers. Two 1.0 cells of the old `irq` and read data cones are left without loads.
 - The 1.0 layout has no spare cells, so the ECO changes the base layers; a metal-only change would need spares first.
-- The bench times the interrupt from STATUS bit 4, which it can read only every second pclk cycle, so a latency one
-  cycle over its bound is caught only in some read phases. No test stops the core inside a pass and then checks bit
-  3, and a pass that completes while `presetn` is low is not tested.
+- The bench times the interrupt from STATUS bit 4, which it can read only every second pclk cycle. Since run
+  eco-bench it polls in both phases over the passes, but within one pass the fall is known to two edges, so a
+  latency one cycle over its bound is caught only in some passes (`runs/eco-bench.rst`). Core stops inside a pass
+  last at most 3 us, and a core reset across the completing cycle is not tested. Release 1.1 as tagged has the
+  earlier bench, whose latency bracket was one cycle off and could not fail a latency of 10 cycles.
 
 - The design is 60,196 cells after synthesis against the customer's estimate of 37,000, because a correlator lane
   costs about 3,260 cells against the planned 1,100 (`runs/first-synthesis.rst`). The locked limits give
