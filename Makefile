@@ -96,8 +96,8 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/final.def flow/gds_merge.py
 
 # SIGN-OFF
 # Every check of the sign-off configuration, both modes and every corner, on the layout built from this checkout,
-# then the project's own checks on the final layout, then the same for the release 1.1 ECO. Each part runs whatever
-# the others give, and any fails the target.
+# then the project's own checks on the final layout. Each part runs whatever the other gives, and either fails the
+# target.
 # Each whole run adds its figures to runs/signoff.csv; RECORD= leaves the table as it is.
 RECORD ?= --record
 
@@ -106,7 +106,6 @@ signoff: $(BUILD)/final/$(TOP).gds $(BUILD)/synth/netlist.v
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) $(RECORD) --out $(BUILD_REAL)/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) OUTLINE_DEF=$(BUILD)/final/final.def \
 		CLOCK_TREE_DEF=$(BUILD)/final/final.def CLOCK_TREE_SPEF=$(BUILD)/final/final_max.spef checks || status=1; \
-	$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) RECORD=$(RECORD) eco-signoff || status=1; \
 	exit $$status
 
 check-floorplan: $(BUILD)/place/place.def flow/check_floorplan.py

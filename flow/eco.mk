@@ -1,14 +1,16 @@
-# RELEASE 1.1 ECO
+# ECO
 # The patches in eco/ are applied to a copy of the sources in the build folder; the copy is synthesized, and the
-# changed registers' logic is brought into the routed database of release 1.0, which the stages above rebuild.
+# changed registers' logic is brought into the routed database that the stages above rebuild. Release 1.1 was made
+# this way on the database of release 1.0; the sources now hold that change, and eco/ holds no patch until the next
+# one.
 ECO := $(BUILD)/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := design.json $(RTL_FILES) $(wildcard tb/*.sv)
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/src/design.json"))["files"]))')
 
-# Registers whose next state the patch changes: the pass-completed status and enable bits, the interrupt output
-# and read data bit 3. The equivalence checks of the result find any that this list leaves out.
-ECO_REGISTERS := 'u_apb_regs.irq_enable[[]3]*' 'u_apb_regs.irq_status[[]3]*' 'u_apb_regs.irq$$*' 'u_apb_regs.prdata[[]3]*'
+# Registers whose next state the patch changes, as patterns of the flat netlist's names, such as
+# 'u_apb_regs.irq_status[[]3]*'. The equivalence checks of the result find any that the list leaves out.
+ECO_REGISTERS ?=
 
 .PHONY: eco-sources eco-synth eco eco-gds eco-signoff eco-equivalence eco-picture
 

@@ -1,7 +1,6 @@
 # HAND-OFF VIEWS
-# The views for chip integration come from the final layout of the build folder and are never committed. Release
-# 1.1 hands off the ECO's layout; VIEW_FINAL=$(BUILD)/final HANDOFF=$(BUILD)/handoff-1.0 gives those of 1.0.
-VIEW_FINAL ?= $(BUILD)/eco/final
+# The views for chip integration come from the final layout of the build folder and are never committed.
+VIEW_FINAL ?= $(BUILD)/final
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 FINAL_DEF := $(VIEW_FINAL)/final.def
