@@ -1,53 +1,402 @@
-"""Compare the outline and pins of two abstracts of the block."""
-
+import argparse
 import re
 import sys
+from decimal import Decimal, InvalidOperation
 
 
-def read_abstract(path):
-    text = open(path).read()
-    size = re.search(r'^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;', text, re.MULTILINE)
-    pins = {}
-    for found in re.finditer(r'^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$', text, re.MULTILINE | re.DOTALL):
-        name, body = found.groups()
+class AbstractError(Exception):
+    pass
+
+
+class Pin:
+    def __init__(self, name):
+        self.name = name
+        self.direction = None
+        self.use = None
+        self.shape = None
+        self.ports = []
+
+    def header(self):
+        return (self.direction, self.use, self.shape)
+
+    def port_shapes(self):
+        return sorted(tuple(sorted(port)) for port in self.ports)
+
+
+class Abstract:
+    def __init__(self):
+        self.release = None
+        self.commit = None
+        self.macro = None
+        self.macro_class = None
+        self.origin = (Decimal(0), Decimal(0))
+        self.size = None
+        self.pins = []
+        self.obstruction = []
+
+    def pin_map(self):
+        return {pin.name: pin for pin in self.pins}
+
+
+def number(word):
+    try:
+        value = Decimal(word)
+    except InvalidOperation:
+        raise AbstractError(f'{word!r} is not a number') from None
+    if not value.is_finite():
+        raise AbstractError(f'{word!r} is not a number')
+    return value
+
+
+def text_of(value):
+    return format(value.normalize(), 'f')
+
+
+def rectangle(layer, words):
+    if layer is None:
+        raise AbstractError('RECT before any LAYER')
+    if len(words) != 4:
+        raise AbstractError(f'RECT {" ".join(words)} does not hold two corners')
+    x1, y1, x2, y2 = (number(word) for word in words)
+    return (layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+
+
+# LEF READER
+# Only the statements that a block abstract holds are accepted. Anything else stops the reading, so a shape
+# written as a polygon or a via is never left out of the comparison unseen.
+
+class LefReader:
+    def __init__(self, text):
+        text = re.sub(r'#[^\n]*', '', text)
+        self.tokens = re.findall(r';|[^\s;]+', text)
+        self.position = 0
+
+    def next(self):
+        if self.position >= len(self.tokens):
+            raise AbstractError('the file ends before END LIBRARY')
+        token = self.tokens[self.position]
+        self.position += 1
+        return token
+
+    def at_end(self):
+        return self.position >= len(self.tokens)
+
+    def statement(self):
+        words = []
+        while True:
+            token = self.next()
+            if token == ';':
+                return words
+            words.append(token)
+
+    def expect_end(self, name):
+        found = self.next()
+        if found != name:
+            raise AbstractError(f'END {found} closes {name}')
+
+    def read(self):
+        abstract = Abstract()
+        finished = False
+        while not finished:
+            keyword = self.next()
+            if keyword in ('VERSION', 'BUSBITCHARS', 'DIVIDERCHAR', 'NAMESCASESENSITIVE'):
+                self.statement()
+            elif keyword == 'UNITS':
+                self.units()
+            elif keyword == 'MACRO':
+                if abstract.macro is not None:
+                    raise AbstractError(f'a second MACRO after {abstract.macro}')
+                self.macro(abstract)
+            elif keyword == 'END':
+                self.expect_end('LIBRARY')
+                finished = True
+            else:
+                raise AbstractError(f'unexpected {keyword} outside the macro')
+        if not self.at_end():
+            raise AbstractError(f'{self.next()} after END LIBRARY')
+        if abstract.macro is None:
+            raise AbstractError('no MACRO')
+        if abstract.size is None:
+            raise AbstractError(f'MACRO {abstract.macro} gives no SIZE')
+        if not abstract.pins:
+            raise AbstractError(f'MACRO {abstract.macro} has no pins')
+        return abstract
+
+    def units(self):
+        while True:
+            keyword = self.next()
+            if keyword == 'END':
+                self.expect_end('UNITS')
+                return
+            self.statement()
+
+    def macro(self, abstract):
+        abstract.macro = self.next()
+        names = set()
+        while True:
+            keyword = self.next()
+            if keyword == 'END':
+                self.expect_end(abstract.macro)
+                return
+            if keyword == 'CLASS':
+                abstract.macro_class = ' '.join(self.statement())
+            elif keyword == 'ORIGIN':
+                words = self.statement()
+                if len(words) != 2:
+                    raise AbstractError(f'ORIGIN {" ".join(words)}')
+                abstract.origin = (number(words[0]), number(words[1]))
+            elif keyword == 'SIZE':
+                words = self.statement()
+                if len(words) != 3 or words[1] != 'BY':
+                    raise AbstractError(f'SIZE {" ".join(words)}')
+                abstract.size = (number(words[0]), number(words[2]))
+            elif keyword in ('FOREIGN', 'SYMMETRY', 'SITE'):
+                self.statement()
+            elif keyword == 'PIN':
+                pin = self.pin()
+                if pin.name in names:
+                    raise AbstractError(f'pin {pin.name} is given twice')
+                names.add(pin.name)
+                abstract.pins.append(pin)
+            elif keyword == 'OBS':
+                abstract.obstruction.extend(self.shapes())
+                abstract.obstruction.sort()
+            else:
+                raise AbstractError(f'unexpected {keyword} in MACRO {abstract.macro}')
+
+    def pin(self):
+        pin = Pin(self.next())
+        while True:
+            keyword = self.next()
+            if keyword == 'END':
+                self.expect_end(pin.name)
+                break
+            if keyword in ('DIRECTION', 'USE', 'SHAPE'):
+                words = self.statement()
+                if len(words) != 1:
+                    raise AbstractError(f'pin {pin.name}: {keyword} {" ".join(words)}')
+                setattr(pin, keyword.lower(), words[0])
+            elif keyword.startswith('ANTENNA'):
+                self.statement()
+            elif keyword == 'PORT':
+                pin.ports.append(self.shapes())
+            else:
+                raise AbstractError(f'unexpected {keyword} in pin {pin.name}')
+        if not pin.ports or not all(pin.ports):
+            raise AbstractError(f'pin {pin.name} has a PORT without shapes')
+        return pin
+
+    def shapes(self):
         shapes = []
         layer = None
-        for line in body.splitlines():
-            words = line.replace(';', ' ').split()
-            if not words:
-                continue
-            if words[0] == 'LAYER':
-                layer = words[1]
-            elif words[0] == 'RECT':
-                shapes.append((layer, tuple(float(value) for value in words[1:5])))
-        direction = re.search(r'DIRECTION\s+(\w+)', body)
-        pins[name] = (direction.group(1) if direction else None, sorted(shapes))
-    return (size.groups() if size else None), pins
+        while True:
+            keyword = self.next()
+            if keyword == 'END':
+                return shapes
+            words = self.statement()
+            if keyword == 'LAYER':
+                if not words:
+                    raise AbstractError('LAYER without a name')
+                layer = words[0]
+            elif keyword == 'RECT':
+                shapes.append(rectangle(layer, words))
+            else:
+                raise AbstractError(f'unexpected {keyword} {" ".join(words)} among shapes')
 
+
+def read_lef(text):
+    return LefReader(text).read()
+
+
+# REFERENCE TABLE
+
+def write_reference(abstract, release, commit, generator):
+    lines = [
+        f'# Generated by {generator} from the LEF abstract of release {release} (commit {commit}). Do not edit.',
+        f'release {release} commit {commit}',
+        f'macro {abstract.macro}',
+        f'class {abstract.macro_class}',
+        f'origin {text_of(abstract.origin[0])} {text_of(abstract.origin[1])}',
+        f'size {text_of(abstract.size[0])} {text_of(abstract.size[1])}',
+    ]
+    for pin in abstract.pins:
+        fields = [('direction', pin.direction), ('use', pin.use), ('shape', pin.shape)]
+        lines.append(' '.join([f'pin {pin.name}'] + [f'{key} {value}' for key, value in fields if value is not None]))
+        for port in pin.ports:
+            lines.append('  port')
+            lines.extend(f'    {shape_text(shape)}' for shape in port)
+    lines.append('obstruction')
+    lines.extend(f'  {shape_text(shape)}' for shape in abstract.obstruction)
+    return '\n'.join(lines) + '\n'
+
+
+def shape_text(shape):
+    return ' '.join([shape[0]] + [text_of(value) for value in shape[1:]])
+
+
+def read_reference(text):
+    abstract = Abstract()
+    pin = None
+    port = None
+    in_obstruction = False
+    for number_of_line, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith('#'):
+            continue
+        try:
+            keyword = words[0]
+            if keyword == 'release' and len(words) == 4 and words[2] == 'commit':
+                abstract.release, abstract.commit = words[1], words[3]
+            elif keyword == 'macro' and len(words) == 2:
+                abstract.macro = words[1]
+            elif keyword == 'class':
+                abstract.macro_class = ' '.join(words[1:])
+            elif keyword == 'origin' and len(words) == 3:
+                abstract.origin = (number(words[1]), number(words[2]))
+            elif keyword == 'size' and len(words) == 3:
+                abstract.size = (number(words[1]), number(words[2]))
+            elif keyword == 'pin' and len(words) % 2 == 0:
+                fields = dict(zip(words[2::2], words[3::2]))
+                if not set(fields) <= {'direction', 'use', 'shape'} or len(fields) != len(words) // 2 - 1:
+                    raise AbstractError('a pin line gives only direction, use and shape, each once')
+                pin = Pin(words[1])
+                pin.direction = fields.get('direction')
+                pin.use = fields.get('use')
+                pin.shape = fields.get('shape')
+                abstract.pins.append(pin)
+                port = None
+                in_obstruction = False
+            elif keyword == 'port' and len(words) == 1 and pin is not None:
+                port = []
+                pin.ports.append(port)
+            elif keyword == 'obstruction' and len(words) == 1:
+                in_obstruction = True
+                pin = None
+                port = None
+            elif len(words) == 5 and in_obstruction:
+                abstract.obstruction.append(rectangle(words[0], words[1:]))
+            elif len(words) == 5 and port is not None:
+                port.append(rectangle(words[0], words[1:]))
+            else:
+                raise AbstractError('unexpected line')
+        except AbstractError as error:
+            raise AbstractError(f'line {number_of_line}: {error}: {line.strip()}') from None
+    if abstract.release is None or abstract.macro is None or abstract.size is None or not abstract.pins:
+        raise AbstractError('the table lacks its release, macro, size or pins')
+    names = [pin.name for pin in abstract.pins]
+    if len(set(names)) != len(names):
+        raise AbstractError('a pin is given twice')
+    if not all(pin.ports and all(pin.ports) for pin in abstract.pins):
+        raise AbstractError('a pin has no shapes')
+    abstract.obstruction.sort()
+    return abstract
+
+
+# COMPARISON
+
+def compare(reference, candidate):
+    differences = []
+    if candidate.macro != reference.macro:
+        differences.append(f'macro {candidate.macro}, released {reference.macro}')
+    if candidate.macro_class != reference.macro_class:
+        differences.append(f'class {candidate.macro_class}, released {reference.macro_class}')
+    if candidate.origin != reference.origin or candidate.size != reference.size:
+        differences.append(f'outline {outline_text(candidate)}, released {outline_text(reference)}')
+
+    released_pins = reference.pin_map()
+    pins = candidate.pin_map()
+    for name in released_pins:
+        if name not in pins:
+            differences.append(f'pin {name} is missing')
+    for name in pins:
+        if name not in released_pins:
+            differences.append(f'pin {name} is new')
+
+    for name, released in released_pins.items():
+        pin = pins.get(name)
+        if pin is None:
+            continue
+        if pin.header() != released.header():
+            differences.append(f'pin {name} direction, use or shape {header_text(pin)}, '
+                               f'released {header_text(released)}')
+        if pin.port_shapes() != released.port_shapes():
+            differences.append(f'pin {name} shapes differ: {shape_difference(released, pin)}')
+
+    released_order = [name for name in released_pins if name in pins]
+    order = [name for name in pins if name in released_pins]
+    if order != released_order:
+        position = next(index for index, (name, released) in enumerate(zip(order, released_order)) if name != released)
+        differences.append(f'pin order differs from position {position + 1}: {order[position]} where release '
+                           f'{reference.release} has {released_order[position]}')
+
+    if candidate.obstruction != reference.obstruction:
+        differences.append('obstructions differ')
+    return differences
+
+
+def outline_text(abstract):
+    origin = ' '.join(text_of(value) for value in abstract.origin)
+    return f'{text_of(abstract.size[0])} x {text_of(abstract.size[1])} um at origin {origin}'
+
+
+def header_text(pin):
+    return '/'.join(str(field) for field in pin.header() if field is not None)
+
+
+def shape_difference(released, pin):
+    released_shapes = {shape for port in released.ports for shape in port}
+    shapes = {shape for port in pin.ports for shape in port}
+    parts = [f'{shape_text(shape)} missing' for shape in sorted(released_shapes - shapes)[:3]]
+    parts += [f'{shape_text(shape)} new' for shape in sorted(shapes - released_shapes)[:3]]
+    if not parts:
+        parts.append('same rectangles grouped into other ports')
+    return ', '.join(parts)
+
+
+# COMMAND
 
 def main():
-    released, candidate = sys.argv[1], sys.argv[2]
-    released_size, released_pins = read_abstract(released)
-    size, pins = read_abstract(candidate)
-    failures = []
-    if released_size is None or size is None:
-        failures.append('an abstract gives no SIZE')
-    elif released_size != size:
-        failures.append(f'outline {size[0]} x {size[1]} um, released {released_size[0]} x {released_size[1]} um')
-    if not released_pins or not pins:
-        failures.append('an abstract has no pins')
-    for name in sorted(set(released_pins) | set(pins)):
-        if name not in pins:
-            failures.append(f'pin {name} is missing')
-        elif name not in released_pins:
-            failures.append(f'pin {name} is new')
-        elif pins[name] != released_pins[name]:
-            failures.append(f'pin {name} differs in direction or shapes')
-    for failure in failures:
-        print(f'ABSTRACT FAIL {failure}')
-    if failures:
+    parser = argparse.ArgumentParser(description='Compare a LEF abstract with the table of a released boundary.')
+    parser.add_argument('reference', help='table of the released outline and pins')
+    parser.add_argument('lef', help='LEF abstract of the block')
+    parser.add_argument('--write', metavar='RELEASE', help='write the table from the LEF of this release instead')
+    parser.add_argument('--commit', help='commit of the release that built the LEF, with --write')
+    arguments = parser.parse_args()
+
+    if arguments.write:
+        if not arguments.commit:
+            parser.error('--write needs --commit')
+        try:
+            abstract = read_lef(open(arguments.lef).read())
+        except (OSError, AbstractError) as error:
+            print(f'ABSTRACT FAIL cannot read {arguments.lef}: {error}')
+            return 1
+        with open(arguments.reference, 'w') as output:
+            output.write(write_reference(abstract, arguments.write, arguments.commit, 'flow/lef_compare.py --write'))
+        print(f'ABSTRACT TABLE {arguments.reference}: {len(abstract.pins)} pins of release {arguments.write}')
+        return 0
+
+    try:
+        reference = read_reference(open(arguments.reference).read())
+    except (OSError, AbstractError) as error:
+        print(f'ABSTRACT FAIL cannot read {arguments.reference}: {error}')
         return 1
-    print(f'ABSTRACT PASS outline {size[0]} x {size[1]} um and {len(pins)} pins equal to {released}')
+    try:
+        candidate = read_lef(open(arguments.lef).read())
+    except (OSError, AbstractError) as error:
+        print(f'ABSTRACT FAIL cannot read {arguments.lef}: {error}')
+        return 1
+
+    differences = compare(reference, candidate)
+    release = f'release {reference.release} (commit {reference.commit})'
+    for difference in differences:
+        print(f'ABSTRACT DIFFERENCE {difference}')
+    if differences:
+        count = f'{len(differences)} difference' + ('s' if len(differences) > 1 else '')
+        print(f'ABSTRACT FAIL {arguments.lef}: {count} from {release}')
+        return 1
+    print(f'ABSTRACT PASS {arguments.lef}: outline {outline_text(candidate)}, {len(candidate.pins)} pins with '
+          f'their shapes and order, equal to {release}')
     return 0
 
 

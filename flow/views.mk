@@ -109,19 +109,15 @@ check_view = env CHECK_STEP=$(1) CHECK_TOP=$(TOP) CHECK_HANDOFF=$(HANDOFF) CHECK
 	grep '^VIEWS' $(3); \
 	test $$result -eq 0 && grep -q '^VIEWS $(1)[ A-Za-z0-9_]* PASS$$' $(3) || { status=1; echo "VIEWS $(1) FAIL: exit $$result, see $(3)"; }
 
-# The ECO keeps the block's boundary, so its abstract must give the outline and pins of release 1.0.
-RELEASED_ABSTRACT := $(BUILD)/handoff-1.0/$(TOP).lef
-
-ifneq ($(HANDOFF),$(BUILD)/handoff-1.0)
-$(RELEASED_ABSTRACT): $(BUILD)/final/final.def flow/views_abstract.tcl flow/settings.tcl $(SRAM_VIEWS)
-	$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) VIEW_FINAL=$(BUILD)/final HANDOFF=$(BUILD)/handoff-1.0 $@
-endif
+# RELEASED BOUNDARY
+# Every release keeps the outline, pins and pin order of release 1.0, so the abstract is compared with a table of
+# that release's abstract. The table is written by lef_compare.py --write from the abstract of the final layout
+# of release 1.0, which the present sources no longer build.
+RELEASED_ABSTRACT := flow/abstract-1.0.txt
 
 views: $(HANDOFF_VIEWS) $(RELEASED_ABSTRACT) flow/views_check.tcl flow/views_check.py flow/lef_compare.py
 	@status=0; \
-	if [ "$(VIEW_FINAL)" != "$(BUILD)/final" ]; then \
-		python3 flow/lef_compare.py $(RELEASED_ABSTRACT) $(HANDOFF)/$(TOP).lef || status=1; \
-	fi; \
+	python3 flow/lef_compare.py $(RELEASED_ABSTRACT) $(HANDOFF)/$(TOP).lef || status=1; \
 	python3 flow/views_check.py $(HANDOFF)/$(TOP).gds --lef $(HANDOFF)/$(TOP).lef --top $(TOP) \
 		> $(HANDOFF_WORK)/check_gds.log 2>&1 || status=1; \
 	cat $(HANDOFF_WORK)/check_gds.log; \
