@@ -2,6 +2,7 @@
 module burst_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,       // opens the memory clock gates
   input  logic        lookup,          // pulse: search the channel for chan, start, crc
   input  logic        insert,          // pulse: enter chan, start, lane, crc
   input  logic        chan,
@@ -60,6 +61,7 @@ module burst_table (
   end
 
   sram_256x32 u_burst_ram (
+    .test_mode  (test_mode),
     .write_clk  (clk),
     .write      (write),
     .write_addr (write_addr),

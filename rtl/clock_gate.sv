@@ -1,4 +1,4 @@
-// Root clock gate on the kit's scan clock gating cell.
+// Clock gate on the kit's scan clock gating cell.
 module clock_gate (
   input  logic clk,          // ungated clock
   input  logic enable,       // taken while clk is low, opens the next high phase

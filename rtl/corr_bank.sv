@@ -4,6 +4,7 @@ module corr_bank #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,             // opens the clock gates
   input  logic [2:0]         corr_shift,            // static during a pass
   input  logic [17:0]        threshold,
   input  logic               clear,                 // empty the window and peak state (new channel or refill)
@@ -56,6 +57,7 @@ module corr_bank #(
   corr_window u_window (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .corr_shift   (corr_shift),
     .clear        (clear),
     .sample_valid (sample_valid),
@@ -132,6 +134,7 @@ module corr_bank #(
       ) u_lane (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .tap_valid (group_valid[g]),
         .tap_first (group_first[g]),
         .tap_last  (group_last[g]),
@@ -162,7 +165,21 @@ module corr_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // PEAK CLOCK GATE
+  // The offset and peak registers load a few times an offset, at the token's taps.
+  logic peak_clock_en;
+  logic peak_clk;
+
+  assign peak_clock_en = token[0] || token[SAMPLE_DELAY] || token[DECIDE_DELAY];
+
+  clock_gate u_cg_peak (
+    .clk         (clk),
+    .enable      (peak_clock_en),
+    .test_enable (test_mode),
+    .gated_clk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
     if (token[0]) begin
       offset_early <= step_offset;
       last_early <= step_last;
@@ -279,7 +296,7 @@ module corr_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge peak_clk) begin
     if (decide) begin
       previous_metric <= current_metric;
       previous_newer <= current_newer;

@@ -7,6 +7,7 @@ module corr_lane
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,     // opens the clock gate
   input  logic         tap_valid,
   input  logic         tap_first,
   input  logic         tap_last,
@@ -100,6 +101,21 @@ module corr_lane
   always_ff @(posedge clk) begin
     sum_re <= total_re;
     sum_im <= total_im;
+  end
+
+  // HELD SUMS AND METRIC CLOCK GATE
+  // The held sums load once an offset and the metric four times, so both run on a clock gated by those loads.
+  logic lanes_clock_en;
+  logic lanes_clk;
+
+  clock_gate u_cg_lanes (
+    .clk         (clk),
+    .enable      (lanes_clock_en),
+    .test_enable (test_mode),
+    .gated_clk   (lanes_clk)
+  );
+
+  always_ff @(posedge lanes_clk) begin
     if (part_valid && part_last) begin
       hold_re <= total_re;
       hold_im <= total_im;
@@ -169,7 +185,9 @@ module corr_lane
   end
 
   // METRIC
-  always_ff @(posedge clk) begin
+  assign lanes_clock_en = (part_valid && part_last) || magnitude_valid;
+
+  always_ff @(posedge lanes_clk) begin
     if (magnitude_valid) begin
       metric <= (magnitude_first ? 18'd0 : metric) + {2'b00, magnitude};
     end

@@ -2,6 +2,7 @@
 module corr_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,       // opens the ring clock gate
   input  logic [2:0]  corr_shift,      // static during a pass
   input  logic        clear,           // empty the window and drop a waiting sample
   input  logic        sample_valid,    // taken only while ready is high
@@ -135,20 +136,34 @@ module corr_window (
     end
   end
 
+  // RING CLOCK GATE
+  // The rings move in at most half the cycles of a sweep and hold between passes, so they run on a clock that is
+  // gated by the move itself.
+  logic window_clock_en;
+  logic window_clk;
+
+  assign window_clock_en = move;
+
+  clock_gate u_cg_window (
+    .clk         (clk),
+    .enable      (window_clock_en),
+    .test_enable (test_mode),
+    .gated_clk   (window_clk)
+  );
+
   // RINGS
-  // At a shift the phase is 0 or 8, so phase[3] names the slot that takes the ring link.
-  always_ff @(posedge clk) begin
-    if (move) begin
-      for (int t = 0; t < RINGS; t++) begin
-        for (int j = 0; j < RING_LENGTH; j++) begin
-          ring[t][j] <= ring[t][(j + RING_LENGTH - 1) % RING_LENGTH];
-        end
-        if (shift && !phase[3]) begin
-          ring[t][0] <= (t == 0) ? entry : ring[(t + RINGS - 1) % RINGS][RING_LENGTH - 1];
-        end
-        if (shift && phase[3]) begin
-          ring[t][8] <= (t == 0) ? entry : ring[(t + RINGS - 1) % RINGS][7];
-        end
+  // At a shift the phase is 0 or 8, so phase[3] names the slot that takes the ring link. Every edge of window_clk is
+  // a move.
+  always_ff @(posedge window_clk) begin
+    for (int t = 0; t < RINGS; t++) begin
+      for (int j = 0; j < RING_LENGTH; j++) begin
+        ring[t][j] <= ring[t][(j + RING_LENGTH - 1) % RING_LENGTH];
+      end
+      if (shift && !phase[3]) begin
+        ring[t][0] <= (t == 0) ? entry : ring[(t + RINGS - 1) % RINGS][RING_LENGTH - 1];
+      end
+      if (shift && phase[3]) begin
+        ring[t][8] <= (t == 0) ? entry : ring[(t + RINGS - 1) % RINGS][7];
       end
     end
   end

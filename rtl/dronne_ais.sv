@@ -202,6 +202,7 @@ module dronne_ais
   assign drain_sample = {{4{fifo_read_data[23]}}, fifo_read_data[23:12], {4{fifo_read_data[11]}}, fifo_read_data[11:0]};
 
   sample_buffer u_sample_buffer (
+    .test_mode      (test_mode),
     .clk            (dsp_gclk),
     .rst_n          (dsp_rst_region_n[0]),
     .acct_rst_n     (dsp_acct_rst_n),
@@ -261,6 +262,7 @@ module dronne_ais
   corr_bank #(
     .LANES (LANES)
   ) u_corr_bank (
+    .test_mode        (test_mode),
     .clk              (dsp_gclk),
     .rst_n            (dsp_rst_region_n[1]),
     .corr_shift       (corr_shift),
@@ -369,6 +371,7 @@ module dronne_ais
   );
 
   viterbi u_viterbi (
+    .test_mode    (test_mode),
     .clk          (dsp_gclk),
     .rst_n        (dsp_rst_region_n[2]),
     .start        (vit_start),
@@ -457,6 +460,7 @@ module dronne_ais
   logic       tbl_lookup_match;
 
   burst_table u_burst_table (
+    .test_mode    (test_mode),
     .clk          (dsp_gclk),
     .rst_n        (dsp_rst_region_n[3]),
     .lookup       (tbl_lookup),
@@ -583,6 +587,7 @@ module dronne_ais
   logic [31:0] msg_aborted;
 
   msg_buffer u_msg_buffer (
+    .test_mode      (test_mode),
     .wr_clk         (dsp_gclk),
     .wr_ungated_clk (dsp_clk),
     .wr_gate_open   (dsp_gate_open),

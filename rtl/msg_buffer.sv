@@ -1,5 +1,6 @@
 // Message buffer from the core to the stream, 32 slots of 8 words in one dual-clock SRAM.
 module msg_buffer (
+  input  logic        test_mode,         // opens the memory clock gates
   input  logic        wr_clk,            // dsp_gclk, SRAM write port and word index
   input  logic        wr_ungated_clk,    // dsp_clk, slot pointer and clear handshake
   input  logic        wr_gate_open,      // core gate passes the next edge
@@ -247,6 +248,7 @@ module msg_buffer (
   // A slot is written only while it is free and read only after its commit is seen, so the two ports never
   // meet on one address.
   sram_256x32 msg_ram (
+    .test_mode  (test_mode),
     .write_clk  (wr_clk),
     .write      (word_write),
     .write_addr ({wr_pointer[4:0], word_index}),

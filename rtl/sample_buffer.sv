@@ -2,6 +2,7 @@
 module sample_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,            // opens the memory clock gates
   input  logic        acct_rst_n,           // accounting reset, counters only
 
   input  logic        cap_valid,            // drain: FIFO not empty
@@ -243,6 +244,7 @@ module sample_buffer (
 
   sram_512x32 sample_ram_0 (
     .clk        (clk),
+    .test_mode  (test_mode),
     .write      (ram_write[0]),
     .write_addr (ram_write_addr[0]),
     .write_data (ram_write_data[0]),
@@ -253,6 +255,7 @@ module sample_buffer (
 
   sram_512x32 sample_ram_1 (
     .clk        (clk),
+    .test_mode  (test_mode),
     .write      (ram_write[1]),
     .write_addr (ram_write_addr[1]),
     .write_data (ram_write_data[1]),
@@ -263,6 +266,7 @@ module sample_buffer (
 
   sram_512x32 sample_ram_2 (
     .clk        (clk),
+    .test_mode  (test_mode),
     .write      (ram_write[2]),
     .write_addr (ram_write_addr[2]),
     .write_data (ram_write_data[2]),
@@ -273,6 +277,7 @@ module sample_buffer (
 
   sram_512x32 sample_ram_3 (
     .clk        (clk),
+    .test_mode  (test_mode),
     .write      (ram_write[3]),
     .write_addr (ram_write_addr[3]),
     .write_data (ram_write_data[3]),
@@ -283,6 +288,7 @@ module sample_buffer (
 
   sram_512x32 sample_ram_4 (
     .clk        (clk),
+    .test_mode  (test_mode),
     .write      (ram_write[4]),
     .write_addr (ram_write_addr[4]),
     .write_data (ram_write_data[4]),
@@ -293,6 +299,7 @@ module sample_buffer (
 
   sram_512x32 sample_ram_5 (
     .clk        (clk),
+    .test_mode  (test_mode),
     .write      (ram_write[5]),
     .write_addr (ram_write_addr[5]),
     .write_data (ram_write_data[5]),

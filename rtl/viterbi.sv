@@ -4,6 +4,7 @@ module viterbi
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,      // opens the clock gate
   input  logic               start,          // pulse: new burst
   input  logic signed [2:0]  frac,           // start fraction in quarter samples
   input  logic               in_valid,       // derotated samples n and n + 1, from o - 8 on
@@ -43,13 +44,26 @@ module viterbi
   localparam int TIMING_BITS = 23;
   localparam int FLUSH_DELAY = 5;
 
+  // CLOCK GATE
+  // Registers that load only at a burst start or behind one of the valid bits below run on a gated clock, open in
+  // every cycle in which any of them loads. The valid bits and the start stay on the free clock.
+  logic demodulator_clock_en;
+  logic demodulator_clk;
+
+  clock_gate u_cg_demodulator (
+    .clk         (clk),
+    .enable      (demodulator_clock_en),
+    .test_enable (test_mode),
+    .gated_clk   (demodulator_clk)
+  );
+
   // BURST SETTINGS
   // The reference taps of the burst's fraction are taken at the start, so no table lookup precedes the products.
   logic signed [3:0] reference_re [4][2];
   logic signed [3:0] reference_im [4][2];
   logic              skip;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge demodulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int position = 0; position < 4; position++) begin
         for (int bit_index = 0; bit_index < 2; bit_index++) begin
@@ -81,7 +95,7 @@ module viterbi
   logic signed [9:0] pair_i1;
   logic signed [9:0] pair_q1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge demodulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 1'b0;
     end else if (start) begin
@@ -91,7 +105,7 @@ module viterbi
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demodulator_clk) begin
     if (in_valid) begin
       held_i <= in_i1;
       held_q <= in_q1;
@@ -111,7 +125,7 @@ module viterbi
   logic       in_window;
   logic       late_half;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge demodulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_count <= '0;
     end else if (start) begin
@@ -263,7 +277,7 @@ module viterbi
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demodulator_clk) begin
     if (s2_valid && s2_late) begin
       late_upper <= s2_upper;
       late_lower <= s2_lower;
@@ -333,7 +347,7 @@ module viterbi
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge demodulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int state = 0; state < 8; state++) begin
         metric[state] <= '0;
@@ -347,7 +361,7 @@ module viterbi
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demodulator_clk) begin
     if (window_valid) begin
       history <= history_next;
     end
@@ -391,7 +405,7 @@ module viterbi
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demodulator_clk) begin
     if (window_valid) begin
       for (int b = 0; b < 2; b++) begin
         upper_wins[b] <= (scaled[b][1] >= scaled[b][0]);
@@ -471,7 +485,7 @@ module viterbi
                                      : held_error_difference[best_previous][best_current];
   assign frequency_next = frequency + 20'(loop_error >>> 1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge demodulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       frequency <= '0;
       track <= '0;
@@ -518,7 +532,7 @@ module viterbi
   logic signed [TIMING_BITS-1:0] timing_store [FIT_ENTRIES];
   logic signed [TIMING_BITS-1:0] timing_base_store [FIT_ENTRIES];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge demodulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       unwrapped <= '0;
       timing <= '0;
@@ -538,7 +552,7 @@ module viterbi
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demodulator_clk) begin
     if (loop_valid && fit_block_end) begin
       timing_store[fit_entry] <= timing_next;
       timing_base_store[fit_entry] <= timing_base_next;
@@ -596,6 +610,9 @@ module viterbi
     sum_entry <= fit_entry;
     sum_sum_block_end <= sum_block_end;
     sum_sum_entry <= sum_entry;
+  end
+
+  always_ff @(posedge demodulator_clk) begin
     if (sum_sum_valid && sum_sum_block_end) begin
       track_sum_store[sum_sum_entry] <= track_sum;
       track_sum_sum_store[sum_sum_entry] <= track_sum_sum_next;
@@ -627,7 +644,7 @@ module viterbi
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demodulator_clk) begin
     if (ending[FLUSH_DELAY-1]) begin
       flush_levels <= {history[best][TRACEBACK-2:0], best_previous, best_current};
     end else if (flushing) begin
@@ -642,7 +659,7 @@ module viterbi
   logic         level_store [256];
   logic [7:0]   level_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge demodulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       level_count <= '0;
     end else if (start) begin
@@ -652,7 +669,7 @@ module viterbi
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demodulator_clk) begin
     if (level_valid) begin
       level_store[level_count] <= level;
     end
@@ -670,6 +687,10 @@ module viterbi
     fit_timing <= timing_store[read_entry];
     fit_timing_base <= timing_base_store[read_entry];
   end
+
+  // GATE ENABLE
+  assign demodulator_clock_en = start || in_valid || s2_valid || window_valid || loop_valid || sum_sum_valid
+                             || ending[FLUSH_DELAY-1] || flushing || run_level_valid;
 
   // DONE
   logic finishing;
