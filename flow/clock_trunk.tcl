@@ -169,15 +169,55 @@ proc group_centre {points} {
     list $x $y
 }
 
+# CORE CLOCK GATES
+# A clock gate inside the core takes the place of the leaf buffers of its registers. Its sinks get taps of their own
+# at the centres of groups of them, and each leaf group gets a copy of the gate where a leaf buffer would stand. The
+# copies share the gate's enable and test enable. A tap then holds the sinks of one gate or ungated sinks alone, so
+# the balance gives a gated tap less delay ahead of it, by what the gate adds. A gate of fewer sinks than a leaf,
+# such as an SRAM port's, hangs on the nearest shared tap in place of a leaf buffer, as its sinks did before.
+set core_gates [clock_gates_on $gated_net]
+set sink_gate [dict create]
+set gate_sinks [dict create]
+foreach gate $core_gates {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $gated_net
+        dict set sink_gate $iterm $gate
+        dict lappend gate_sinks $gate $iterm
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm GCLK] disconnect
+    odb::dbNet_destroy $gate_net
+}
+
 # SINKS TO TAPS
 # Every gated sink joins its tap's net; the ungated registers join one tap of their own beside the root gate.
 set tap_nets {}
 set tap_sinks [dict create]
 foreach iterm [$gated_net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] || [dict exists $sink_gate $iterm]} {
         continue
     }
     dict lappend tap_sinks [nearest_tap $taps {*}[iterm_xy $iterm]] $iterm
+}
+set shared_taps $taps
+dict for {gate sinks} $gate_sinks {
+    if {[llength $sinks] < $leaf_size} {
+        foreach iterm $sinks {
+            dict lappend tap_sinks [nearest_tap $shared_taps {*}[iterm_xy $iterm]] $iterm
+        }
+        continue
+    }
+    set points [lmap iterm $sinks { concat [iterm_xy $iterm] [list $iterm] }]
+    foreach group [leaf_groups $points $tap_size] {
+        lassign [group_centre $group] x y
+        dict set tap_sinks [llength $taps] [lmap point $group { lindex $point 2 }]
+        lappend taps [list $x $y [sink_class $x $y]]
+    }
 }
 
 # A tap with more than tap_size sinks is split into taps at the centres of groups of its sinks, so that no tap
@@ -306,32 +346,63 @@ for {set index 0} {$index < [llength $taps]} {incr index} {
 
 # LEAVES
 # Each tap drives one level of leaf buffers, each at the centre of a group of at most leaf_size sinks whose width
-# and height add up to at most leaf_span.
+# and height add up to at most leaf_span. The sinks of a core clock gate form groups of their own, each driven by a
+# copy of that gate in place of the leaf buffer.
 set leaf_master [[ord::get_db] findMaster $leaf_cell]
 set leaf_count 0
+set gate_copies [dict create]
+set gate_cells {}
+set gated_leaf_nets {}
 foreach tap_net $tap_nets {
-    set points {}
+    set owners [dict create]
     foreach iterm [$tap_net getITerms] {
         if {![$iterm isOutputSignal]} {
-            lappend points [concat [iterm_xy $iterm] [list $iterm]]
+            set owner [expr {[dict exists $sink_gate $iterm] ? [dict get $sink_gate $iterm] : ""}]
+            dict lappend owners $owner [concat [iterm_xy $iterm] [list $iterm]]
         }
     }
+    set tap_name [[[$tap_net getFirstOutput] getInst] getName]
     set group_index 0
-    foreach group [leaf_groups $points $leaf_size $leaf_span] {
-        lassign [group_centre $group] x y
-        foreach point $group {
-            [lindex $point 2] disconnect
+    dict for {owner points} $owners {
+        foreach group [leaf_groups $points $leaf_size $leaf_span] {
+            lassign [group_centre $group] x y
+            foreach point $group {
+                [lindex $point 2] disconnect
+            }
+            if {$owner eq ""} {
+                set leaf_net [trunk_cell ${tap_name}_leaf_$group_index $x $y $tap_net $leaf_master]
+            } else {
+                dict incr gate_copies $owner
+                set copy [dict get $gate_copies $owner]
+                set gate $owner
+                if {$copy > 1} {
+                    set gate [odb::dbInst_create $block [$owner getMaster] [$owner getName]_$copy]
+                    foreach pin {GATE SCE} {
+                        [$gate findITerm $pin] connect [[$owner findITerm $pin] getNet]
+                    }
+                }
+                $gate setLocation [database_units $x] [database_units $y]
+                $gate setPlacementStatus PLACED
+                lappend gate_cells $gate
+                [$gate findITerm CLK] connect $tap_net
+                set leaf_net [odb::dbNet_create $block ${tap_name}_gated_$group_index]
+                $leaf_net setSigType CLOCK
+                [$gate findITerm GCLK] connect $leaf_net
+                lappend gated_leaf_nets [$leaf_net getName]
+            }
+            foreach point $group {
+                [lindex $point 2] connect $leaf_net
+            }
+            incr group_index
+            incr leaf_count
         }
-        set leaf_net [trunk_cell [[[$tap_net getFirstOutput] getInst] getName]_leaf_$group_index $x $y $tap_net $leaf_master]
-        foreach point $group {
-            [lindex $point 2] connect $leaf_net
-        }
-        incr group_index
-        incr leaf_count
     }
 }
 global_connect
 
 puts [format "TRUNK spine at y %.1f um from x %.1f to %.1f um, %d spine segments, %d taps, %d ungated sinks" \
     $spine_y $gate_x $east_end [llength $segments] [llength $tap_nets] [llength $ungated_sinks]]
-puts "TRUNK $leaf_count leaf buffers of at most $leaf_size sinks"
+puts "TRUNK $leaf_count leaf buffers and clock gates of at most $leaf_size sinks"
+dict for {gate copies} $gate_copies {
+    puts "TRUNK clock gate [$gate getName] in $copies leaf copies"
+}

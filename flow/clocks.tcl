@@ -8,7 +8,7 @@ proc passes_clock {master_name} {
     regexp {__(clkbuf|clkinv|clkinvlp|buf|inv|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$} $master_name
 }
 
-# Register and macro clock pins below a net, as dbITerms.
+# Register and macro clock pins below a net, through buffers and clock gates, as dbITerms.
 proc sinks_below {net} {
     set sinks {}
     set pending [list $net]
@@ -19,7 +19,8 @@ proc sinks_below {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[passes_clock [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[passes_clock $master] || ([string match *sdlclkp* $master] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK])} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]
@@ -43,19 +44,25 @@ proc clock_sinks {clock} {
     set port [get_ports [get_property [lindex [get_clocks $clock] 0] sources]]
     set net [[sta::sta_to_db_port $port] getNet]
     set pins {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [sinks_below $net] {
-            set inst [$iterm getInst]
-            if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-                lappend pending [[$inst findITerm GCLK] getNet]
-            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$inst getMaster] isBlock] || [$iterm isClocked]} {
-                lappend pins [sta::db_to_sta_pin $iterm]
-            }
+    foreach iterm [sinks_below $net] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$inst getMaster] isBlock] || [$iterm isClocked]} {
+            lappend pins [sta::db_to_sta_pin $iterm]
         }
     }
     return $pins
+}
+
+# Clock gates inside the core: every clock gate whose clock input is on the given net.
+proc clock_gates_on {net} {
+    set gates {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match *sdlclkp* [[$inst getMaster] getName]] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+            lappend gates $inst
+        }
+    }
+    return $gates
 }
 
 # LATENCY AND SKEW
