@@ -19,12 +19,12 @@ clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell {*}$tree_
 # CORE CLOCK
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
-# GATED LEAVES
-# Every leaf net behind a core clock gate goes to the tree builder, which keeps it as the trunk built it. Left to
-# build them, it put a root buffer under each gate copy, a stage that the ungated leaves lack, and the core clock's
-# skew rose to 0.887 ns at this stage.
+# GATED NETS
+# Every net behind a core clock gate goes to the tree builder, which keeps it as the trunk built it. Left to build
+# them, it put a root buffer under each gate, a stage that the ungated branches lack, and the core clock's skew rose
+# to 0.887 ns at this stage.
 set_cts_config -skip_nets {}
-clock_tree_synthesis -clk_nets $gated_leaf_nets -keep_tree {*}$tree_options
+clock_tree_synthesis -clk_nets $gated_nets -keep_tree {*}$tree_options
 detailed_placement
 balance_taps $tap_nets 4 -placement balance_tree
 foreach inst [$block getInsts] {

@@ -170,11 +170,14 @@ proc group_centre {points} {
 }
 
 # CORE CLOCK GATES
-# A clock gate inside the core takes the place of the leaf buffers of its registers. Its sinks get taps of their own
-# at the centres of groups of them, and each leaf group gets a copy of the gate where a leaf buffer would stand. The
-# copies share the gate's enable and test enable. A tap then holds the sinks of one gate or ungated sinks alone, so
-# the balance gives a gated tap less delay ahead of it, by what the gate adds. A gate of fewer sinks than a leaf,
-# such as an SRAM port's, hangs on the nearest shared tap in place of a leaf buffer, as its sinks did before.
+# The sinks of a clock gate inside the core get taps of their own, at the centres of groups of at most tap_size of
+# them, and every leaf of such a tap gets a copy of the gate beside its leaf buffer, ahead of it. The copies share
+# the gate's enable and test enable. A tap then holds the sinks of one gate or ungated sinks alone, so the balance
+# gives a gated tap less delay ahead of it, by what the gate adds. A copy drives its leaf buffer and not the
+# registers, since its drive is a quarter of a leaf buffer's: 24 registers on it left 4,429 clock pins over the
+# 150 ps slew limit at tt (run gated-first). One copy ahead of a whole tap's leaves came 0.7 ns late and set the
+# insertion delay to 4.16 ns. A gate of fewer sinks than a leaf, such as an SRAM port's, hangs on the nearest shared
+# tap in place of a leaf buffer, as its sinks did before.
 set core_gates [clock_gates_on $gated_net]
 set sink_gate [dict create]
 set gate_sinks [dict create]
@@ -205,6 +208,7 @@ foreach iterm [$gated_net getITerms] {
     dict lappend tap_sinks [nearest_tap $taps {*}[iterm_xy $iterm]] $iterm
 }
 set shared_taps $taps
+set tap_gate [dict create]
 dict for {gate sinks} $gate_sinks {
     if {[llength $sinks] < $leaf_size} {
         foreach iterm $sinks {
@@ -213,8 +217,12 @@ dict for {gate sinks} $gate_sinks {
         continue
     }
     set points [lmap iterm $sinks { concat [iterm_xy $iterm] [list $iterm] }]
+    foreach iterm $sinks {
+        dict unset sink_gate $iterm
+    }
     foreach group [leaf_groups $points $tap_size] {
         lassign [group_centre $group] x y
+        dict set tap_gate [llength $taps] $gate
         dict set tap_sinks [llength $taps] [lmap point $group { lindex $point 2 }]
         lappend taps [list $x $y [sink_class $x $y]]
     }
@@ -266,6 +274,7 @@ foreach iterm $ungated_sinks {
     $iterm connect $ungated_tap
 }
 lappend tap_nets $ungated_tap
+set net_gate [dict create]
 
 # GATED SPINE
 # The spine is a chain of large drivers at equal steps of at most trunk_step from the root gate to the east end.
@@ -318,6 +327,32 @@ for {set first 0} {$first < [llength $logic_taps]} {incr first $logic_branch_tap
     }
 }
 
+# GATE COPIES
+# The first copy of a gate is the gate itself; later ones are new cells on its enable and test enable nets.
+set gate_copies [dict create]
+set gate_cells {}
+set gated_nets {}
+proc gate_copy {gate x y clock_net name} {
+    upvar #0 gate_copies copies gate_cells cells gated_nets nets block block
+    dict incr copies $gate
+    set copy $gate
+    if {[dict get $copies $gate] > 1} {
+        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_[dict get $copies $gate]]
+        foreach pin {GATE SCE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+    }
+    $copy setLocation [database_units $x] [database_units $y]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm CLK] connect $clock_net
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    lappend cells $copy
+    lappend nets [$output getName]
+    return $output
+}
+
 # TAPS ON THE SPINE
 # Every tap buffer stands on the spine at its tap's x and drives the wire to its tap, where its leaves stand.
 # Buffers of taps above and below the spine stand just above and below it.
@@ -338,10 +373,13 @@ for {set index 0} {$index < [llength $taps]} {incr index} {
         lassign [spine_segment $segments $x] segment_net inverted
     }
     set tap_net [trunk_cell trunk_tap_$index $x $tap_y $segment_net [expr {$inverted ? $tap_inverter_master : $trunk_master}]]
+    lappend tap_nets $tap_net
+    if {[dict exists $tap_gate $index]} {
+        dict set net_gate $tap_net [dict get $tap_gate $index]
+    }
     foreach iterm [dict get $tap_sinks $index] {
         $iterm connect $tap_net
     }
-    lappend tap_nets $tap_net
 }
 
 # LEAVES
@@ -350,9 +388,6 @@ for {set index 0} {$index < [llength $taps]} {incr index} {
 # copy of that gate in place of the leaf buffer.
 set leaf_master [[ord::get_db] findMaster $leaf_cell]
 set leaf_count 0
-set gate_copies [dict create]
-set gate_cells {}
-set gated_leaf_nets {}
 foreach tap_net $tap_nets {
     set owners [dict create]
     foreach iterm [$tap_net getITerms] {
@@ -369,26 +404,13 @@ foreach tap_net $tap_nets {
             foreach point $group {
                 [lindex $point 2] disconnect
             }
-            if {$owner eq ""} {
-                set leaf_net [trunk_cell ${tap_name}_leaf_$group_index $x $y $tap_net $leaf_master]
+            if {$owner ne ""} {
+                set leaf_net [gate_copy $owner $x $y $tap_net ${tap_name}_gated_$group_index]
+            } elseif {[dict exists $net_gate $tap_net]} {
+                set gated [gate_copy [dict get $net_gate $tap_net] $x $y $tap_net ${tap_name}_gated_$group_index]
+                set leaf_net [trunk_cell ${tap_name}_leaf_$group_index $x $y $gated $leaf_master]
             } else {
-                dict incr gate_copies $owner
-                set copy [dict get $gate_copies $owner]
-                set gate $owner
-                if {$copy > 1} {
-                    set gate [odb::dbInst_create $block [$owner getMaster] [$owner getName]_$copy]
-                    foreach pin {GATE SCE} {
-                        [$gate findITerm $pin] connect [[$owner findITerm $pin] getNet]
-                    }
-                }
-                $gate setLocation [database_units $x] [database_units $y]
-                $gate setPlacementStatus PLACED
-                lappend gate_cells $gate
-                [$gate findITerm CLK] connect $tap_net
-                set leaf_net [odb::dbNet_create $block ${tap_name}_gated_$group_index]
-                $leaf_net setSigType CLOCK
-                [$gate findITerm GCLK] connect $leaf_net
-                lappend gated_leaf_nets [$leaf_net getName]
+                set leaf_net [trunk_cell ${tap_name}_leaf_$group_index $x $y $tap_net $leaf_master]
             }
             foreach point $group {
                 [lindex $point 2] connect $leaf_net
