@@ -14,7 +14,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place clock route final gds views signoff check-floorplan early equivalence picture clean FORCE
+.PHONY: all ci synth floorplan place clock route final gds views signoff check-floorplan early equivalence picture spare-report clean FORCE
 
 all: gds
 ci: synth floorplan place check-floorplan early equivalence
@@ -69,7 +69,7 @@ endef
 $(eval $(call stage,floorplan,$(BUILD)/synth/netlist.v,flow/floorplan.tcl,$(BUILD)/synth/netlist.v))
 $(eval $(call stage,pdn,$(BUILD)/floorplan/floorplan.def,flow/pdn.tcl,$(BUILD)/floorplan/floorplan.odb))
 $(eval $(call stage,scan,$(BUILD)/pdn/pdn.def,flow/scan_swap.tcl,$(BUILD)/pdn/pdn.odb))
-$(eval $(call stage,place,$(BUILD)/scan/scan.def flow/scan_stitch.tcl,flow/place.tcl,$(BUILD)/scan/scan.odb))
+$(eval $(call stage,place,$(BUILD)/scan/scan.def flow/scan_stitch.tcl flow/spares.tcl,flow/place.tcl,$(BUILD)/scan/scan.odb))
 $(eval $(call stage,report,$(BUILD)/place/place.def,flow/report.tcl,$(BUILD)/place/place.odb))
 
 $(eval $(call stage,clock,$(BUILD)/report/report.def $(BUILD)/place/place.def flow/clock_trunk.tcl flow/clocks.tcl tools/tools.mk,flow/clock.tcl,$(BUILD)/place/place.odb))
@@ -131,9 +131,19 @@ $(BUILD)/picture/layout.png: $(BUILD)/final/final.def flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) PICTURE_DEF=$< PICTURE_PNG=$@ \
 		openroad -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
+# SPARE CELLS
+# The spare cell groups with their places and a count by type, for metal-only changes.
+SPARE_DEF ?= $(BUILD)/final/final.def
+
+spare-report: $(BUILD)/spares/spare_cells.rst
+
+$(BUILD)/spares/spare_cells.rst: $(SPARE_DEF) flow/spare_report.py
+	@mkdir -p $(@D)
+	python3 flow/spare_report.py $< $@
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/report \
-		$(BUILD)/clock $(BUILD)/repair $(BUILD)/route $(BUILD)/final $(BUILD)/equivalence $(BUILD)/picture $(VIEWS) \
+		$(BUILD)/clock $(BUILD)/repair $(BUILD)/route $(BUILD)/final $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/spares $(VIEWS) \
 		$(BUILD)/handoff
 
 FORCE:

@@ -3,6 +3,7 @@ import re
 import sys
 
 PHYSICAL_ONLY = re.compile(r"__(fill|decap|fakediode)")
+SPARE = re.compile(r"spare_")
 
 
 def fail(message):
@@ -41,6 +42,7 @@ def read_def(path):
     die = None
     rows = []
     components = {}
+    spares = {}
     with open(path) as handle:
         text = handle.read()
     match = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text)
@@ -62,12 +64,14 @@ def read_def(path):
         declared = int(section.group(1))
         for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M):
             components[match.group(2)] = components.get(match.group(2), 0) + 1
-    return units, die, rows, components, declared
+            if SPARE.match(match.group(1)):
+                spares[match.group(2)] = spares.get(match.group(2), 0) + 1
+    return units, die, rows, components, spares, declared
 
 
 def measure(path, sizes, sites, blocks):
     try:
-        units, die, rows, components, declared = read_def(path)
+        units, die, rows, components, spares, declared = read_def(path)
     except OSError as error:
         fail(str(error))
     if units is None or die is None:
@@ -110,11 +114,13 @@ def measure(path, sizes, sites, blocks):
             taps += area
         else:
             cells += area
+    spare_area = sum(sizes[master][0] * sizes[master][1] * count for master, count in spares.items())
     die_um = tuple(value / units for value in die)
-    print(f"{path}: cells {cells:.0f} um2, taps {taps:.0f} um2, macros {macros:.0f} um2 "
-          f"({left_out} fill and decap cells left out), core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
-          f"die {die_um[2] - die_um[0]:.2f} x {die_um[3] - die_um[1]:.2f} um")
-    return {"utilization": (cells + taps + macros) / core_area, "core": core, "die": die_um}
+    print(f"{path}: cells {cells:.0f} um2, of them {sum(spares.values())} spare cells {spare_area:.0f} um2, taps {taps:.0f} um2, "
+          f"macros {macros:.0f} um2 ({left_out} fill and decap cells left out), core {core[2] - core[0]:.2f} x "
+          f"{core[3] - core[1]:.2f} um, die {die_um[2] - die_um[0]:.2f} x {die_um[3] - die_um[1]:.2f} um")
+    return {"utilization": (cells + taps + macros) / core_area, "core": core, "core_area": core_area, "die": die_um,
+            "spares": spare_area, "spare_count": sum(spares.values())}
 
 
 def main():
@@ -137,9 +143,12 @@ def main():
 
     # VERDICT
     # Repair and the clock tree add cells after the floorplan, so the utilization target is judged on the floorplan.
+    # The spare cells join at placement, so the layout's spares are added to the floorplan's cells.
     die = layout["die"]
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     utilization = floorplan["utilization"]
+    if args.floorplan:
+        utilization += (layout["spares"] - floorplan["spares"]) / floorplan["core_area"]
     misses = []
     if args.floorplan and (floorplan["die"] != layout["die"] or floorplan["core"] != layout["core"]):
         misses.append("the die or core differs from the floorplan's")
@@ -151,7 +160,8 @@ def main():
     if misses:
         fail("; ".join(misses))
     later = f", {100 * layout['utilization']:.2f}% in the layout" if args.floorplan else ""
-    print(f"OUTLINE PASS utilization {100 * utilization:.2f}% at the floorplan (target {100 * args.utilization:.0f} "
+    print(f"OUTLINE PASS utilization {100 * utilization:.2f}% at the floorplan with {layout['spare_count']} spare cells "
+          f"(target {100 * args.utilization:.0f} "
           f"+- {100 * args.utilization_tolerance:.0f}%){later}, aspect {aspect:.3f} (target {args.aspect:.2f} "
           f"+- {args.aspect_tolerance:.2f})")
 

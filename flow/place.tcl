@@ -8,10 +8,20 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # The chains and the scan enable's loads join the placement before legalisation.
 global_placement -incremental -timing_driven -density $place_density
+
+# SPARE CELLS
+# Spares join after the chains are stitched, so that they stay out of them, and are legalized with the rest.
+source [file join [file dirname [info script]] spares.tcl]
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+
+# Spares keep their legal sites through the later stages, which place new cells around them.
+foreach inst $spare_insts {
+    $inst setPlacementStatus FIRM
+}
 
 # SETTINGS FOR THE FLOORPLAN CHECK
 # The flow's settings and each register's clock, for the floorplan and scan check.

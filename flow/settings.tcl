@@ -49,6 +49,24 @@ set scan_band 40.0
 set place_density 0.60
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
+# SPARE CELLS
+# Groups of spare cells for metal-only changes stand on a grid of about spare_pitch over the logic region, each with
+# spare_copies of every cell below and one tie cell. The flip-flops have a reset pin, tied inactive, so that a
+# change can use them for the many registers of the block that take their domain's asynchronous reset.
+set spare_pitch 230.0
+set spare_copies 2
+set spare_cells {
+    flop sky130_fd_sc_hd__dfrtp_1
+    nand sky130_fd_sc_hd__nand2_1
+    nor sky130_fd_sc_hd__nor2_1
+    inverter sky130_fd_sc_hd__inv_1
+    mux sky130_fd_sc_hd__mux2_1
+    buffer sky130_fd_sc_hd__buf_1
+}
+set spare_tie_cell sky130_fd_sc_hd__conb_1
+set spare_apb_pattern u_apb_regs.*
+set spare_apb_clock pclk
+
 # QUERIES
 proc find_macros {master_name} {
     set found {}
