@@ -107,6 +107,9 @@ set_output_delay {*}$bus_mean -min 0.000 [get_ports {scan_out[12]}]
 # The four clocks are asynchronous and meet only at synchronizers, at Gray pointers, and at words held still
 # while a synchronized flag qualifies them. Each such path is bounded by the shorter period of its two clocks,
 # so a Gray pointer changes one bit at a time at the receiver, and hold has no meaning between unrelated clocks.
+# Hold from pclk is taken off only for paths that pclk's registers launch, as in the shift mode, so that presetn's
+# removal at the other domains' reset synchronizers is repaired by the flow. Left off here, it came out 0.36 ns
+# short in the shift mode at ss (run gated-first), where the bypass makes it a timed path.
 set_max_delay -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks dsp_clk] 12.195
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks dsp_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks smp_clk] 12.195
@@ -116,15 +119,15 @@ set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks bus_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks bus_clk] -to [get_clocks dsp_clk] 12.195
 set_false_path -hold -from [get_clocks bus_clk] -to [get_clocks dsp_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks dsp_clk] 12.195
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks dsp_clk]
+set_false_path -hold -from [all_registers -clock pclk -clock_pins] -to [get_clocks dsp_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks pclk] 12.195
 set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks smp_clk] 40.000
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks smp_clk]
+set_false_path -hold -from [all_registers -clock pclk -clock_pins] -to [get_clocks smp_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks pclk] 40.000
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks bus_clk] 20.000
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks bus_clk]
+set_false_path -hold -from [all_registers -clock pclk -clock_pins] -to [get_clocks bus_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks bus_clk] -to [get_clocks pclk] 20.000
 set_false_path -hold -from [get_clocks bus_clk] -to [get_clocks pclk]
 

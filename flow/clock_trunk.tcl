@@ -6,6 +6,9 @@ set trunk_master [[ord::get_db] findMaster $trunk_cell]
 set spine_master [[ord::get_db] findMaster $spine_cell]
 set spine_inverts [string match *inv* $spine_cell]
 set tap_inverter_master [[ord::get_db] findMaster $tap_inverter]
+set small_tap_master [[ord::get_db] findMaster $small_tap_cell]
+set light_tap_inverter_master [[ord::get_db] findMaster $light_tap_inverter]
+set small_tap_inverter_master [[ord::get_db] findMaster $small_tap_inverter]
 
 # ROOT GATE
 # The root gate is the clock gate on the clock port's net; its output net carries the gated core clock.
@@ -176,11 +179,13 @@ proc group_centre {points} {
 # gives a gated tap less delay ahead of it, by what the gate adds. A copy drives its leaf buffer and not the
 # registers, since its drive is a quarter of a leaf buffer's: 24 registers on it left 4,429 clock pins over the
 # 150 ps slew limit at tt (run gated-first). One copy ahead of a whole tap's leaves came 0.7 ns late and set the
-# insertion delay to 4.16 ns. A gate of fewer sinks than a leaf, such as an SRAM port's, hangs on the nearest shared
-# tap in place of a leaf buffer, as its sinks did before.
+# insertion delay to 4.16 ns. A gate of fewer sinks than a leaf, an SRAM port's, gets a tap of its own with a small
+# tap buffer, and stands beside it on the spine and drives the wire to the macro pin itself. On a shared tap its pin
+# came 0.4 ns after the tap's leaves, and behind a full tap buffer and a leaf it loaded the spine so that the far
+# taps came 0.3 ns later (run gated-second).
 set core_gates [clock_gates_on $gated_net]
-set sink_gate [dict create]
 set gate_sinks [dict create]
+set gate_of [dict create]
 foreach gate $core_gates {
     set gate_net [[$gate findITerm GCLK] getNet]
     foreach iterm [$gate_net getITerms] {
@@ -189,8 +194,8 @@ foreach gate $core_gates {
         }
         $iterm disconnect
         $iterm connect $gated_net
-        dict set sink_gate $iterm $gate
         dict lappend gate_sinks $gate $iterm
+        dict set gate_of $iterm $gate
     }
     [$gate findITerm CLK] disconnect
     [$gate findITerm GCLK] disconnect
@@ -202,23 +207,17 @@ foreach gate $core_gates {
 set tap_nets {}
 set tap_sinks [dict create]
 foreach iterm [$gated_net getITerms] {
-    if {[$iterm isOutputSignal] || [dict exists $sink_gate $iterm]} {
+    if {[$iterm isOutputSignal] || [dict exists $gate_of $iterm]} {
         continue
     }
     dict lappend tap_sinks [nearest_tap $taps {*}[iterm_xy $iterm]] $iterm
 }
-set shared_taps $taps
 set tap_gate [dict create]
+set small_taps {}
 dict for {gate sinks} $gate_sinks {
-    if {[llength $sinks] < $leaf_size} {
-        foreach iterm $sinks {
-            dict lappend tap_sinks [nearest_tap $shared_taps {*}[iterm_xy $iterm]] $iterm
-        }
-        continue
-    }
     set points [lmap iterm $sinks { concat [iterm_xy $iterm] [list $iterm] }]
-    foreach iterm $sinks {
-        dict unset sink_gate $iterm
+    if {[llength $sinks] < $leaf_size} {
+        lappend small_taps [llength $taps]
     }
     foreach group [leaf_groups $points $tap_size] {
         lassign [group_centre $group] x y
@@ -247,34 +246,41 @@ foreach index [lsort -integer [dict keys $tap_sinks]] {
 }
 
 # ROOT GATE AND UNGATED BRANCH
-# The root gate stands at the clock pin, on the spine's line. The ungated registers hang on one tap of their own
-# at their centre, fed from a node beside the pin.
+# The root gate stands at the clock pin, on the spine's line. The ungated registers hang on taps of their own,
+# fed from a node beside the pin.
 set port_box [[lindex [[$block findBTerm $trunk_clock] getBPins] 0] getBBox]
 set gate_x [expr {max($core_left, [microns [$port_box xMax]]) + 4.0}]
 $root_gate setLocation [database_units $gate_x] [database_units $spine_y]
 
 set ungated_sinks {}
-set ungated_x 0.0
-set ungated_y 0.0
 foreach iterm [$root_net getITerms] {
     if {[$iterm getInst] ne $root_gate} {
         lappend ungated_sinks $iterm
-        lassign [iterm_xy $iterm] x y
-        set ungated_x [expr {$ungated_x + $x}]
-        set ungated_y [expr {$ungated_y + $y}]
     }
 }
+set points [lmap iterm $ungated_sinks { concat [iterm_xy $iterm] [list $iterm] }]
 foreach iterm $ungated_sinks {
     $iterm disconnect
 }
 set node_net [trunk_cell trunk_ungated_node $gate_x [expr {$spine_y + 16.0}] $root_net]
-set ungated_tap [trunk_cell trunk_ungated_tap [expr {$ungated_x / [llength $ungated_sinks]}] \
-    [expr {$ungated_y / [llength $ungated_sinks]}] $node_net]
-foreach iterm $ungated_sinks {
-    $iterm connect $ungated_tap
+
+# The ungated registers are spread along the strip, so they hang on two taps, each at the centre of half of them.
+# One tap drove 21 leaves over 504 fF, and their inputs came 44 ps over the 0.75 ns slew limit at ss (run
+# gated-second).
+set half [expr {([llength $points] + 1) / 2}]
+set ungated_index 0
+foreach group [leaf_groups $points $half] {
+    lassign [group_centre $group] x y
+    set name [expr {$ungated_index ? "trunk_ungated_tap_$ungated_index" : "trunk_ungated_tap"}]
+    set ungated_tap [trunk_cell $name $x $y $node_net]
+    foreach point $group {
+        [lindex $point 2] connect $ungated_tap
+    }
+    lappend tap_nets $ungated_tap
+    incr ungated_index
 }
-lappend tap_nets $ungated_tap
 set net_gate [dict create]
+set small_tap_places [dict create]
 
 # GATED SPINE
 # The spine is a chain of large drivers at equal steps of at most trunk_step from the root gate to the east end.
@@ -372,8 +378,18 @@ for {set index 0} {$index < [llength $taps]} {incr index} {
     } else {
         lassign [spine_segment $segments $x] segment_net inverted
     }
-    set tap_net [trunk_cell trunk_tap_$index $x $tap_y $segment_net [expr {$inverted ? $tap_inverter_master : $trunk_master}]]
+    if {$index in $small_taps} {
+        set master [expr {$inverted ? $small_tap_inverter_master : $small_tap_master}]
+    } elseif {$inverted && [llength [dict get $tap_sinks $index]] <= $leaf_size} {
+        set master $light_tap_inverter_master
+    } else {
+        set master [expr {$inverted ? $tap_inverter_master : $trunk_master}]
+    }
+    set tap_net [trunk_cell trunk_tap_$index $x $tap_y $segment_net $master]
     lappend tap_nets $tap_net
+    if {$index in $small_taps} {
+        dict set small_tap_places $tap_net [list $x $tap_y]
+    }
     if {[dict exists $tap_gate $index]} {
         dict set net_gate $tap_net [dict get $tap_gate $index]
     }
@@ -389,35 +405,39 @@ for {set index 0} {$index < [llength $taps]} {incr index} {
 set leaf_master [[ord::get_db] findMaster $leaf_cell]
 set leaf_count 0
 foreach tap_net $tap_nets {
-    set owners [dict create]
-    foreach iterm [$tap_net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            set owner [expr {[dict exists $sink_gate $iterm] ? [dict get $sink_gate $iterm] : ""}]
-            dict lappend owners $owner [concat [iterm_xy $iterm] [list $iterm]]
-        }
-    }
     set tap_name [[[$tap_net getFirstOutput] getInst] getName]
-    set group_index 0
-    dict for {owner points} $owners {
-        foreach group [leaf_groups $points $leaf_size $leaf_span] {
-            lassign [group_centre $group] x y
-            foreach point $group {
-                [lindex $point 2] disconnect
-            }
-            if {$owner ne ""} {
-                set leaf_net [gate_copy $owner $x $y $tap_net ${tap_name}_gated_$group_index]
-            } elseif {[dict exists $net_gate $tap_net]} {
-                set gated [gate_copy [dict get $net_gate $tap_net] $x $y $tap_net ${tap_name}_gated_$group_index]
-                set leaf_net [trunk_cell ${tap_name}_leaf_$group_index $x $y $gated $leaf_master]
-            } else {
-                set leaf_net [trunk_cell ${tap_name}_leaf_$group_index $x $y $tap_net $leaf_master]
-            }
-            foreach point $group {
-                [lindex $point 2] connect $leaf_net
-            }
-            incr group_index
-            incr leaf_count
+    set sinks [lmap iterm [$tap_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+
+    # A small gate stands beside its tap buffer on the spine and drives the wire to its pins itself.
+    if {[dict exists $small_tap_places $tap_net]} {
+        foreach iterm $sinks {
+            $iterm disconnect
         }
+        set gated [gate_copy [dict get $net_gate $tap_net] {*}[dict get $small_tap_places $tap_net] $tap_net ${tap_name}_gated]
+        foreach iterm $sinks {
+            $iterm connect $gated
+        }
+        incr leaf_count
+        continue
+    }
+
+    set points [lmap iterm $sinks { concat [iterm_xy $iterm] [list $iterm] }]
+    set group_index 0
+    foreach group [leaf_groups $points $leaf_size $leaf_span] {
+        lassign [group_centre $group] x y
+        foreach point $group {
+            [lindex $point 2] disconnect
+        }
+        set leaf_input $tap_net
+        if {[dict exists $net_gate $tap_net]} {
+            set leaf_input [gate_copy [dict get $net_gate $tap_net] $x $y $tap_net ${tap_name}_gated_$group_index]
+        }
+        set leaf_net [trunk_cell ${tap_name}_leaf_$group_index $x $y $leaf_input $leaf_master]
+        foreach point $group {
+            [lindex $point 2] connect $leaf_net
+        }
+        incr group_index
+        incr leaf_count
     }
 }
 global_connect

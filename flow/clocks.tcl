@@ -103,7 +103,7 @@ proc report_clock_tree {} {
 proc trunk_tap_nets {} {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^trunk_(tap_\d+|ungated_tap)$} [$inst getName]]} {
+        if {[regexp {^trunk_(tap_\d+|ungated_tap(_\d+)?)$} [$inst getName]]} {
             lappend nets [[$inst getFirstOutput] getNet]
         }
     }
@@ -284,6 +284,39 @@ proc balance_taps {tap_nets rounds estimate prefix {share 1.0}} {
         if {!$changed} {
             break
         }
+    }
+
+    # Rounds can end with a tap that a cell took past the target, so such taps lose their top cells, with nothing
+    # added, until none is late. In run gated-second one tap swung between 3.55 and 3.64 ns round by round.
+    for {set pass 0} {$pass < $rounds} {incr pass} {
+        set late {}
+        dict for {net mean} $means {
+            set driver [[$net getFirstOutput] getInst]
+            if {$mean > $target + $balance_tolerance && [chain_top $driver] ne $driver} {
+                lappend late $driver
+            }
+        }
+        if {![llength $late]} {
+            break
+        }
+        if {$estimate ne "-placement"} {
+            global_route -start_incremental
+        }
+        foreach driver $late {
+            remove_top_cell $driver
+            incr removed
+        }
+        detailed_placement
+        if {$estimate ne "-placement"} {
+            global_route -end_incremental
+        }
+        if {$estimate eq "-extracted"} {
+            detailed_route
+        }
+        set means [tap_means $tap_nets $estimate]
+        set values [dict values $means]
+        puts [format "BALANCE settle %d: %d late taps lost a cell, tap means %.3f to %.3f ns" \
+            $pass [llength $late] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
     return $added
 }

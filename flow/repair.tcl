@@ -6,6 +6,12 @@ source [file join [file dirname [info script]] clocks.tcl]
 buffer_ports -inputs -outputs
 detailed_placement
 
+# The nets between the pins and their buffers are held, so that no later repair splits one and puts logic on a pin,
+# as a hold repair did to dsp_rst_n in run gated-second.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set_dont_touch [get_nets -of_objects $port]
+}
+
 # REPAIR
 # Slew is repaired with the test pins free, so that their own nets are too. Setup is repaired in the functional
 # mode at the slow corner, and hold at the fast corner with the test pins free again, for the shift paths.

@@ -223,7 +223,10 @@ set tree_options [expr {[info exists ::env(FLOW_TREE_OPTIONS)] ? $::env(FLOW_TRE
 set trunk_clock dsp_clk
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set spine_cell sky130_fd_sc_hd__clkinv_16
-set tap_inverter sky130_fd_sc_hd__clkinv_8
+set tap_inverter sky130_fd_sc_hd__clkinv_16    ;# clkinv_8 left the far channel taps 0.27 ns later (run gated-second)
+set light_tap_inverter sky130_fd_sc_hd__clkinv_8  ;# a tap of one leaf, where a delay cell ahead of clkinv_16 overshot by 0.3 ns
+set small_tap_cell sky130_fd_sc_hd__clkbuf_4       ;# tap of one SRAM port's gate
+set small_tap_inverter sky130_fd_sc_hd__clkinv_4
 set trunk_step 2000.0
 set logic_tap_pitch 320.0
 set logic_tap_rows 4
