@@ -12,9 +12,10 @@ OUTLINE_DEF ?= $(BUILD)/place/place.def
 CLOCK_TREE_DEF ?= $(BUILD)/clock/clock.def
 CLOCK_TREE_SPEF ?=
 
-.PHONY: checks check-scan check-reset-release check-outline check-clock-tree check-xcheck report-clocks
+.PHONY: checks check-scan check-reset-release check-outline check-clock-tree check-xcheck check-gating \
+	check-gating-fault report-clocks
 
-checks: check-xcheck check-reset-release check-scan check-outline check-clock-tree
+checks: check-xcheck check-reset-release check-scan check-outline check-clock-tree check-gating
 
 # SCAN SHIFT
 # Every chain of the placed netlist, at its length in the placement log's chain record.
@@ -47,6 +48,27 @@ check-clock-tree: $(CLOCK_TREE_DEF) $(SRAM_VIEWS) checks/clock_tree.tcl
 		grep -E '^(clock |CLOCK TREE )' $(CLOCK_TREE_LOG); \
 		grep -q '^CLOCK TREE ' $(CLOCK_TREE_LOG) || echo "CLOCK TREE FAIL no verdict, status $$status; see $(CLOCK_TREE_LOG)"; \
 		grep -q '^CLOCK TREE PASS' $(CLOCK_TREE_LOG) && test $$status -eq 0
+
+# CLOCK GATING PROOF
+# The gated RTL against the RTL of release 1.1, register by register, with every clock gate read as an enable. The
+# reference is taken from the commit that merged release 1.1 into the sources.
+GATING_REFERENCE := 6c46601
+
+check-gating: $(CHECK_RTL) checks/gating/gating_proof.py
+	rm -rf $(CHECKS)/gating && mkdir -p $(CHECKS)/gating/reference
+	git archive $(GATING_REFERENCE) rtl design.json | tar -x -C $(CHECKS)/gating/reference
+	python3 checks/gating/gating_proof.py --reference $(CHECKS)/gating/reference --design . --out $(CHECKS)/gating/proof
+
+# The same proof on a copy of the sources with one enable narrowed must fail on the registers behind that gate.
+check-gating-fault: checks/gating/gating_proof.py tests/faults/wrong_clock_enable.patch
+	rm -rf $(CHECKS)/gating_fault && mkdir -p $(CHECKS)/gating_fault/reference $(CHECKS)/gating_fault/design
+	git archive $(GATING_REFERENCE) rtl design.json | tar -x -C $(CHECKS)/gating_fault/reference
+	cp -r rtl design.json $(CHECKS)/gating_fault/design/
+	patch -s -p1 -d $(CHECKS)/gating_fault/design < tests/faults/wrong_clock_enable.patch
+	python3 checks/gating/gating_proof.py --reference $(CHECKS)/gating_fault/reference \
+		--design $(CHECKS)/gating_fault/design --out $(CHECKS)/gating_fault/proof > $(CHECKS)/gating_fault/proof.log; \
+		status=$$?; cat $(CHECKS)/gating_fault/proof.log; \
+		test $$status -eq 1 && grep -q 'u_window.ring' $(CHECKS)/gating_fault/proof.log
 
 # FOUR-STATE RESET CHECK
 check-xcheck: $(CHECK_RTL) checks/run_bench.py tests/xcheck/xcheck_tb.sv
