@@ -126,10 +126,12 @@ $(BUILD)/equivalence/pass: $(BUILD)/place/place.def $(RTL_FILES) $(EQUIVALENCE_I
 # PICTURE
 picture: $(BUILD)/picture/layout.png
 
-$(BUILD)/picture/layout.png: $(BUILD)/final/final.def flow/picture.tcl
+# The routed layout, rewritten with a palette to keep the file small.
+$(BUILD)/picture/layout.png: $(BUILD)/final/final.def flow/picture.tcl flow/png_palette.py
 	@mkdir -p $(@D)
-	env QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) PICTURE_DEF=$< PICTURE_PNG=$@ \
+	env QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) PICTURE_DEF=$< PICTURE_PNG=$(@D)/layout_rgba.png \
 		openroad -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+	python3 flow/png_palette.py $(@D)/layout_rgba.png $@
 
 # SPARE CELLS
 # The spare cell groups with their places and a count by type, for metal-only changes.
