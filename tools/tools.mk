@@ -19,9 +19,11 @@ reference = gatesyn ref --top $(2) --names slang $(foreach setting,$(4),-G $(set
 	--remove-port scan_out --findings $(1)/ref.findings -I rtl -o $(1)/ref.v $(3) > $(1)/ref.log 2>&1
 
 # LAYOUT
-# The tree builder spends skew on timing unless -max_skew bounds it; the bound is passed to the clock stage.
+# The tree builder spends skew on timing unless -max_skew bounds it; the bound is passed to the clock stage. Its
+# -keep_tree takes the nets behind the core's clock gates as the trunk built them.
 # $(call layout,SCRIPT,IN,OUT)
 layout = env FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_TOP=$(TOP) FLOW_SDC=$(FLOW_SDC) FLOW_VIEWS=$(VIEWS) FLOW_TREE_OPTIONS="-max_skew 0.3" \
+	FLOW_KEEP_TREE_OPTIONS="-keep_tree" \
 	laypnr -threads $(THREADS) -no_splash -exit -log $(3)/$(notdir $(basename $(1))).log $(1) > /dev/null
 
 # HAND-OFF VIEWS
