@@ -23,8 +23,11 @@ source [file join [file dirname [info script]] clock_trunk.tcl]
 # Every net behind a core clock gate goes to the tree builder, which keeps it as the trunk built it. Left to build
 # them, it put a root buffer under each gate, a stage that the ungated branches lack, and the core clock's skew rose
 # to 0.887 ns at this stage.
-set_cts_config -skip_nets {}
-clock_tree_synthesis -clk_nets $gated_nets -keep_tree {*}$tree_options
+set keep_options [expr {[info exists ::env(FLOW_KEEP_TREE_OPTIONS)] ? $::env(FLOW_KEEP_TREE_OPTIONS) : ""}]
+if {$keep_options ne ""} {
+    set_cts_config -skip_nets {}
+    clock_tree_synthesis -clk_nets $gated_nets {*}$keep_options {*}$tree_options
+}
 detailed_placement
 balance_taps $tap_nets 4 -placement balance_tree
 foreach inst [$block getInsts] {
