@@ -66,7 +66,7 @@ $(BUILD)/$(1)/$(1).def: $(BUILD)/$(1)/inputs.sha256
 	$$(call layout,$(3),$(4),$(BUILD)/$(1))
 endef
 
-$(eval $(call stage,floorplan,$(BUILD)/synth/netlist.v,flow/floorplan.tcl,$(BUILD)/synth/netlist.v))
+$(eval $(call stage,floorplan,$(BUILD)/synth/netlist.v flow/abstract-1.0.txt,flow/floorplan.tcl,$(BUILD)/synth/netlist.v))
 $(eval $(call stage,pdn,$(BUILD)/floorplan/floorplan.def,flow/pdn.tcl,$(BUILD)/floorplan/floorplan.odb))
 $(eval $(call stage,scan,$(BUILD)/pdn/pdn.def,flow/scan_swap.tcl,$(BUILD)/pdn/pdn.odb))
 $(eval $(call stage,place,$(BUILD)/scan/scan.def flow/scan_stitch.tcl flow/spares.tcl,flow/place.tcl,$(BUILD)/scan/scan.odb))

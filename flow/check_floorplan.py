@@ -136,12 +136,10 @@ else:
             miss("the message buffer is not north of the burst table")
 
         # LOGIC REGION
-        # The logic fills the core from the west edge at the stated density of its cells after the scan swap, the
-        # tables stand at its east edge and the array a column channel east of them. A macro may stand up to
-        # 30 um east of its place, where its rings clear the core straps.
-        logic_area = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan["cells"].values()
-                         if master in sizes and not master.startswith("sky130_sram_") and "tapvpwrvgnd" not in master)
-        logic_east = core[0] + logic_area / (settings["logic_density"] * (core[3] - core[1]))
+        # The logic fills the core from the west edge over release 1.0's width, the tables stand at its east edge
+        # and the array a column channel east of them. A macro may stand up to 30 um east of its place, where its
+        # rings clear the core straps.
+        logic_east = core[0] + settings["logic_width"]
         table_west = min(message_box[0], burst_box[0])
         table_east = max(message_box[2], burst_box[2])
         print(f"logic region to x {logic_east:.1f} um, tables from {table_west:.1f} um, array from {array_west:.1f} um")

@@ -36,16 +36,21 @@ set site_width [um [$site getWidth]]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 
-# Die height h from (aspect h - 2 margin_x) (h - 2 margin_y) = core area.
+# The outline is release 1.0's, frozen with its RTL at 46% utilization, so that later releases keep the SoC's
+# abstract. The size that the netlist's own area would give is printed beside it.
 set b [expr {$aspect * 2 * $margin_y + 2 * $margin_x}]
 set c [expr {4 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set rows [expr {int(round(($die_height - 2 * $margin_y) / $row_height))}]
+set sized_height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+lassign $frozen_die frozen_width frozen_height
+set rows [expr {int(round(($frozen_height - 2 * $margin_y) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-set sites [expr {int(round(($aspect * $die_height - 2 * $margin_x) / $site_width))}]
+set sites [expr {int(round(($frozen_width - 2 * $margin_x) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+if {abs($die_width - $frozen_width) > 0.001 || abs($die_height - $frozen_height) > 0.001} {
+    error [format "die %.2f x %.2f um misses the frozen outline %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
+}
 
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
@@ -54,7 +59,8 @@ source $platform/make_tracks.tcl
 set_layers
 
 puts [format "FLOORPLAN cells %.0f um2, scan swap %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
-puts [format "FLOORPLAN core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+puts [format "FLOORPLAN core %.2f x %.2f um, die %.2f x %.2f um (the netlist's area alone would give a die %.2f um high)" \
+    $core_width $core_height $die_width $die_height $sized_height]
 
 # SAMPLE ARRAY
 # Channel A is the north row, mirrored so that its read ports face the central channel as channel B's do.
@@ -97,9 +103,12 @@ proc clear_site {master x} {
 }
 
 # LOGIC REGION
-set logic_width [expr {($cell_area + $scan_area) / ($logic_density * $core_height)}]
+# The region keeps release 1.0's width, so that the SRAMs, their channels, the supply straps and the pins stand
+# where they stood, and the density follows from the netlist.
+set logic_width $frozen_logic_width
 set logic_east [expr {$core_left + $logic_width}]
-puts [format "FLOORPLAN logic region %.1f um wide at density %.2f" $logic_width $logic_density]
+puts [format "FLOORPLAN logic region %.1f um wide at density %.3f" $logic_width \
+    [expr {($cell_area + $scan_area) / ($logic_width * $core_height)}]]
 
 # MESSAGE BUFFER AND BURST TABLE
 # Both stand at the east edge of the logic: the message buffer north, its read port facing the stream pins, and
@@ -110,7 +119,6 @@ set table_height [um [$table_master getHeight]]
 set table_x [clear_site $table_master $logic_east]
 foreach inst $table_macros {
     if {[string match $message_macro_pattern [$inst getName]]} {
-        set message_ram $inst
         set y [snap_macro_y [expr {$north_top - $table_height}] $table_height]
     } else {
         set y [snap_macro_y $south_y $table_height]
@@ -173,25 +181,37 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_h
 
 # PINS
 # Each interface faces its neighbour: the clock controller west, the down-converter south, the processor north.
-# Along the edges the pins follow their logic: APB, stops and test over the west part of the logic, the samples
-# under its east part beside capture and the sample FIFO, and the stream over the message buffer.
-proc span {edge from to} {
-    return [format "%s:%.2f-%.2f" $edge $from $to]
+# Every signal pin stands where release 1.0's abstract has it, read from the table of that abstract, so that the
+# SoC's abstract does not change. Release 1.0 placed them along the edges after their logic: APB, stops and test over
+# the west part of the logic, the samples under its east part beside capture and the sample FIFO, and the stream over
+# the message buffer.
+set pin_table [open [file join [file dirname [info script]] abstract-1.0.txt]]
+set pin_name ""
+set placed_pins 0
+while {[gets $pin_table line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "pin"} {
+        set pin_name [expr {[lindex $words end] eq "SIGNAL" ? [lindex $words 1] : ""}]
+    } elseif {$pin_name ne "" && [string match met* [lindex $words 0]]} {
+        lassign $words layer x0 y0 x1 y1
+        set bterm [$block findBTerm $pin_name]
+        if {$bterm eq "NULL"} {
+            error "the table of release 1.0's abstract has a pin $pin_name that the netlist lacks"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[$block getTech] findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
+            expr {round($value * [$block getDefUnits])}
+        }]
+        $bpin setPlacementStatus "FIRM"
+        set pin_name ""
+        incr placed_pins
+    }
 }
-proc logic_span {edge from to} {
-    upvar #0 core_left left logic_width width
-    span $edge [expr {$left + $from * $width}] [expr {$left + $to * $width}]
+close $pin_table
+if {$placed_pins != [llength [$block getBTerms]]} {
+    error "$placed_pins pins in the table of release 1.0's abstract for [llength [$block getBTerms]] ports"
 }
-set stream_from [um [lindex [$message_ram getLocation] 0]]
-set stream_to [expr {$stream_from + [um [[$message_ram getMaster] getWidth]]}]
-
-set_io_pin_constraint -pin_names {dsp_clk dsp_rst_n} -region left:*
-set_io_pin_constraint -pin_names [port_names {smp_clk smp_rst_n smp_data* smp_chan smp_valid}] -region [logic_span bottom 0.55 0.95]
-set_io_pin_constraint -pin_names [port_names {pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq}] -region [logic_span top 0.05 0.55]
-set_io_pin_constraint -pin_names [port_names {*_stop_req *_stop_ack}] -region [logic_span top 0.55 0.65]
-set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in* scan_out*}] -region [logic_span top 0.65 0.80]
-set_io_pin_constraint -pin_names [port_names {bus_clk bus_rst_n m_axis_*}] -region [span top $stream_from $stream_to]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+puts "FLOORPLAN $placed_pins signal pins placed as in release 1.0's abstract"
 
 set tap_area 0.0
 foreach inst [$block getInsts] {

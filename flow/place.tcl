@@ -28,7 +28,7 @@ foreach inst $spare_insts {
 set fh [open $::env(FLOW_OUT)/settings.json w]
 puts $fh "\{"
 puts $fh "  \"utilization\": $utilization,"
-puts $fh "  \"aspect\": $aspect, \"logic_density\": $logic_density,"
+puts $fh "  \"aspect\": $aspect, \"logic_width\": $frozen_logic_width,"
 puts $fh "  \"central_channel\": $central_channel, \"least_outer_channel\": $least_outer_channel,"
 puts $fh "  \"column_channel\": $column_channel, \"east_channel\": $east_channel,"
 puts $fh "  \"macro_grid\": $macro_grid, \"macro_grid_offset\": $macro_grid_offset,"

@@ -1,5 +1,6 @@
 # OUTLINE
 set utilization 0.46
+set frozen_die {5135.44 1283.84}    ;# release 1.0's outline, um
 set aspect 4.0
 set core_margin 10.0
 
@@ -14,11 +15,12 @@ set east_channel 40.0
 set macro_halo 2.0
 
 # LOGIC REGION
-# The logic fills the core from the west edge at this density of its cells, scan flip-flops counted, and the
-# table SRAMs and the sample array follow directly east of it. What the outline leaves over lies east of the array.
-# At 0.55 the correlator lanes spilled into the array's channels and 2,377 nets had to pass its west column, so
-# the logic is given more room, and the channels keep only a band along the SRAM edges open for the port registers.
-set logic_density 0.45
+# The logic fills the core from the west edge, and the table SRAMs and the sample array follow directly east of it.
+# What the outline leaves over lies east of the array. The width is release 1.0's, 0.45 of its cells with scan
+# flip-flops counted: at 0.55 the correlator lanes spilled into the array's channels and 2,377 nets had to pass its
+# west column, so the logic is given more room, and the channels keep only a band along the SRAM edges open for the
+# port registers.
+set frozen_logic_width 1415.0
 set port_band 25.0
 
 # SRAM columns routed clean with their top edge 0.8 um above a multiple of the 6.9 um grid.
@@ -32,10 +34,6 @@ set tap_distance 14
 # LAYERS
 set routing_layers {met1 met4}
 set clock_layers {met3 met4}
-
-# PINS
-set pin_layer_horizontal met3
-set pin_layer_vertical met2
 
 # SCAN
 set scan_enable scan_en

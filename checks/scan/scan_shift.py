@@ -13,6 +13,7 @@ BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.
 CHAIN_LINE = re.compile(r"^SCAN chain (\d+) on (\w+): (\d+) flip-flops")
 BENCH_CHAIN = re.compile(r"^SCAN chain (\d+) length (-?\d+) latency (-?\d+)( MISS.*)?$")
 FLOP_CELL = re.compile(r"^\s*sky130_fd_sc_hd__s?e?df\w*\s")
+SPARE_CELL = re.compile(r"^\s*\S+\s+\\?spare_")
 
 
 def fail(message):
@@ -36,14 +37,19 @@ def read_chains(log):
 def read_netlist(netlist):
     ports = None
     flops = 0
+    spares = 0
     with open(netlist) as handle:
         for line in handle:
             match = re.match(r"\s*output\s+\[(\d+):0\]\s+scan_out\s*;", line)
             if match:
                 ports = int(match.group(1)) + 1
             if FLOP_CELL.match(line):
-                flops += 1
-    return ports, flops
+                # Spare flip-flops stay out of the chains by design, so they are counted apart.
+                if SPARE_CELL.search(line):
+                    spares += 1
+                else:
+                    flops += 1
+    return ports, flops, spares
 
 
 def main():
@@ -61,7 +67,7 @@ def main():
         if not os.path.isfile(path):
             fail(f"missing {path}")
     chains = read_chains(args.chains)
-    ports, flops = read_netlist(args.netlist)
+    ports, flops, spares = read_netlist(args.netlist)
     if ports is None:
         fail("the netlist has no scan_out port")
     with open(BENCH) as handle:
@@ -72,7 +78,7 @@ def main():
         fail(f"the chain record lists chains {sorted(chains)} for {ports} scan outputs")
     in_chains = sum(length for _, length in chains.values())
     if in_chains != flops:
-        fail(f"{flops} flip-flops in the netlist, {in_chains} in chains")
+        fail(f"{flops} flip-flops in the netlist besides {spares} spares, {in_chains} in chains")
 
     # SIMULATION
     os.makedirs(args.out, exist_ok=True)
@@ -115,7 +121,7 @@ def main():
         fail("; ".join(misses) or verdict)
     longest = max(length for _, length in chains.values())
     print(f"SCAN SHIFT PASS {len(chains)} chains, {flops} flip-flops, each pattern at scan_out after exactly "
-          f"its chain's length (longest {longest})")
+          f"its chain's length (longest {longest}); {spares} spare flip-flops outside the chains")
 
 
 if __name__ == "__main__":
