@@ -134,14 +134,14 @@ $(BUILD)/picture/layout.png: $(BUILD)/final/final.def flow/picture.tcl flow/png_
 	python3 flow/png_palette.py $(@D)/layout_rgba.png $@
 
 # SPARE CELLS
-# The spare cell groups with their places and a count by type, for metal-only changes.
+# The spare cell groups with their places and a count by type, for metal-only changes; RUN= names the run.
 SPARE_DEF ?= $(BUILD)/final/final.def
 
 spare-report: $(BUILD)/spares/spare_cells.rst
 
 $(BUILD)/spares/spare_cells.rst: $(SPARE_DEF) flow/spare_report.py
 	@mkdir -p $(@D)
-	python3 flow/spare_report.py $< $@
+	python3 flow/spare_report.py $< $@ $(if $(RUN),--run $(RUN))
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/report \
