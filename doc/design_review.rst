@@ -160,3 +160,58 @@ Second round
      - The reset run keeps one stretch of about 20,000 core cycles without core resets and holds messages back with
        ``m_axis_tready`` so that some cross the later core resets; it fails if none does.
      - bench ``resets``, passing
+
+Release 2.0 round
+-----------------
+
+The plan's clock gating and spare cells were reviewed in one more round, on the requirements and the plan alone,
+through limits, errors, mode changes and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - After a core reset the burst estimator's controller is idle behind its own closed gate. At the first hit the
+       scheduler's start reaches a register that gets no edge, so the pass waits for ever and a core stop is never
+       acknowledged.
+     - critical
+     - Each enable is the OR of its group's load conditions and its start request, and no register that computes an
+       enable stands behind the gate that it controls.
+     - the gating proof (``make check-gating``, open: 17,690 of 19,262 pairs proven, ``runs/gating-proof.rst``), and the locked bench's ``workload``, ``stops``,
+       ``resets`` and ``reset_alone`` runs on the gated RTL, passing
+   * - G2
+     - An enable on writes alone froze the burst-table search: the residual check reads and compares without writing,
+       so the search never ends or returns a stale miss, and a message is sent twice.
+     - critical
+     - An enable covers every cycle in which any register behind the gate loads, reads and search steps included.
+       The burst table stays ungated in this release.
+     - the gating proof (open, as above), and the bench's ``collisions`` run, passing
+   * - G3
+     - A spare group of about 96 um2 at a 150 um pitch over the logic region comes to about 2.5% of the cells, and
+       the requirements ask that every cell serve the function.
+     - major
+     - A pitch of about 230 um. The spares are added after global placement, counted apart from the synthesized
+       cells, and stated as the provision for metal-only changes. On this floorplan the grid gives 30 groups and
+       0.37% of the cell area (plan, Spare cells).
+     - the spare cell report (``runs/spare-cells.rst``) and the own outline check with the spares in, run signoff-2.0, passing
+   * - G4
+     - A lane gate on "sweep step in progress" cut the last step short: the broadcast and segment sums lag the window,
+       so the last offset's metric never reaches the best-lane compare and a burst at the oldest offset is lost.
+     - major
+     - Each pipeline stage behind a gate is enabled by the valid bit of the data entering it. The lanes' running
+       sums and broadcast registers load in every cycle and stay ungated; the held sums and metric are gated by their
+       own load conditions.
+     - the gating proof (open, as above), and the bench's ``workload`` and ``outer_lane`` runs, passing
+   * - G5
+     - No fault shown: with the west leaves delayed to match the far ones, every leaf arrives between about 2.95 and
+       3.24 ns, and the latest has 0.257 ns to the 3.5 ns limit.
+     - note
+     - A gate replaces padding of at least its own delay and adds none: gated sinks get taps of their own, so the
+       balance gives them less delay ahead of the tap.
+     - the own clock-tree check on the 2.0 layout, CLOCK_STATUS
