@@ -343,7 +343,10 @@ the test inputs into ``tests/cases/`` and gives the expected messages. The corre
 so are the burst processing model's decisions and subtracted samples, so the bench compares the decoded messages and,
 for each pass, the counts of processed, failed and residual hits. The model's cycle counts are estimates, within about
 2% of the RTL's. The top-level testbench ``tb/dronne_ais_tb.sv`` was written from this note and the interface
-note, not from the RTL. Its runs are listed with the review findings in the design review note.
+note, not from the RTL. Its runs are listed with the review findings in the design review note. Since release
+2.0 the bench is held equal to release 1.1's, and the clock gates are covered by a proof of the gated RTL against
+release 1.1's RTL (``make check-gating``), in which every register is compared with its namesake and a clock gate is
+read as an enable of the registers behind it.
 
 RTL freeze
 ----------
@@ -366,24 +369,102 @@ Changes after the freeze:
 Release 1.1 ECO
 ---------------
 
-Release 1.1 adds the pass-completed interrupt (interface note, Interrupts) after the layout of release 1.0 was
-handed over, so it is made as an ECO on that routed database and the 1.0 RTL, constraints, flow scripts and
-sign-off configuration stay as they are.
+Release 1.1 added the pass-completed interrupt (interface note, Interrupts) as an ECO on the routed layout of release
+1.0, with the 1.0 RTL, constraints, flow scripts and sign-off configuration left as they were. The RTL and testbench
+changes were patches in ``eco/``, applied by ``make eco`` to a copy of the sources, and ``signoff/dronne_ais_eco.toml``
+signed the result off with a frozen table that held placement, pins, pin order, outline and clock tree to the 1.0
+layout. Release 2.0 carries that change in ``rtl/`` and ``tb/``, so ``eco/`` is empty and the ECO configuration is
+gone. Releases 1.0 and 1.1 build from their own commits (release notes). The ECO scripts stay for the next change on
+the 2.0 layout:
 
-- The RTL and testbench changes are patches in ``eco/``. ``make eco`` applies them to a copy of the sources in the
-  build folder and synthesizes the copy with the 1.0 synthesis script.
-- The changed registers are named in ``flow/eco.mk``: ``irq_enable[3]`` and ``irq_status[3]`` (new), ``irq`` and
-  ``prdata[3]``. We name them from the patch because flat synthesis remaps the whole netlist after any change, so
-  the two netlists can't be compared structure by structure. Both equivalence checks of the result fail if the
-  list leaves out a register.
+- ``flow/eco.mk`` applies every patch in ``eco/`` to a copy of the sources and synthesizes it. The changed registers
+  are named in ``ECO_REGISTERS``, because flat synthesis remaps the whole netlist after any change, so the two
+  netlists can't be compared structure by structure. Both equivalence checks of the result fail if the list leaves
+  out a register.
 - ``flow/eco_cones.py`` takes each changed register's fan-in cone from the patched netlist back to registers and
-  ports. A net is reused from the 1.0 layout where the layout's own netlist has the same structure, with buffers and
-  inverter pairs seen through, and clocks and resets come from registers that the patch leaves alone.
-- ``flow/eco.tcl`` places each new cell in the fill nearest its drivers and loads, one site clear of its
-  neighbours, removing fill only where it stands. The new flip-flops are scan flip-flops on the nearest pclk leaf,
-  reset and scan enable nets, and join the pclk chain at the link nearest them. Repair runs with every 1.0 cell and
-  every untouched 1.0 net held, so it can only buffer the new nets, and hold is checked on the new pins alone. The
-  touched nets are routed again incrementally, and every other wire stays.
-- ``signoff/dronne_ais_eco.toml`` signs the result off against the same locked limits, with a frozen table that holds
-  placement, pins, pin order, outline and clock tree to the 1.0 final layout, and goals of no cell moved, resized
-  or removed and at most 239 cells added.
+  ports, and reuses a net of the layout where its netlist has the same structure.
+- ``flow/eco.tcl`` places each new cell in the fill nearest its drivers and loads, repairs with every old cell and net
+  held, and routes the touched nets again incrementally. On 2.0 a metal-only change uses the spare cells instead
+  (release notes).
+
+Release 2.0: clock gating and spare cells
+-----------------------------------------
+
+Release 2.0 is a new base-layer build with the outline, pins and pin order of release 1.0. It adds clock gates inside
+the core to cut power and spare cells for later metal-only changes. The function is that of release 1.1.
+
+Gate groups
+~~~~~~~~~~~
+
+The groups come from release 1.0's power by unit and kind (``runs/power-1.0.rst``). Every gate is a ``clock_gate``
+instance ``u_cg_<group>`` with the enable ``<group>_clock_en`` and ``test_mode`` as its test enable, so every gate is
+open in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, instances
+     - Registers or pins behind it
+     - Enable
+   * - ``write``, ``read`` in each SRAM wrapper (16)
+     - port 0 and port 1 clock pins of the macro
+     - the port's select (``write``, ``read``)
+   * - ``window`` in ``corr_window``
+     - the 1,536 ring registers
+     - a move of the rings (a shift or a rotation)
+   * - ``lanes`` in each ``corr_lane`` (8)
+     - held segment sums and metric, 138 registers
+     - ``part_valid && part_last`` or ``magnitude_valid``
+   * - ``peak`` in ``corr_bank``
+     - offset, previous-offset and hit registers, 386
+     - token taps 0, ``SAMPLE_DELAY`` and ``DECIDE_DELAY``
+   * - ``demodulator`` in ``viterbi``
+     - every detector register with a load condition, 1,512
+     - ``start``, ``in_valid`` and the valid bits of the detector's pipeline
+
+Rules:
+
+- An enable is the OR of the load conditions of every register behind its gate, reads, search steps, counter steps
+  and pipeline valid bits included. A register that loads in every cycle of release 1.1 stays ungated, so the lanes'
+  products and running sums, the bank's best-lane tree and the detector's free-running pipeline stages stay on the
+  free clock. A pipeline stage behind a gate is enabled by the valid bit of the data entering it.
+- The registers that compute an enable, and the start request of the unit, are never behind the gate that they
+  control, so a closed gate always opens when its unit is started.
+- The burst estimator, derotator, frame decoder, remodulator, burst table and scheduler stay ungated. Their enabled
+  registers drew 5.5 mW together in release 1.0, and the gates above reach the power target without them.
+- The reset release registers, the stop handshake registers, the FIFO read side and the SRAM interface registers stay
+  on ungated branches. A gated register keeps its asynchronous reset.
+- An SRAM port's gate is legal because the macro ignores an edge with its select high. The macro's view charges the
+  same energy for every edge, selected or not, so these gates give most of the saving.
+
+The gated RTL is proved equal to release 1.1's RTL register by register, with each gate read as an enable of the
+registers behind it and each SRAM port's gate as a deselect of that port (``make check-gating``, Verification).
+
+Clock tree
+~~~~~~~~~~
+
+The gates stand in the core clock's trunk. The sinks of a gate with more than 24 sinks get taps of their own, at the
+centres of groups of at most 240 of them, and every leaf of such a tap has a copy of the gate beside its leaf buffer,
+ahead of it. The copies share the gate's enable and test enable. A tap holds the sinks of one gate or ungated sinks
+alone, so the balance gives a gated tap less delay ahead of it, by the gate's own delay. The gate replaces padding
+and adds nothing to the latest sink. An SRAM port's gate has a tap of its own with a small tap buffer (clkbuf_4, or
+clkinv_4 on an inverted spine segment), stands beside it on the spine and drives the wire to its macro pin, so that it
+loads the spine less than a full tap buffer would. Taps of more than one leaf on an inverted segment get clkinv_16.
+After the balance rounds, a tap that a delay cell took past the target loses its top cells until none is late. The
+tree builder is given every net behind a gate and keeps it as the trunk built it (runs gated-first and gated-second
+give the structures tried).
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells stand on a grid of about 230 um over the logic region west of the SRAM array, 30 groups of 13
+cells: two ``dfrtp_1`` flip-flops with the reset tied inactive, two each of ``nand2_1``, ``nor2_1``, ``inv_1``,
+``mux2_1`` and ``buf_1``, and one ``conb_1`` that ties every input. Outputs are open. They are placed after global
+placement and the scan stitch, so they stay out of the chains, legalized into free sites, and held in place from then
+on. The flip-flops hang on the nearest core clock leaf, or on a ``pclk`` leaf in the group inside the APB logic. The
+cells are named ``spare_<column>_<row>_<kind>_<copy>`` and ``make spare-report`` lists them by place and type.
+
+They are not part of the function. They are counted apart from the synthesized cells and are the block's provision
+for metal-only changes. At 3,191 um2 they are 0.37% of the logic's cell area, not the 1% that the pitch was meant to
+give. That figure took a larger logic region with fewer cells, and the logic here fills 1,415 x 1,262 um with
+0.87 mm2 of cells. We kept the pitch, since it bounds how far a change must reach for a spare cell.
