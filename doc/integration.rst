@@ -5,10 +5,62 @@ Dronne-AIS integration
 digital down-converter on its south edge and the payload processor on its north edge, with the clock controller at
 its west end. This note gives the chip's top-level owner what the block needs and offers at its boundary.
 
-Every figure here comes from run signoff-west (flow commit a0ae9ef), the last whole sign-off run, unless its row
-says otherwise. That run ends in SIGNOFF PASS, and every own check of the project passes on its layout. Port
+The figures of release 2.0 are those of its whole run, signoff-2.0, and stand in the section Changes in release
+2.0. The sections after it keep the figures of run signoff-west (flow commit a0ae9ef), release 1.0's whole run,
+unless a row says otherwise, since outline, pins, supplies, port budgets and constraints are unchanged. Port
 behaviour, registers, resets and stops are specified in the interface note (*Dronne-AIS interface*), and the
 floorplan and clocking in the plan (*Dronne-AIS plan*).
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a new base-layer build with clock gates inside the core and spare cells. It carries the function of
+release 1.1. At the boundary nothing changes:
+
+- Outline, pins, pin order, pin shapes, supply straps and obstructions of the LEF abstract equal those of release
+  1.0, which ``make views`` checks against a table of that release's abstract (``flow/abstract-1.0.txt``).
+- The 13 scan chains keep their ports and lengths, 13,517 flip-flops, since the spare flip-flops stay out of them.
+  Every clock gate is open while ``test_mode`` is 1.
+- Constraints of both modes are those of release 1.1, but for one narrower exception: the functional SDC now takes
+  hold off only the paths that ``pclk`` registers launch into the other clocks, so that ``presetn``'s removal at the
+  other domains' reset synchronizers stays timed, as in the shift mode.
+
+Inside the block:
+
+Power at tt on the workload run, from release 1.0 (run signoff-1.1) to release 2.0 (run signoff-2.0), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.0
+     - Release 2.0
+   * - clock network
+     - 27.19
+     - 22.35
+   * - sequential cells
+     - 48.06
+     - 33.07
+   * - combinational cells
+     - 30.46
+     - 30.06
+   * - SRAMs, with 4 mW for each array
+     - 64.98
+     - 32.96
+   * - total
+     - 170.69
+     - 118.43
+
+- Core clock: insertion 3.413 ns and skew 0.368 ns at ss over 10,880 sinks, gated sinks and spare flip-flops included (3.243 and 0.293 ns in release 1.0). The mean arrivals that the port budgets count from moved with the tree, and the sign-off checks every budget again.
+- Timing: setup +0.432 ns at ss in func and +6.526 ns in shift, hold +0.128 ns at ff in func and +0.128 ns in shift, every item of both modes at the three corners met.
+- Static IR drop: 0.21% (3.82 mV) at 118.43 mW, against 0.44% in release 1.0.
+- Spare cells: 30 groups of 13 cells on a grid of about 230 um over the logic region, listed by place and type in
+  ``runs/spare-cells.rst``. The release notes say how a metal-only change uses them.
+
+The workload run's first 160 us (from 2 us to 160 us) fill the sample buffer with no pass running, while the core
+drains the FIFO into it. Over that stretch the block draws 154.61 mW in release 1.0 and 97.45 mW in release 2.0
+(``signoff run signoff/dronne_ais_fill.toml --only power``, on each release's layout). It is the nearest the bench
+comes to a core that waits between passes, as it does for four fifths of a slot in the system.
 
 Changes in release 1.1
 ----------------------

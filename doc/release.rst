@@ -1,6 +1,74 @@
 Dronne-AIS releases
 ===================
 
+Each release is named by its commit in this repository, which holds no tags. Release 1.0 is commit 660ad61 and
+release 1.1 commit d735996. Either builds from a clean checkout of its commit: ``make signoff THREADS=8`` rebuilds the
+layout and runs the sign-off and the own checks, and for release 1.1 it builds the 1.0 layout first and the ECO on
+it (about 100 minutes at 8 threads). ``make views`` then writes that release's hand-off views.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base-layer build of the block with the outline, pins and pin order of release 1.0, so the
+SoC's abstract does not change. It carries the pass-completed interrupt of release 1.1 in the main sources, gates the
+core's clocks to cut power, and adds spare cells for later metal-only changes. The whole run signoff-2.0
+(``runs/signoff-2.0.rst``) signs it off: SIGNOFF PASS with 28 checks, and every own check of ``make signoff`` passes; the clock gating proof, which runs apart, is open.
+
+What changed
+~~~~~~~~~~~~
+
+- Clock gates: the two ports of every SRAM, the correlation window's rings, each lane's held sums and metric, the
+  bank's peak registers and the Viterbi detector's loaded registers, 26 gates in the RTL (plan, Release 2.0). In the
+  layout each gate stands as copies beside the leaf buffers of its registers, 239 copies in all.
+- The gated RTL is proved equal to release 1.1's register by register, with each gate read as an enable
+  (``make check-gating``): open, with 17,690 of 19,262 signal pairs proven and the induction step undecided (``runs/gating-proof.rst``).
+- 30 groups of spare cells (below).
+- The core clock's trunk carries the gates (plan, Clock tree), and the functional SDC keeps ``presetn``'s hold paths
+  into the other domains timed.
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both releases on the sign-off's workload run at tt, 32 mW of which is the configuration's 4 mW for each SRAM's array
+and cannot change. By unit and by kind (``flow/power_table.py``, tables in ``runs/power-1.0-table.rst`` and
+``runs/power-2.0-table.rst``):
+
+- release 1.0: 170.69 mW, of it clock 27.19, sequential 48.06, combinational 30.46 and SRAMs 64.98 mW;
+- release 2.0: 118.43 mW, of it clock 22.35, sequential 33.07, combinational 30.06 and SRAMs
+  32.96 mW.
+
+The SRAM ports' gates give the largest saving, since the macros' view charges every clock edge. Over the workload's
+fill stretch, where no pass runs, the block draws 154.61 mW in release 1.0 and 97.45 mW in release 2.0.
+
+Figures
+~~~~~~~
+
+Run signoff-2.0 gives setup +0.432 ns at ss in func, hold +0.128 ns at ff in func and
++0.128 ns in shift, static IR drop 0.21%, dsp_clk insertion 3.413 ns and skew 0.368 ns, and
+utilization 45.79% at the floorplan with the spare cells. The outline is release 1.0's, 5,135.44 x 1,283.84 um, and
+the abstract's 187 pins equal that release's in shape and order.
+
+Spare cells for a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group has two ``dfrtp_1`` flip-flops, with the reset tied inactive and the clock on the nearest core leaf (or a
+``pclk`` leaf in group ``spare_5_4``), and two each of ``nand2_1``, ``nor2_1``, ``inv_1``, ``mux2_1`` and ``buf_1``.
+Every input is tied by the group's ``conb_1`` and every output is open. A metal-only change takes the cells it needs
+from the groups nearest the logic that it changes (``runs/spare-cells.rst`` gives each group's place), cuts their
+tie connections, and wires them on met1 to met4 alone. The ECO scripts' incremental routing serves that step, but their
+placement of new cells does not, so a step that picks spare cells in place of new ones is still to be written. A flip-flop that needs a reset takes the domain's release net in place of its tie. The spares are
+0.37% of the cell area, fewer than the plan's 1%, because the logic region is smaller than the plan assumed.
+
+Known limits
+~~~~~~~~~~~~
+
+- The clock gating proof against release 1.1's RTL is undecided (``signoff/pending``).
+- The bench is release 1.1's and is locked, so the three new mutant survivors wait for a functional change.
+- SRAM timing, power and IR drop rest on the kit's typical-only SRAM views and are estimates, the power saving of the
+  SRAM ports' gates most of all.
+- A metal-only change needs a step that wires spare cells in place of new ones; ``flow/eco.tcl`` places new cells.
+
+
 Release 1.1
 -----------
 
@@ -31,7 +99,7 @@ Run signoff-1.1 (commit 5b45afa, 97 minutes from a clean checkout) gives SIGNOFF
 ECO configuration, and every own check passes on both layouts. The sign-off's release run on the ECO configuration,
 release-1.1 (a clean checkout of commit edf2581 on the build of signoff-1.1, 46 minutes), gives SIGNOFF PASS with
 31 checks, the frozen, goals and record checks among them, and the same figures as the whole run. Release 1.1 is
-tagged ``v1.1``, on the commit that adds the release run's record.
+commit d735996, the commit that adds the release run's record.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +124,7 @@ flip-flops, inputs tied, near each unit), or the two unloaded cells above, which
 Bench after the tag
 ~~~~~~~~~~~~~~~~~~~
 
-After ``v1.1`` the ECO's bench patch gained tests of bit 3 across core stops inside a pass and across ``presetn``
+After release 1.1 the ECO's bench patch gained tests of bit 3 across core stops inside a pass and across ``presetn``
 at a pass end, and it now polls ``STATUS`` in both read phases. The bracket of the latency in the tagged bench was
 one cycle off, so a latency of 10 cycles against the bound of 9 could not fail there. Run eco-bench (commit
 d533c79) signs off the ECO configuration with the new bench, SIGNOFF PASS with 31 checks, and the layout, RTL and
@@ -65,7 +133,7 @@ figures are those of release 1.1.
 Release 1.0
 -----------
 
-Release 1.0 of ``dronne_ais`` is tagged ``v1.0``. It is the block as signed off by run signoff-west (flow and RTL
+Release 1.0 of ``dronne_ais`` is commit 660ad61. It is the block as signed off by run signoff-west (flow and RTL
 of commit a0ae9ef) and by the sign-off command's release run release-1.0 on the same build, both SIGNOFF PASS, with
 every own check passing and nothing pending.
 

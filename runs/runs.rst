@@ -275,3 +275,58 @@ DRC with the results of the sign-off's DRC decks.
      - DRC 3 of 3, LVS 11 of 11
      - 929,102
      - eco-bench.rst
+   * - power-1.0
+     - 7570a83 (report of run signoff-1.1)
+     - power analysis of release 1.0 by unit and kind, no layout
+     - 75,486 placed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 927,691
+     - power-1.0.rst
+   * - gated-first
+     - bfa9970 (RTL), d4742a4 (trunk)
+     - routed GDS, sign-off subset (power, timing, clocks, equivalence)
+     - not kept
+     - +0.151 (flow, extracted)
+     - 0
+     - +0.152 (flow); shift removal -0.361 (sign-off)
+     - not kept
+     - not run
+     - not kept
+     - gated-first.rst
+   * - gated-second
+     - a4ba5db
+     - routed GDS, sign-off subset (SIGNOFF FAIL on electrical: slew, port buffer)
+     - not kept
+     - +0.481
+     - 0
+     - +0.132 (ff_n40C_1v95)
+     - 1,539
+     - not run
+     - not kept
+     - gated-second.rst
+   * - gating-proof
+     - bfa9970 (RTL)
+     - own proof of the gated RTL against release 1.1's (undecided)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - gating-proof.rst
+   * - signoff-2.0
+     - f33a591
+     - routed GDS, whole sign-off (SIGNOFF PASS) and own checks
+     - 77,357 placed
+     - +0.432
+     - 0
+     - +0.128 (ff_n40C_1v95)
+     - 297
+     - 0 router violations; DRC 3 of 3, LVS 11 of 11
+     - 922,483
+     - signoff-2.0.rst
