@@ -15,7 +15,7 @@ CLOCK_TREE_SPEF ?=
 .PHONY: checks check-scan check-reset-release check-outline check-clock-tree check-xcheck check-gating \
 	check-gating-fault report-clocks
 
-checks: check-xcheck check-reset-release check-scan check-outline check-clock-tree
+checks: check-xcheck check-reset-release check-scan check-outline check-clock-tree check-gating
 
 # SCAN SHIFT
 # Every chain of the placed netlist, at its length in the placement log's chain record.
@@ -50,9 +50,9 @@ check-clock-tree: $(CLOCK_TREE_DEF) $(SRAM_VIEWS) checks/clock_tree.tcl
 		grep -q '^CLOCK TREE PASS' $(CLOCK_TREE_LOG) && test $$status -eq 0
 
 # CLOCK GATING PROOF
-# The gated RTL against the RTL of release 1.1, register by register, with every clock gate read as an enable. The
-# reference is taken from the commit that merged release 1.1 into the sources. It runs apart from the other checks,
-# since it takes over half an hour and its induction step has not yet finished on this design.
+# The gated RTL against the RTL of release 1.1, register by register, with every clock gate read as an enable and
+# the test inputs low. The reference is taken from the commit that merged release 1.1 into the sources. It takes
+# about six minutes and 15 GB.
 GATING_REFERENCE := 6c46601
 
 check-gating: $(CHECK_RTL) checks/gating/gating_proof.py
@@ -60,16 +60,21 @@ check-gating: $(CHECK_RTL) checks/gating/gating_proof.py
 	git archive $(GATING_REFERENCE) rtl design.json | tar -x -C $(CHECKS)/gating/reference
 	python3 checks/gating/gating_proof.py --reference $(CHECKS)/gating/reference --design . --out $(CHECKS)/gating/proof
 
-# The same proof on a copy of the sources with one enable narrowed must fail on the registers behind that gate.
-check-gating-fault: checks/gating/gating_proof.py tests/faults/wrong_clock_enable.patch
-	rm -rf $(CHECKS)/gating_fault && mkdir -p $(CHECKS)/gating_fault/reference $(CHECKS)/gating_fault/design
+# The same proof on copies of the sources with one enable wrong must fail, each on the signals behind that gate.
+GATING_FAULTS := wrong_clock_enable:u_window.ring wrong_memory_enable:u_macro.csb1
+
+check-gating-fault: checks/gating/gating_proof.py $(foreach fault,$(GATING_FAULTS),tests/faults/$(firstword $(subst :, ,$(fault))).patch)
+	rm -rf $(CHECKS)/gating_fault && mkdir -p $(CHECKS)/gating_fault/reference
 	git archive $(GATING_REFERENCE) rtl design.json | tar -x -C $(CHECKS)/gating_fault/reference
-	cp -r rtl design.json $(CHECKS)/gating_fault/design/
-	patch -s -p1 -d $(CHECKS)/gating_fault/design < tests/faults/wrong_clock_enable.patch
-	python3 checks/gating/gating_proof.py --reference $(CHECKS)/gating_fault/reference \
-		--design $(CHECKS)/gating_fault/design --out $(CHECKS)/gating_fault/proof > $(CHECKS)/gating_fault/proof.log; \
-		status=$$?; cat $(CHECKS)/gating_fault/proof.log; \
-		test $$status -eq 1 && grep -q 'u_window.ring' $(CHECKS)/gating_fault/proof.log
+	for fault in $(GATING_FAULTS); do \
+		name=$${fault%%:*}; expected=$${fault#*:}; copy=$(CHECKS)/gating_fault/$$name; \
+		mkdir -p $$copy/design && cp -r rtl design.json $$copy/design/ || exit 1; \
+		patch -s -p1 -d $$copy/design < tests/faults/$$name.patch || exit 1; \
+		python3 checks/gating/gating_proof.py --reference $(CHECKS)/gating_fault/reference \
+			--design $$copy/design --out $$copy/proof > $$copy/proof.log; status=$$?; \
+		echo "$$name: $$(tail -n 1 $$copy/proof.log)"; \
+		test $$status -eq 1 && grep -q "FAIL.*$$expected" $$copy/proof.log || { echo "$$name was not caught"; exit 1; }; \
+	done
 
 # FOUR-STATE RESET CHECK
 check-xcheck: $(CHECK_RTL) checks/run_bench.py tests/xcheck/xcheck_tb.sv
