@@ -183,15 +183,17 @@ through limits, errors, mode changes and budgets.
      - critical
      - Each enable is the OR of its group's load conditions and its start request, and no register that computes an
        enable stands behind the gate that it controls.
-     - the gating proof (``make check-gating``, open: 17,690 of 19,262 pairs proven, ``runs/gating-proof.rst``), and the locked bench's ``workload``, ``stops``,
-       ``resets`` and ``reset_alone`` runs on the gated RTL, passing
+     - the gating proof (``make check-gating``: all 13,611 register bits paired with release 1.1's and proved,
+       ``runs/gating-proof.rst``), and the locked bench's ``workload``, ``stops``, ``resets`` and ``reset_alone`` runs on
+       the gated RTL, passing
    * - G2
      - An enable on writes alone froze the burst-table search: the residual check reads and compares without writing,
        so the search never ends or returns a stale miss, and a message is sent twice.
      - critical
      - An enable covers every cycle in which any register behind the gate loads, reads and search steps included.
        The burst table stays ungated in this release.
-     - the gating proof (open, as above), and the bench's ``collisions`` run, passing
+     - the gating proof, passing, and seen failing on a read port gate opened on writes alone
+       (``tests/faults/wrong_memory_enable.patch``), and the bench's ``collisions`` run, passing
    * - G3
      - A spare group of about 96 um2 at a 150 um pitch over the logic region comes to about 2.5% of the cells, and
        the requirements ask that every cell serve the function.
@@ -207,7 +209,8 @@ through limits, errors, mode changes and budgets.
      - Each pipeline stage behind a gate is enabled by the valid bit of the data entering it. The lanes' running
        sums and broadcast registers load in every cycle and stay ungated; the held sums and metric are gated by their
        own load conditions.
-     - the gating proof (open, as above), and the bench's ``workload`` and ``outer_lane`` runs, passing
+     - the gating proof, passing, and seen failing on the window gate opened on shifts alone
+       (``tests/faults/wrong_clock_enable.patch``), and the bench's ``workload`` and ``outer_lane`` runs, passing
    * - G5
      - No fault shown: with the west leaves delayed to match the far ones, every leaf arrives between about 2.95 and
        3.24 ns, and the latest has 0.257 ns to the 3.5 ns limit.

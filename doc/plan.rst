@@ -438,7 +438,8 @@ Rules:
   same energy for every edge, selected or not, so these gates give most of the saving.
 
 The gated RTL is proved equal to release 1.1's RTL register by register, with each gate read as an enable of the
-registers behind it and each SRAM port's gate as a deselect of that port (``make check-gating``, Verification).
+registers behind it and each SRAM port's gate as a deselect of that port, with the test inputs low (``make check-gating``,
+Verification).
 
 Clock tree
 ~~~~~~~~~~

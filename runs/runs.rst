@@ -309,8 +309,8 @@ DRC with the results of the sign-off's DRC decks.
      - not kept
      - gated-second.rst
    * - gating-proof
-     - bfa9970 (RTL)
-     - own proof of the gated RTL against release 1.1's (undecided)
+     - 0fd1b69
+     - own proof of the gated RTL against release 1.1's (passes; fails on both wrong enables)
      - not run
      - not run
      - not run
