@@ -5,8 +5,8 @@ Dronne-AIS integration
 digital down-converter on its south edge and the payload processor on its north edge, with the clock controller at
 its west end. This note gives the chip's top-level owner what the block needs and offers at its boundary.
 
-The figures of release 2.0 are those of its whole run, signoff-2.0, and stand in the section Changes in release
-2.0. The sections after it keep the figures of run signoff-west (flow commit a0ae9ef), release 1.0's whole run,
+Release 2.0 is commit 0fd1b69. Its figures are those of its whole run, signoff-2.0, which its release run
+release-2.0 repeats to the last digit, and stand in the section Changes in release 2.0. The sections after it keep the figures of run signoff-west (flow commit a0ae9ef), release 1.0's whole run,
 unless a row says otherwise, since outline, pins, supplies, port budgets and constraints are unchanged. Port
 behaviour, registers, resets and stops are specified in the interface note (*Dronne-AIS interface*), and the
 floorplan and clocking in the plan (*Dronne-AIS plan*).

@@ -1,8 +1,8 @@
 Dronne-AIS releases
 ===================
 
-Each release is named by its commit in this repository, which holds no tags. Release 1.0 is commit 660ad61 and
-release 1.1 commit d735996. Either builds from a clean checkout of its commit: ``make signoff THREADS=8`` rebuilds the
+Each release is named by its commit in this repository, which holds no tags. Release 1.0 is commit 660ad61,
+release 1.1 commit d735996 and release 2.0 commit 0fd1b69. Each builds from a clean checkout of its commit: ``make signoff THREADS=8`` rebuilds the
 layout and runs the sign-off and the own checks, and for release 1.1 it builds the 1.0 layout first and the ECO on
 it (about 100 minutes at 8 threads). ``make views`` then writes that release's hand-off views.
 
@@ -11,8 +11,11 @@ Release 2.0
 
 Release 2.0 is a new base-layer build of the block with the outline, pins and pin order of release 1.0, so the
 SoC's abstract does not change. It carries the pass-completed interrupt of release 1.1 in the main sources, gates the
-core's clocks to cut power, and adds spare cells for later metal-only changes. The whole run signoff-2.0
-(``runs/signoff-2.0.rst``) signs it off: SIGNOFF PASS with 28 checks, and every own check of ``make signoff`` passes; the clock gating proof, which runs apart, is open.
+core's clocks to cut power, and adds spare cells for later metal-only changes. Release 2.0 is commit 0fd1b69, and
+its release run release-2.0 (``runs/release-2.0.rst``) signs it off: ``make signoff`` from a clean checkout with an
+empty build folder gives SIGNOFF PASS with 29 checks and every own check passes, the clock gating proof among them,
+and the sign-off command's release run on that build gives SIGNOFF PASS with 30 checks. The figures
+equal those of the earlier whole run signoff-2.0 (``runs/signoff-2.0.rst``) to the last digit.
 
 What changed
 ~~~~~~~~~~~~
@@ -20,8 +23,9 @@ What changed
 - Clock gates: the two ports of every SRAM, the correlation window's rings, each lane's held sums and metric, the
   bank's peak registers and the Viterbi detector's loaded registers, 26 gates in the RTL (plan, Release 2.0). In the
   layout each gate stands as copies beside the leaf buffers of its registers, 239 copies in all.
-- The gated RTL is proved equal to release 1.1's register by register, with each gate read as an enable
-  (``make check-gating``): open, with 17,690 of 19,262 signal pairs proven and the induction step undecided (``runs/gating-proof.rst``).
+- The gated RTL is proved equal to release 1.1's register by register, with each gate read as an enable and the
+  test inputs low (``make check-gating``): all 13,611 register bits pair with release 1.1's, and every next state,
+  SRAM input and block output is equal. The proof fails on each of two wrong enables (``runs/gating-proof.rst``).
 - 30 groups of spare cells (below).
 - The core clock's trunk carries the gates (plan, Clock tree), and the functional SDC keeps ``presetn``'s hold paths
   into the other domains timed.
@@ -43,7 +47,7 @@ fill stretch, where no pass runs, the block draws 154.61 mW in release 1.0 and 9
 Figures
 ~~~~~~~
 
-Run signoff-2.0 gives setup +0.432 ns at ss in func, hold +0.128 ns at ff in func and
+Run release-2.0 gives setup +0.432 ns at ss in func, hold +0.128 ns at ff in func and
 +0.128 ns in shift, static IR drop 0.21%, dsp_clk insertion 3.413 ns and skew 0.368 ns, and
 utilization 45.79% at the floorplan with the spare cells. The outline is release 1.0's, 5,135.44 x 1,283.84 um, and
 the abstract's 187 pins equal that release's in shape and order.
@@ -62,7 +66,8 @@ placement of new cells does not, so a step that picks spare cells in place of ne
 Known limits
 ~~~~~~~~~~~~
 
-- The clock gating proof against release 1.1's RTL is undecided (``signoff/pending``).
+- The clock gating proof holds in the functional mode, with each SRAM's read data as a free value of both designs
+  (``runs/gating-proof.rst``).
 - The bench is release 1.1's and is locked, so the three new mutant survivors wait for a functional change.
 - SRAM timing, power and IR drop rest on the kit's typical-only SRAM views and are estimates, the power saving of the
   SRAM ports' gates most of all.

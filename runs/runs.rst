@@ -330,3 +330,14 @@ DRC with the results of the sign-off's DRC decks.
      - 0 router violations; DRC 3 of 3, LVS 11 of 11
      - 922,483
      - signoff-2.0.rst
+   * - release-2.0
+     - 0fd1b69
+     - routed GDS, whole sign-off (SIGNOFF PASS, 29 checks), own checks with the gating proof, release run (SIGNOFF PASS, 30 checks), views
+     - 77,357 placed
+     - +0.432
+     - 0
+     - +0.128 (ff_n40C_1v95)
+     - 297
+     - 0 router violations; DRC 3 of 3, LVS 11 of 11
+     - 922,483
+     - release-2.0.rst

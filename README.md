@@ -12,17 +12,18 @@ own, and the core, capture and stream domains can be stopped and reset on their 
 Release 2.0 is a new base-layer build with the outline, pins and pin order of release 1.0. It carries release
 1.1's pass-completed interrupt in the main sources, gates the core's clocks (every SRAM port, the correlation
 window, the lanes' held sums, the peak registers and the Viterbi detector) and adds 30 groups of spare cells for
-later metal-only changes (`doc/release.rst`, plan section Release 2.0). The whole run signoff-2.0
-(`runs/signoff-2.0.rst`), `make signoff` from a clean checkout of commit f33a591 with an empty build folder, gives
-**SIGNOFF PASS** (28 checks) and every own check of `make signoff` passes. Its sign-off step was killed by the
-memory limit and was run again alone on the same build. The clock gating proof, which runs apart, is open, so
-release 2.0 is not signed off as the issue asks. Power on the sign-off workload falls from 170.69 mW to 118.43 mW,
-against the target of 136.5 mW. Releases 1.0 and 1.1 are commits 660ad61 and d735996, and build from their own
+later metal-only changes (`doc/release.rst`, plan section Release 2.0). Release 2.0 is commit 0fd1b69. Its
+release run release-2.0 (`runs/release-2.0.rst`), `make signoff` from a clean checkout of that commit with an empty
+build folder and then the sign-off command's release run on that build, gives **SIGNOFF PASS** both times (29 checks
+and 30 checks), and every own check of `make signoff` passes, the proof of the clock gates against release
+1.1's RTL among them. Nothing is pending. Power on the sign-off workload falls from 170.69 mW to 118.43 mW, against
+the target of 136.5 mW. Releases 1.0 and 1.1 are commits 660ad61 and d735996, and build from their own
 checkouts (`doc/release.rst`). The repository holds no tags.
 
 ## Targets and results
 
-Figures of run signoff-2.0 (commit f33a591) unless a row names another run; the runs, their commits and their
+Figures of run release-2.0 (commit 0fd1b69), which equal run signoff-2.0's to the last digit, unless a row names
+another run; the runs, their commits and their
 records are in `runs/`. SRAM timing and power rest on the kit's typical-only SRAM views and are estimates.
 
 | Target | Specification | Measured | Source |
@@ -42,10 +43,10 @@ records are in `runs/`. SRAM timing and power rest on the kit's typical-only SRA
 | static IR drop | 3% per rail | 0.21% (3.82 mV), at 118.43 mW | sign-off |
 | routing, DRC, LVS, antennas | clean | 0 router violations, DRC 3 of 3 and LVS 11 of 11 items pass, 0 antenna violations | sign-off |
 | clock-domain crossings | every crossing listed with its structure | 12 of 12 items pass | sign-off |
-| clock gates proved against release 1.1's RTL | register by register, gates as enables | open: 17,690 of 19,262 pairs proven, induction undecided | own gating proof (`runs/gating-proof.rst`) |
+| clock gates proved against release 1.1's RTL | register by register, gates as enables | proved: 13,611 register bits paired, 13,694 comparisons equal; fails on both wrong enables of `tests/faults/` | own gating proof (`runs/gating-proof.rst`) |
 | spare cells | a grid of about 230 um, about 1% of the cell area | 30 groups, 390 cells, 0.37% (the plan's 1% took a larger logic region) | spare report, own outline check |
 | pass interrupt latency | bit 3 within 9, irq within 10 pclk cycles of STATUS bit 4 falling | at most 3 to 4 cycles to bit 3 and 4 to 5 to irq, each known to two edges, in both read phases (run eco-bench, commit d533c79) | bench apb, stops and reset_alone runs |
-| size | about 37,000 cells (estimate) | 60,672 synthesized at 8 lanes, the fewest that the specification allows (Sizes and margins) | sign-off |
+| size | about 37,000 cells (estimate) | 60,664 synthesized at 8 lanes, the fewest that the specification allows (Sizes and margins) | sign-off |
 | pass time | pass_cycles at most 1.10 x (49,152 + 1,500 x bursts) | 65,383 cycles for 40 bursts, ratio 0.60 | bench workload run |
 | reset and restart run | under 50,000 core cycles, nothing lost or repeated | 45,539 core cycles, 200 resets of each domain, passing | bench resets run |
 | core leaves reset | within 4 dsp_clk cycles | on the 3rd edge, running or stopped | own reset-release check |
@@ -61,7 +62,8 @@ records are in `runs/`. SRAM timing and power rest on the kit's typical-only SRA
   top-level testbench (`tb/`) written from the specification; the bench is that of release 1.1 and is held equal to
   it. The collision cases of the design review decode on the RTL as in the model.
 - Clock gates inside the core, 26 in the RTL, each an instance of the `clock_gate` wrapper (plan, Release 2.0), and
-  their proof against release 1.1's RTL (`make check-gating`, open: see below).
+  their proof against release 1.1's RTL (`make check-gating`), which `make signoff` runs with the other own
+  checks.
 - The flow from synthesis to a routed GDS (`Makefile`, `flow/`), with constraints for both modes (`constraints/`).
   The outline, the logic region and every signal pin are release 1.0's, the core clock has a designed trunk that
   carries the gates, and spare cells are placed after global placement (`flow/spares.tcl`, `make spare-report`).
@@ -77,17 +79,14 @@ records are in `runs/`. SRAM timing and power rest on the kit's typical-only SRA
   `doc/integration.rst` is the note for the chip's owner, and `doc/reset_results.rst` gives the reset and restart
   results.
 
-Open and pending (`signoff/pending`):
-
-- `gating_proof`: the proof of the gated RTL against release 1.1's RTL is undecided. Structure and SAT prove
-  17,690 of 19,262 signal pairs, and the induction step that takes the rest ran out of memory after 32 minutes. The
-  equivalence checker could not serve, since it stops on 20 registers that synthesis removes and fails every SRAM
-  clock pin behind a gate (`runs/gating-proof.rst`). It has not been seen failing on the wrong enable of
-  `tests/faults/` either. The locked bench, the sign-off's netlist equivalence and its register comparison with the
-  gated RTL pass, so the gates are covered by simulation and by the comparison of the netlist with the gated RTL,
-  not by a proof against release 1.1.
+Nothing is open: `signoff/pending` is empty.
 
 Weaknesses that no limit fails:
+
+- The clock gating proof holds in the functional mode only (in shift every gate is open by `test_mode`, which the
+  scan shift check covers), treats each SRAM's read data as a free value shared by both designs, takes registers
+  without a reset as starting equal, and sets the RTL's unknown constants to zero in both designs
+  (`runs/gating-proof.rst`). It needs about 15 GB, so it runs after the sign-off, never beside it.
 
 - Seven mutants survive, three of them new since release 1.1: `~write` stuck at 0 in `sram_512x32` is masked by
   the port's gate, which opens only on a write, so the macro never sees the wrong select; `decide` inverted at the
@@ -99,7 +98,7 @@ Weaknesses that no limit fails:
 - The bench times the interrupt from STATUS bit 4, which it reads only every second pclk cycle, so within one pass
   the fall is known to two edges (`runs/eco-bench.rst`). Core stops inside a pass last at most 3 us, and a core reset
   across the completing cycle, presetn during a core stop and presetn cutting a pass start are not tested.
-- The design is 60,672 cells after synthesis against the customer's estimate of 37,000, because a correlator lane
+- The design is 60,664 cells after synthesis against the customer's estimate of 37,000, because a correlator lane
   costs about 3,260 cells against the planned 1,100 (`runs/first-synthesis.rst`). The locked limits give
   cells = 74000.
 - The core's nine scan chains hold 1,201 flip-flops each, against "about 1,200" in the specification's Modes and
@@ -131,8 +130,9 @@ command's lock, design, bench, coverage and mutant checks
 placement with its checks, the early sign-off of the placed design and the equivalence proof
 (`make -k BUILD=build THREADS=6 synth floorplan place check-floorplan early equivalence`). On a clean clone of commit f33a591 with an empty HOME it took 725 s, 4 steps passed.
 `make signoff` rebuilds the block to GDS, runs every sign-off check and the own checks, and records the figures in
-`runs/signoff.csv` (about 55 minutes on 8 threads in run signoff-2.0, the sign-off alone 40). `make check-gating` runs the clock gating
-proof and `make check-gating-fault` the same proof on a copy with one enable narrowed.
+`runs/signoff.csv` (43 minutes on 8 threads in run release-2.0: the sign-off 33, the clock gating proof 6). `make check-gating` runs the clock gating
+proof (about six minutes) and `make check-gating-fault` the same proof on two copies, each with one wrong enable,
+which must both fail.
 
 ## Tools
 
@@ -140,4 +140,5 @@ The project needs the installed sign-off command `signoff` (configuration in `si
 sign-off, and four programs for synthesis, place and route, simulation and equivalence. `tools/README.rst` names them
 with their versions and the step each runs. Open tools do the rest: OpenROAD for pictures and the views' read-back,
 OpenSTA for the clock arrival report and the timing models' read-back, KLayout for the GDS merge and the GDS
-read-back, Verilator for the testbench, and Python with NumPy and pytest for the model.
+read-back, Verilator for the testbench, Yosys with its ABC for the clock gating proof, and Python with NumPy and pytest for the
+model.
