@@ -128,7 +128,7 @@ It installs what it uses and runs the model tests (`python3 -m pytest -q tests`)
 command's lock, design, bench, coverage and mutant checks
 (`signoff run signoff/dronne_ais.toml --only lock,design,bench,coverage,mutants -j 8`) and the flow through global
 placement with its checks, the early sign-off of the placed design and the equivalence proof
-(`make -k BUILD=build THREADS=6 synth floorplan place check-floorplan early equivalence`). On a clean clone of commit f33a591 with an empty HOME it took 725 s, 4 steps passed.
+(`make -k BUILD=build THREADS=6 synth floorplan place check-floorplan early equivalence`). On a clean clone of commit 286379c with an empty HOME it took 618 s, 4 steps passed.
 `make signoff` rebuilds the block to GDS, runs every sign-off check and the own checks, and records the figures in
 `runs/signoff.csv` (43 minutes on 8 threads in run release-2.0: the sign-off 33, the clock gating proof 6). `make check-gating` runs the clock gating
 proof (about six minutes) and `make check-gating-fault` the same proof on two copies, each with one wrong enable,
