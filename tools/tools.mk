@@ -20,10 +20,11 @@ reference = gatesyn ref --top $(2) --names slang $(foreach setting,$(4),-G $(set
 
 # LAYOUT
 # The tree builder spends skew on timing unless -max_skew bounds it; the bound is passed to the clock stage. Its
-# -keep_tree takes the nets behind the core's clock gates as the trunk built them.
+# -keep_tree takes the nets behind the core's clock gates as the trunk built them. The metal-only change routes
+# with -bridge_antennas, which cures antenna faults with metal alone, since any added cell breaks the base layers.
 # $(call layout,SCRIPT,IN,OUT)
 layout = env FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_TOP=$(TOP) FLOW_SDC=$(FLOW_SDC) FLOW_VIEWS=$(VIEWS) FLOW_TREE_OPTIONS="-max_skew 0.3" \
-	FLOW_KEEP_TREE_OPTIONS="-keep_tree" \
+	FLOW_KEEP_TREE_OPTIONS="-keep_tree" FLOW_METAL_ROUTE_OPTIONS="-bridge_antennas" \
 	laypnr -threads $(THREADS) -no_splash -exit -log $(3)/$(notdir $(basename $(1))).log $(1) > /dev/null
 
 # HAND-OFF VIEWS
