@@ -469,3 +469,33 @@ They are not part of the function. They are counted apart from the synthesized c
 for metal-only changes. At 3,191 um2 they are 0.37% of the logic's cell area, not the 1% that the pitch was meant to
 give. That figure took a larger logic region with fewer cells, and the logic here fills 1,415 x 1,262 um with
 0.87 mm2 of cells. We kept the pitch, since it bounds how far a change must reach for a spare cell.
+
+Mask list of a metal-only change
+--------------------------------
+
+A metal-only release is judged on the GDS that the fab takes. ``make mask-list`` compares the GDS of the base release
+(``MASK_BASE_GDS``) with that of the change (``MASK_CHANGED_GDS``) for every layer and datatype that either file holds,
+flattened from the top cell. Each layer is merged in both files and compared by XOR on tiles of 400 um, and the table
+gives the shapes of each file, the area and polygon count of the merged XOR, and whether the layer changed. Layers
+are named by the layer map of the platform's KLayout technology, and a layer that the map leaves out is named by its
+number. The masks that the change needs are the drawing layers with a merged XOR that is not empty.
+
+The rules by layer:
+
+- The wiring from mcon up (mcon, met1 to met5 and via to via4) may change.
+- Every other layer must give an empty merged XOR. These are the base layers and li1, and also the marker, outline
+  and unnamed layers, because a change there means that a cell, the outline or a blockage has moved.
+- li1 is judged merged because the router's mcon vias carry small li1 pads inside existing pins. Such a pad adds a
+  shape but no area to the merged li1, so it passes, while a pad that reaches past the cell's li1 fails.
+- Pin, label and other datatypes are judged by the rule of their drawing layer. Texts carry no mask and are compared
+  apart, as strings at their flat positions. A text that differs on a layer below mcon fails, and on the wiring it is
+  only counted, since net labels follow the wires.
+- A missing file, a missing top cell, a cell without a layout, a layer not compared on every tile or any error of the
+  script fails the list.
+
+Note that via4 and met5 pass the list. The power grid is held by the frozen check of the sign-off.
+
+``make check-mask-list-fault`` moves one ``nand2_1`` of the base GDS by three sites (``tests/moved_cell.py``) and
+passes only if the list fails on the base layers of that cell. The moved cell's contacts on the rails land on those
+of its neighbours, so mcon and met1 stay equal and only the layers below mcon change. On the 2.0 GDS a list takes
+about five minutes and 2.2 GB at four threads.
