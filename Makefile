@@ -153,3 +153,4 @@ FORCE:
 include checks/checks.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/masks.mk
