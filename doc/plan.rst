@@ -374,18 +374,8 @@ Release 1.1 added the pass-completed interrupt (interface note, Interrupts) as a
 changes were patches in ``eco/``, applied by ``make eco`` to a copy of the sources, and ``signoff/dronne_ais_eco.toml``
 signed the result off with a frozen table that held placement, pins, pin order, outline and clock tree to the 1.0
 layout. Release 2.0 carries that change in ``rtl/`` and ``tb/``, so ``eco/`` is empty and the ECO configuration is
-gone. Releases 1.0 and 1.1 build from their own commits (release notes). The ECO scripts stay for the next change on
-the 2.0 layout:
-
-- ``flow/eco.mk`` applies every patch in ``eco/`` to a copy of the sources and synthesizes it. The changed registers
-  are named in ``ECO_REGISTERS``, because flat synthesis remaps the whole netlist after any change, so the two
-  netlists can't be compared structure by structure. Both equivalence checks of the result fail if the list leaves
-  out a register.
-- ``flow/eco_cones.py`` takes each changed register's fan-in cone from the patched netlist back to registers and
-  ports, and reuses a net of the layout where its netlist has the same structure.
-- ``flow/eco.tcl`` places each new cell in the fill nearest its drivers and loads, repairs with every old cell and net
-  held, and routes the touched nets again incrementally. On 2.0 a metal-only change uses the spare cells instead
-  (release notes).
+gone. Releases 1.0 and 1.1 build from their own commits (release notes). That change placed new cells in fill, with
+scripts that release 2.1 replaced by a metal-only stage.
 
 Release 2.0: clock gating and spare cells
 -----------------------------------------
@@ -469,6 +459,52 @@ They are not part of the function. They are counted apart from the synthesized c
 for metal-only changes. At 3,191 um2 they are 0.37% of the logic's cell area, not the 1% that the pitch was meant to
 give. That figure took a larger logic region with fewer cells, and the logic here fills 1,415 x 1,262 um with
 0.87 mm2 of cells. We kept the pitch, since it bounds how far a change must reach for a spare cell.
+
+Release 2.1: a metal-only change on release 2.0
+-----------------------------------------------
+
+Release 2.1 adds interrupt bit 4 (pass started), holds a gap of four ``dsp_clk`` cycles between passes and reads
+``ID`` as 0x4149_5321 (interface note, Interrupts and Pass scheduling). It was to be made on the routed layout of
+release 2.0 by wiring spare cells, with every cell of 2.0 left as it is.
+
+Method:
+
+- The function is a patch against the 2.0 sources in ``eco/`` (``rtl.patch``, ``tb.patch``, and ``tests.txt`` for
+  the change's own bench runs). ``make eco-sources`` applies it to a copy in the build folder and ``make eco-synth``
+  synthesizes the copy, which shows the new logic: five flip-flops and about 20 gates.
+- ``make eco-pin-access`` analyses every signal pin of the spare groups near the change on the routed 2.0 database
+  (``flow/eco_pin_access.tcl``). A pin whose access points are all covered by other nets' routing counts as a
+  missing spare, and the analysis fails if the wiring uses one.
+- ``eco/spares.tcl`` maps the logic by hand onto the spares. It names each spare that it uses and each pin of the
+  start layout that it moves, and takes nets of the start layout by their names there.
+- ``make eco`` runs ``flow/eco_metal.tcl`` on the routed 2.0 database. It moves the pins, clears the wires of the
+  nets whose pins changed, routes those again incrementally, and cures antenna faults with metal alone. It fails if
+  any cell differs from the start in master, place or orientation, or if any other net changed its pins.
+- ``signoff/dronne_ais_eco.toml`` signs the change off with the locked limits and a frozen table that keeps base
+  layers, clock tree, pins, pin order and outline, and holds via4 and met5. ``make mask-list`` names the masks that
+  the change needs (next section).
+
+Spares. The APB logic that the change joins (the irq register, the read multiplexer, the write decodes and the
+``pass_active`` synchronizer) lies within about 100 um of group ``spare_4_4``. The two ``pclk`` flip-flops of the
+grid are in ``spare_5_4``, 236 um east, and the third ``pclk`` flip-flop is taken from ``spare_5_3`` with its clock
+pin moved to ``clknet_leaf_5_pclk``. The scheduler's two flip-flops and three gates use ``spare_4_3``, since the
+gates of ``spare_4_4`` are needed for the interrupt and read logic. Each reset pin goes to a buffered copy of the
+reset that the register needs (``pass_active``'s core reset, and the APB domain's synchronized reset).
+
+Scan. The five new flip-flops are not scan flip-flops and the chains keep their count and ports. In scan test
+these registers are neither loaded nor observed, so faults in their next-state logic (the bit 4 set and clear, the
+enable write and the two delay stages) are not tested. The gates between them and scan flip-flops (the irq term, read
+bits 4 and 5 and the pass request hold) are tested only with these registers at their reset value, which the reset
+pins can force through ``test_mode``'s bypass.
+
+Result. The wiring routes with no violation, no antenna fault and no changed cell, and passes equivalence, timing,
+clocks, crossings and the frozen check, but five nets between spare groups exceed the 0.75 ns slew limit at the
+slow corner, the worst at 1.11 ns (``runs/eco-2.1-first.rst``). The groups stand 236 to 253 um apart and every
+spare has a 1x output, and the one group next to the APB logic has 8 gates and two flip-flops against about 14
+gates and three flip-flops that the logic needs there. The spares cannot carry the change, so no cell was added and
+release 2.1 waits for the next base-layer release. That release should carry the function in the sources. For later
+metal-only changes, its spares should have 2x outputs (buf_2, inv_2, nand2_2, mux2_2 and dfrtp_2, about 0.5 ns into
+one grid pitch at ss, with NOR2 kept inside a group), or a group of twice the content inside the APB logic.
 
 Mask list of a metal-only change
 --------------------------------

@@ -61,9 +61,10 @@ $(ECO)/final/$(TOP).gds: $(ECO)/final/final.def flow/gds_merge.py
 
 # SIGN-OFF
 # The ECO's configuration, then the project's own checks on the ECO layout: the scan chains as the base build
-# stitched them, the four-state and reset release simulations of the patched RTL, the outline and the clock tree.
-# The clock gating proof is a check of the base build alone, since the patch changes the function it compares.
-ECO_CHECKS := check-xcheck check-reset-release check-scan check-outline check-clock-tree
+# stitched them, the four-state and reset release simulations of the patched RTL, the outline, the clock tree, the
+# pin access of the spares used and the mask list against the base GDS. The clock gating proof is a check of the
+# base build alone, since the patch changes the function that it compares.
+ECO_CHECKS := check-xcheck check-reset-release check-scan check-outline check-clock-tree eco-pin-access mask-list
 
 eco-signoff: $(ECO)/final/$(TOP).gds $(ECO)/synth/netlist.v
 	status=0; \
