@@ -96,15 +96,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=resets +seed=2",
-      "+test=reset_alone +seed=3",
+      "+test=resets,core_reset_pass_end +seed=2",
+      "+test=reset_alone,apb_reset_stop +seed=3",
       "+test=reset_min +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=apb +seed=5",
+      "+test=apb,apb_reset_start +seed=5",
       "+test=backpressure +seed=6",
       "+test=collisions +seed=7",
       "+test=outer_lane +seed=8",
       "+test=l1_l2 +seed=9",
-      "+test=stops +seed=10",
+      "+test=stops,core_stop_long +seed=10",
       "+test=full_buffer +seed=11",
       "+test=traffic +seed=12"
     ]
