@@ -2,9 +2,11 @@ import argparse
 import math
 import sys
 from dataclasses import replace
+from pathlib import Path
 
 import numpy as np
 
+import ais_signal
 import channel
 import demodulator
 import generate_cases
@@ -22,7 +24,7 @@ def render_ramped(bursts, rates, samples, noise_rms, seed):
     for burst, rate in zip(bursts, rates):
         first = max(int(math.floor(burst.start)) - 1, 0)
         last = min(first + channel.burst_length(burst.payload) + 2, samples)
-        time = (first + np.arange(last - first) - burst.start) / channel.ais_signal.SAMPLE_RATE
+        time = (first + np.arange(last - first) - burst.start) / ais_signal.SAMPLE_RATE
         ramp = np.exp(1j * math.pi * rate * time * time)
         signals[burst.channel][first:last] += noise_rms * channel.burst_waveform(burst, first, last - first) * ramp
     return signals
@@ -75,7 +77,7 @@ CASES = [case_last_offset, case_doppler_ramp]
 def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
-    parser.add_argument("--out", type=generate_cases.Path, default=generate_cases.CASE_DIR)
+    parser.add_argument("--out", type=Path, default=generate_cases.CASE_DIR)
     args = parser.parse_args(argv)
     for maker in CASES:
         case, rates = maker()
