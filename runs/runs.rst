@@ -341,3 +341,14 @@ DRC with the results of the sign-off's DRC decks.
      - 0 router violations; DRC 3 of 3, LVS 11 of 11
      - 922,483
      - release-2.0.rst
+   * - mutants-2.1
+     - e0f63ff
+     - mutant check alone (27 of 30, 18 of 20 caught) with two new bench cases; proof of mutant 19 in the functional mode
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutants-2.1.rst
