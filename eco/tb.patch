@@ -26,9 +26,9 @@
    function automatic bit known_test(input string name);
      return name inside {"workload", "resets", "reset_alone", "reset_min", "apb", "backpressure", "collisions",
                          "outer_lane", "l1_l2", "stops", "full_buffer", "traffic", "core_stop_long",
--                        "core_reset_pass_end", "apb_reset_stop", "apb_reset_start"};
-+                        "core_reset_pass_end", "apb_reset_stop", "apb_reset_start", "irq_started", "back_to_back",
-+                        "started_resets"};
+-                        "core_reset_pass_end", "apb_reset_stop", "apb_reset_start", "last_offset", "doppler_ramp"};
++                        "core_reset_pass_end", "apb_reset_stop", "apb_reset_start", "last_offset", "doppler_ramp",
++                        "irq_started", "back_to_back", "started_resets"};
    endfunction
  
    // A later test of the list gets the bench's idle settings and a seed of its own before its power-on reset.
@@ -75,9 +75,9 @@
      @(run_begin);
      if (test_list.size() == 0) begin
        fail("no test named");
-@@ -4482,4 +4519,339 @@
+@@ -4530,4 +4567,339 @@
      end
-   endtask
+   end
  
 +  // PASS-STARTED INTERRUPT
 +  // Bit 4 of IRQ_STATUS is set at the pclk edge after the one at which STATUS bit 4 rises, and irq follows at the

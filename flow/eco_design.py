@@ -1,6 +1,7 @@
 """Write the design description of the patched sources: the RTL and bench files of the copy in the build folder,
-the bench runs of the released design and those of the change's own test list, if one is given, and every other
-entry as the released design has it."""
+the bench runs of the released design with the change's own tests, if a list is given, and every other entry as
+the released design has it. The sign-off takes at most twelve runs, so each listed test joins the released run
+with its seed, after that run's own tests."""
 
 import json
 import os
@@ -21,7 +22,19 @@ design['inc'] = [patched(path) for path in design['inc']]
 design['bench']['files'] = [patched(path) for path in design['bench']['files']]
 design['bench']['inc'] = [patched(path) for path in design['bench']['inc']]
 if change_tests:
+    runs = design['bench']['plusargs']
     with open(change_tests) as handle:
-        design['bench']['plusargs'] += [line.strip() for line in handle if line.strip()]
+        for line in handle:
+            words = dict(word.split('=', 1) for word in line.split() if '=' in word)
+            if not words:
+                continue
+            if set(words) != {'+test', '+seed'}:
+                sys.exit(f"eco_design: {change_tests}: a line needs +test= and +seed= alone: {line.strip()}")
+            hosts = [index for index, run in enumerate(runs) if f"+seed={words['+seed']}" in run.split()]
+            if len(hosts) != 1:
+                sys.exit(f"eco_design: {change_tests}: no single released run with +seed={words['+seed']}")
+            parts = runs[hosts[0]].split()
+            parts = [part + ',' + words['+test'] if part.startswith('+test=') else part for part in parts]
+            runs[hosts[0]] = ' '.join(parts)
 json.dump(design, sys.stdout, indent=2)
 print()
