@@ -354,7 +354,8 @@ runs, and left at their last value while it is stopped or in reset.
      - ``PASS_CYCLES``
      - RO
      - 0
-     - ``dsp_clk`` cycles of the last completed pass (core)
+     - ``dsp_clk`` cycles of the last completed pass, counted on the core's gated clock, so cycles in which the core
+       is stopped are left out (core)
    * - 0x070
      - ``PASS_BURSTS``
      - RO
@@ -495,6 +496,21 @@ Outside power-on, the pointers of the sample FIFO and of the message buffer are 
 FIFO are in reset together. Either both pointers clear or neither does, because the overlap is seen in the write
 domain and a four-phase handshake holds writes until the read side has cleared its pointer. A very short overlap may
 therefore clear both or neither.
+
+Resets around a pass:
+
+- A ``dsp_rst_n`` asserted more than 2 ``dsp_clk`` cycles before the end of a pass cuts the pass, which
+  ``PASS_COUNT`` does not count and which sets no bit 3. Asserted 2 or more cycles after the end, it leaves the
+  completion counted. Between the two, either outcome is allowed, and the pass is counted at most once.
+- ``presetn`` does not touch a running pass. The pass keeps the configuration that it copied at its start and ends
+  as it would have, and ``STATUS`` bit 4 reads 1 after the release while it runs, the core stopped or not.
+- A ``PASS_START`` write whose access ends under ``presetn`` starts nothing. A write completed at least 2 ``pclk``
+  cycles before ``presetn`` falls starts its pass; within those 2 cycles either outcome is allowed. A write starts at
+  most one pass, and ``presetn`` alone starts none.
+- During a core stop, ``presetn`` leaves the stop handshake as it is, since its registers have no reset. The core's
+  counters start again two ``dsp_clk`` edges after ``presetn`` rises, stopped or not. Samples drained from the FIFO
+  while ``presetn`` is low are counted nowhere, and samples queued before ``presetn`` rises and written after it count
+  in ``SMP_WRITTEN`` but not in ``SMP_TAKEN``.
 
 First transfer after each reset, counted from the reset pin's rising edge:
 

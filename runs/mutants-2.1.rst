@@ -142,8 +142,9 @@ The outer_lane run now simulates 1.37 ms instead of 0.79 ms and takes 1.3 s inst
 the clean RTL pass in this build and take 30.8 s together, against the 40 s budget (33.6 s in the sign-off's
 release run of 2.0, on another load).
 
-The sign-off's mutant check was then run alone on commit e0f63ff (``signoff run signoff/dronne_ais.toml --only
-mutants -j 3``, 15 minutes). It draws the same 50 mutants as the release run of 2.0, every run passes with no
+The sign-off's mutant check was then run alone on release 2.0's bench with these two cases added, before it was
+merged with the tests of existing function (``signoff run signoff/dronne_ais.toml --only mutants -j 3``, 15
+minutes). It draws the same 50 mutants as the release run of 2.0, every run passes with no
 mutant on, and mutant 99 is again proved equivalent by the check itself. Both answered mutants now fail the
 outer_lane run:
 
@@ -181,7 +182,7 @@ What was not run, and what remains
 ----------------------------------
 
 - The failing lines above come from the sign-off's mutated netlist, first that of the release run of 2.0 built
-  with this bench and then that of the mutant check on e0f63ff, which gave the same lines. The compare variant of
+  with this bench and then that of the mutant check above, which gave the same lines. The compare variant of
   mutant 29 was run on a patched copy of the RTL. The patches of all three mutants are in ``tests/mutants/``.
 - Only the mutant check was run. The bench, coverage and gate-level checks of the sign-off were not, so the new
   cases have not run on the netlists, and the 30.8 s of the twelve runs is this build's figure, not the sign-off's.

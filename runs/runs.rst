@@ -342,7 +342,7 @@ DRC with the results of the sign-off's DRC decks.
      - 922,483
      - release-2.0.rst
    * - mutants-2.1
-     - e0f63ff
+     - d99bff7 (cases before the merge)
      - mutant check alone (27 of 30, 18 of 20 caught) with two new bench cases; proof of mutant 19 in the functional mode
      - not run
      - not run
@@ -352,3 +352,60 @@ DRC with the results of the sign-off's DRC decks.
      - not run
      - not run
      - mutants-2.1.rst
+   * - bench-2.1
+     - dd5318c
+     - bench on release 2.0 and on the change's sources (16 and 19 tests pass)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - bench-2.1.rst
+   * - eco-2.1-pin-access
+     - 36f6ca6
+     - pin access of 4 spare groups on the routed 2.0 database (8 of 144 pins blocked, every used pin free)
+     - 77,357
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - eco-2.1-pin-access.rst
+   * - eco-2.1-first
+     - 36f6ca6
+     - metal-only ECO routed (27 spares, 51 nets); sign-off slack, clocks, equiv, crossings, antenna, routing pass,
+       electrical fails (17 pins over 0.75 ns, worst 1.11 ns)
+     - 77,357
+     - +0.432
+     - 0.000
+     - +0.121
+     - not run
+     - 0 router
+     - 922,483
+     - eco-2.1-first.rst
+   * - eco-2.1-frozen-1
+     - 36f6ca6 with the first layers entry
+     - frozen check with the wiring layers listed (fails: the entry lists layers held)
+     - 77,357
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - eco-2.1-frozen.rst
+   * - eco-2.1-frozen-2
+     - 36f6ca6
+     - frozen check with via4 and met5 held and one clock exception (8 of 8 pass; 0 cells changed, 70 nets
+       rerouted); mask list mcon to met4
+     - 77,357
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - eco-2.1-frozen.rst
