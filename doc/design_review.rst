@@ -218,3 +218,70 @@ through limits, errors, mode changes and budgets.
      - A gate replaces padding of at least its own delay and adds none: gated sinks get taps of their own, so the
        balance gives them less delay ahead of the tap.
      - the own clock-tree check on the 2.0 layout, run signoff-2.0: insertion 3.413 ns, skew 0.368 ns, gated sinks included, passing
+
+Release 2.1 round
+-----------------
+
+The plan's metal-only change on release 2.0 was reviewed on the requirements, the plan's release 2.0 and 2.1
+sections, and release 2.0's APB register file, pass scheduler, interface note, spare cell script and report, and ECO
+scripts. No flow or simulation was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A ``PASS_START`` written during a pass, or an interval shorter than a pass, takes the scheduler from its end
+       state through idle into the next pass in one cycle, so ``pass_active`` is low for 12.2 ns. ``pclk`` samples
+       every 40 ns and misses that gap about two times in three, so bit 4 is not set for the second pass. Setting
+       bit 4 from ``PASS_COUNT`` while ``STATUS`` bit 4 is high is no fix, since the two crossings can disagree by a
+       cycle at an ordinary pass end.
+     - critical
+     - A pass begins only after ``pass_active`` has been low for four ``dsp_clk`` cycles (two core flip-flops and
+       three gates), and bit 3 of one pass and bit 4 of the next may arrive in either order (interface note, Pass
+       scheduling).
+     - bench ``back_to_back`` on the change's sources (eight passes by each route, every start setting bit 4),
+       passing, and seen failing on a copy without the gap (``runs/bench-2.1.rst``)
+   * - M2
+     - The existing tests hold release 2.0's identity: the reset-value checks, the address and write tests and the
+       reset run compare ``ID`` with 0x4149_5301, and the register test expects ``IRQ_ENABLE`` to read back 0xF after
+       all ones are written. Software that enables all bits with all ones would also take an interrupt at every
+       pass start.
+     - major
+     - The bench takes the ``ID`` value and the interrupt register width from its package, set by the change's
+       bench patch, and the specification reserves bits 31:5 of both interrupt registers (read 0, write 0).
+     - the bench passing on both configurations with its own constants (``runs/bench-2.1.rst``), and
+       ``irq_started`` reading bits 31:5 as 0 after all ones are written
+   * - M3
+     - A mask list on met1 to met4 and vias alone fails at once: every connection to a cell pin lands on li1 through
+       an mcon via with a li1 pad, so a comparison shape by shape lists li1 although its mask is unchanged.
+     - major
+     - The GDS of 2.0 and of the change are compared as an XOR of merged polygons; mcon is the lowest layer that may
+       change, and li1 passes only with an empty merged XOR. The sign-off's layer entry is tried on a first run.
+     - ``make mask-list`` on the trial of run eco-2.1-first (mcon to met4 changed, li1 unchanged when merged,
+       ``runs/eco-2.1-masks.rst``) and ``make check-mask-list-fault``, which fails on one moved cell; the layer
+       entry tried in run eco-2.1-frozen-1, where it turned out to list the layers held
+   * - M4
+     - A spare's pin may be covered by the routing of 2.0, and the cell cannot move, so a pin without an access
+       point has no remedy in a metal-only change.
+     - major
+     - Pin access is analysed on the routed 2.0 database for every spare pin before the wiring is written, and a
+       blocked pin counts as a missing spare.
+     - ``make eco-pin-access`` (run eco-2.1-pin-access): 8 of 144 pins blocked and left out, every used pin free,
+       and seen failing on a wiring that uses a blocked pin
+   * - M5
+     - With base layers, pins, pin order and outline kept, a spare flip-flop whose clock pin moves to ``pclk`` is
+       not counted, so nothing would check that no other sink changed clock.
+     - minor
+     - The frozen table keeps the clock tree as well and lists the flip-flop that changes clock as an exception,
+       under the name that the failure prints.
+     - the frozen check in runs eco-2.1-frozen-1 (the change of ``spare_5_3_flop_0`` printed) and eco-2.1-frozen-2
+       (8 of 8 items pass with that one exception)
+
+The review did not foresee the shortfall that ended the change: every spare has a 1x output, and five nets
+between groups exceed the 0.75 ns slew limit at the slow corner (``runs/eco-2.1-first.rst``).

@@ -11,6 +11,25 @@ unless a row says otherwise, since outline, pins, supplies, port budgets and con
 behaviour, registers, resets and stops are specified in the interface note (*Dronne-AIS interface*), and the
 floorplan and clocking in the plan (*Dronne-AIS plan*).
 
+Release 2.1 function, waiting for a base-layer release
+------------------------------------------------------
+
+Release 2.1 was planned as a metal-only change on release 2.0, and the spare cells cannot carry it (release notes),
+so the block handed off is release 2.0. Its function is specified from release 2.1 on in the interface note and will
+come with the next base-layer release. Software that is written now can serve both:
+
+- ``ID`` bits 7:0 give the release: 0x01 up to release 2.0, 0x21 from release 2.1. Software reads them before it
+  enables bit 4.
+- ``IRQ_STATUS`` bit 4 is set at each pass start and enabled by ``IRQ_ENABLE`` bit 4. The handler reads the SoC's
+  slot time, writes 1 to bit 4 to clear it, and stamps the pass that ``STATUS`` bit 4 shows as running, whose
+  messages it then times from their sample numbers.
+- Bits 31:5 of ``IRQ_ENABLE`` and ``IRQ_STATUS`` are reserved and must be written 0. Writing all ones to
+  ``IRQ_ENABLE`` would enable bit 4 as well.
+- Bit 3 of one pass and bit 4 of the next may be set in either order. Software takes the order of passes from
+  ``PASS_COUNT``.
+- A pass that follows straight on another (``PASS_START`` written during a pass, or ``PASS_INTERVAL`` shorter than a
+  pass) starts three ``dsp_clk`` cycles later than in release 2.0. No other timing at the ports changes.
+
 Changes in release 2.0
 ----------------------
 

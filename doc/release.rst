@@ -6,6 +6,36 @@ release 1.1 commit d735996 and release 2.0 commit 0fd1b69. Each builds from a cl
 layout and runs the sign-off and the own checks, and for release 1.1 it builds the 1.0 layout first and the ECO on
 it (about 100 minutes at 8 threads). ``make views`` then writes that release's hand-off views.
 
+Release 2.1 (not made)
+----------------------
+
+Release 2.1 was to be the block's first metal-only change on release 2.0: interrupt bit 4 (pass started), a gap of
+four ``dsp_clk`` cycles between passes, and ``ID`` 0x4149_5321 (interface note, Interrupts and Pass scheduling).
+The spare cells of release 2.0 cannot carry it, so no 2.1 layout is released and no cell was added. The change
+waits for the next base-layer release, which should carry the function in its sources.
+
+What was tried, from this checkout (``runs/eco-2.1-pin-access.rst``, ``runs/eco-2.1-first.rst``,
+``runs/eco-2.1-frozen.rst``):
+
+- Pin access of the four spare groups near the change: 8 of 144 pins are covered by routing, and every pin of the
+  27 spares that the wiring uses has a free access point.
+- The wiring (``eco/spares.tcl``) routes with no violation and no antenna fault, changes no cell (added, removed,
+  resized and moved all 0), and reroutes 70 nets. Equivalence with the resynthesized patched RTL, timing in both
+  modes at both corners, the clock checks, the crossings and the frozen check pass.
+- Five nets between spare groups exceed the 0.75 ns slew limit at ss, worst 1.11 ns. Every spare has a 1x output and
+  the groups stand 236 to 253 um apart, and the group next to the APB logic has too few cells for the logic there.
+- The mask list of the trial names mcon, met1, via, met2, via2, met3, via3 and met4, with li1 unchanged when merged.
+
+What it would take: the function in the sources of a base-layer release. For later metal-only changes, spares with
+2x outputs (buf_2, inv_2, nand2_2, mux2_2, dfrtp_2), which drive one grid pitch in about 0.5 ns at ss, or a group
+of twice the content inside the APB logic.
+
+The bench work of release 2.1 landed in both configurations. The bench takes the release's identity from its
+package, the change's patch ``eco/tb.patch`` sets it and adds the change's own runs (``eco/tests.txt``), and the
+new runs of existing function run on release 2.0 and on the patched sources alike. ``make eco`` rebuilds the
+trial layout on the 2.0 database and ``make eco-signoff`` judges it with the change's configuration, which stays
+open on the slew miss (``signoff/pending``).
+
 Release 2.0
 -----------
 
@@ -59,8 +89,8 @@ Each group has two ``dfrtp_1`` flip-flops, with the reset tied inactive and the 
 ``pclk`` leaf in group ``spare_5_4``), and two each of ``nand2_1``, ``nor2_1``, ``inv_1``, ``mux2_1`` and ``buf_1``.
 Every input is tied by the group's ``conb_1`` and every output is open. A metal-only change takes the cells it needs
 from the groups nearest the logic that it changes (``runs/spare-cells.rst`` gives each group's place), cuts their
-tie connections, and wires them on met1 to met4 alone. The ECO scripts' incremental routing serves that step, but their
-placement of new cells does not, so a step that picks spare cells in place of new ones is still to be written. A flip-flop that needs a reset takes the domain's release net in place of its tie. The spares are
+tie connections, and wires them on met1 to met4 alone (``flow/eco_metal.tcl``, tried for release 2.1 above). A
+flip-flop that needs a reset takes the domain's release net in place of its tie. The spares are
 0.37% of the cell area, fewer than the plan's 1%, because the logic region is smaller than the plan assumed.
 
 Known limits
@@ -71,7 +101,8 @@ Known limits
 - The bench is release 1.1's and is locked, so the three new mutant survivors wait for a functional change.
 - SRAM timing, power and IR drop rest on the kit's typical-only SRAM views and are estimates, the power saving of the
   SRAM ports' gates most of all.
-- A metal-only change needs a step that wires spare cells in place of new ones; ``flow/eco.tcl`` places new cells.
+- The spares have 1x outputs on a 230 um grid, which cannot drive a net from one group to the next within the
+  0.75 ns slew limit at ss (release 2.1 above).
 
 
 Release 1.1
@@ -82,7 +113,7 @@ Interrupts), as a functional ECO on the routed database of release 1.0. ``rtl/``
 scripts of 1.0 and ``signoff/dronne_ais.toml`` are unchanged, so ``make`` rebuilds the 1.0 database first. The
 change stands in ``eco/`` as patches of the RTL and the testbench. ``make eco`` applies them to a copy of the sources
 in the build folder, synthesizes the copy, and brings the changed registers' logic into the 1.0 database
-(``flow/eco_cones.py``, ``flow/eco.tcl``). The reference model covers no register, so it has no patch. No crossing
+(``flow/eco_cones.py`` and ``flow/eco.tcl`` of that commit). The reference model covers no register, so it has no patch. No crossing
 was added, since the bit is taken from the core counter snapshot that ``PASS_COUNT`` already uses.
 
 What changed in the layout

@@ -20,6 +20,14 @@ and 30 checks), and every own check of `make signoff` passes, the proof of the c
 the target of 136.5 mW. Releases 1.0 and 1.1 are commits 660ad61 and d735996, and build from their own
 checkouts (`doc/release.rst`). The repository holds no tags.
 
+Release 2.1 was planned as the first metal-only change on release 2.0's spare cells: interrupt bit 4 (pass
+started), a gap of four core cycles between passes and `ID` 0x4149_5321 (`doc/interface.rst`). It was not made.
+The wiring of 27 spares routes with no cell changed and passes equivalence, timing and the frozen check, but five
+nets between spare groups exceed the 0.75 ns slew limit, worst 1.11 ns, because every spare has a 1x output and the
+groups stand a grid pitch apart (`runs/eco-2.1-first.rst`). The change waits for a base-layer release, and its
+sign-off configuration stays open on that miss. Its bench work landed: the bench holds the release's identity in its
+package, and four new tests of existing function run on release 2.0 and on the patched sources alike.
+
 ## Targets and results
 
 Figures of run release-2.0 (commit 0fd1b69), which equal run signoff-2.0's to the last digit, unless a row names
@@ -59,8 +67,10 @@ records are in `runs/`. SRAM timing and power rest on the kit's typical-only SRA
 ## State
 
 - RTL of every unit at full size, with the reference model (`model/`), generated cases (`tests/cases/`) and a
-  top-level testbench (`tb/`) written from the specification; the bench is that of release 1.1 and is held equal to
-  it. The collision cases of the design review decode on the RTL as in the model.
+  top-level testbench (`tb/`) written from the specification. The bench takes the release's identity from its
+  package, runs lists of tests in each of its twelve runs, and holds tests of a 0.8 ms core stop inside a pass, a
+  core reset across a pass end, `presetn` during a core stop and `presetn` cutting a pass start
+  (`runs/bench-2.1.rst`). The collision cases of the design review decode on the RTL as in the model.
 - Clock gates inside the core, 26 in the RTL, each an instance of the `clock_gate` wrapper (plan, Release 2.0), and
   their proof against release 1.1's RTL (`make check-gating`), which `make signoff` runs with the other own
   checks.
@@ -71,15 +81,17 @@ records are in `runs/`. SRAM timing and power rest on the kit's typical-only SRA
 - Own checks in `checks/`: scan shift through every chain, four-state reset check, core reset release, outline and
   utilization, clock skew and insertion, the clock gating proof, and a report of every clock's arrivals at ss, tt and
   ff (`make report-clocks`).
-- The ECO scripts (`flow/eco.mk`, `flow/eco_cones.py`, `flow/eco.tcl`) for the next change on the 2.0 layout, with
-  its patches in `eco/` (empty now).
+- The metal-only change of release 2.1 on the 2.0 layout: its patches and spare wiring in `eco/`, the pin access
+  analysis (`make eco-pin-access`), the metal-only stage (`make eco`, `flow/eco_metal.tcl`), its configuration
+  (`signoff/dronne_ais_eco.toml`, `make eco-signoff`) and the mask list of two GDS files (`make mask-list`).
 - Hand-off views: `make views` builds the GDS, a LEF abstract, timing models at ss, tt and ff, the netlist with and
   without supplies, SPEF of the max, nom and min extractions and the SDC of both modes into `build/handoff/`, reads
   each one back, and compares the abstract with a table of release 1.0's (`flow/abstract-1.0.txt`).
   `doc/integration.rst` is the note for the chip's owner, and `doc/reset_results.rst` gives the reset and restart
   results.
 
-Nothing is open: `signoff/pending` is empty.
+Open: `signoff/pending` holds one row, the slew miss of release 2.1's configuration. Release 2.0 has nothing
+pending.
 
 Weaknesses that no limit fails:
 
@@ -88,16 +100,15 @@ Weaknesses that no limit fails:
   without a reset as starting equal, and sets the RTL's unknown constants to zero in both designs
   (`runs/gating-proof.rst`). It needs about 15 GB, so it runs after the sign-off, never beside it.
 
-- Seven mutants survive, three of them new since release 1.1: `~write` stuck at 0 in `sram_512x32` is masked by
-  the port's gate, which opens only on a write, so the macro never sees the wrong select; `decide` inverted at the
-  bank's `hit_lane` and one bit of the Viterbi detector's saturation constant change no decoded message in the bench's
-  runs. The other four are release 1.0's (`runs/signoff-west.rst`). Both bars pass. The bench is locked, so better
-  tests wait for a functional change.
-- The spare cells are 0.37% of the cell area, not the plan's 1%. The ECO scripts place new cells in fill; a step that
-  wires spares in place of new cells for a metal-only change is not written yet.
+- Five mutants survive. `~write` stuck at 0 in `sram_512x32` is masked by the port's gate, which opens only on a
+  write; a proof shows it equal at the block's ports in the functional mode (`runs/mutants-2.1.rst`), but the
+  sign-off's own analysis leaves it undecided. The other four are release 1.0's (`runs/signoff-west.rst`). Mutant 29
+  is caught only through a Doppler ramp far beyond a real channel's.
+- The spare cells are 0.37% of the cell area, not the plan's 1%, and have 1x outputs on a 230 um grid, which cannot
+  drive a net from one group to the next within the slew limit (release 2.1 above).
 - The bench times the interrupt from STATUS bit 4, which it reads only every second pclk cycle, so within one pass
-  the fall is known to two edges (`runs/eco-bench.rst`). Core stops inside a pass last at most 3 us, and a core reset
-  across the completing cycle, presetn during a core stop and presetn cutting a pass start are not tested.
+  the fall is known to two edges (`runs/eco-bench.rst`). Its twelve runs take close to the 40 s that the sign-off
+  allows in all.
 - The design is 60,664 cells after synthesis against the customer's estimate of 37,000, because a correlator lane
   costs about 3,260 cells against the planned 1,100 (`runs/first-synthesis.rst`). The locked limits give
   cells = 74000.
