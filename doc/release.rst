@@ -26,6 +26,8 @@ What was tried, from this checkout (``runs/eco-2.1-pin-access.rst``, ``runs/eco-
   the groups stand 236 to 253 um apart, and the group next to the APB logic has too few cells for the logic there.
 - The mask list of the trial names mcon, met1, via, met2, via2, met3, via3 and met4, with li1 unchanged when merged.
 
+No hand-off views, release run or release commit of 2.1 were made, and the views of release 2.0 stand.
+
 What it would take: the function in the sources of a base-layer release. For later metal-only changes, spares with
 2x outputs (buf_2, inv_2, nand2_2, mux2_2, dfrtp_2), which drive one grid pitch in about 0.5 ns at ss, or a group
 of twice the content inside the APB logic.
