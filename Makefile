@@ -104,7 +104,7 @@ RECORD ?= --record
 signoff: $(BUILD)/final/$(TOP).gds $(BUILD)/synth/netlist.v
 	status=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) $(RECORD) --out $(BUILD_REAL)/signoff/$(TOP) || status=1; \
-	$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) OUTLINE_DEF=$(BUILD)/final/final.def \
+	$(MAKE) -k --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) OUTLINE_DEF=$(BUILD)/final/final.def \
 		CLOCK_TREE_DEF=$(BUILD)/final/final.def CLOCK_TREE_SPEF=$(BUILD)/final/final_max.spef checks || status=1; \
 	exit $$status
 

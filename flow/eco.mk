@@ -69,7 +69,7 @@ ECO_CHECKS := check-xcheck check-reset-release check-scan check-outline check-cl
 eco-signoff: $(ECO)/final/$(TOP).gds $(ECO)/synth/netlist.v
 	status=0; \
 	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -j $(THREADS) $(RECORD) --out $(BUILD_REAL)/signoff/$(TOP)-eco || status=1; \
-	$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) CHECKS=$(ECO)/checks \
+	$(MAKE) -k --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) CHECKS=$(ECO)/checks \
 		SCAN_NETLIST=$(ECO)/final/final.v CHECK_RTL="$(ECO_RTL_FILES)" \
 		OUTLINE_DEF=$(ECO)/final/final.def CLOCK_TREE_DEF=$(ECO)/final/final.def \
 		CLOCK_TREE_SPEF=$(ECO)/final/final_max.spef $(ECO_CHECKS) || status=1; \

@@ -172,7 +172,8 @@ module xcheck_tb;
     watching = 1'b1;
     apb_read(12'h000, id);
     checks += 2;
-    if (id !== 32'h4149_5301) begin
+    // The low byte of ID gives the release, so only the fixed upper bytes are compared.
+    if (id[31:8] !== 24'h4149_53 || $isunknown(id)) begin
       $error("ID read %h", id);
       unknown++;
     end
