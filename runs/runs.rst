@@ -409,3 +409,15 @@ DRC with the results of the sign-off's DRC decks.
      - not run
      - not run
      - eco-2.1-frozen.rst
+   * - signoff-2.1
+     - 03db463
+     - whole runs from a clean checkout: base SIGNOFF PASS (29 checks, every own check passing); change SIGNOFF
+       OPEN (29 passed, electrical open), own checks passing after bd59943
+     - 77,357
+     - +0.432
+     - 0.000
+     - +0.128 (change +0.121)
+     - 297
+     - 0 router, 3 of 3 decks
+     - 922,483
+     - signoff-2.1.rst

@@ -19,17 +19,17 @@ dronne_ais,wire_length_um,3.80162e+06
 dronne_ais-eco,bench_pass_bursts,40
 dronne_ais-eco,bench_pass_cycles,65383
 dronne_ais-eco,bench_reset_run_cycles,45539
-dronne_ais-eco,cell_area_um2,929102
+dronne_ais-eco,cell_area_um2,922483
 dronne_ais-eco,core_area_um2,6.45579e+06
 dronne_ais-eco,die_area_um2,6.59308e+06
-dronne_ais-eco,excepted_endpoints,3849
+dronne_ais-eco,excepted_endpoints,3843
 dronne_ais-eco,exceptions,45
-dronne_ais-eco,hold_slack_ns,0.074566
+dronne_ais-eco,hold_slack_ns,0.121359
 dronne_ais-eco,max_delays_ns,122.195
 dronne_ais-eco,pass_cycles_ratio,0.599009
 dronne_ais-eco,period_ns,12.195
-dronne_ais-eco,power_mw,170.712
-dronne_ais-eco,setup_slack_ns,0.488481
-dronne_ais-eco,synth_cells,60533
-dronne_ais-eco,timed_endpoints,74224
-dronne_ais-eco,wire_length_um,3.86148e+06
+dronne_ais-eco,power_mw,118.432
+dronne_ais-eco,setup_slack_ns,0.431959
+dronne_ais-eco,synth_cells,60642
+dronne_ais-eco,timed_endpoints,71652
+dronne_ais-eco,wire_length_um,3.80634e+06
