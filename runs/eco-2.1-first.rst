@@ -73,7 +73,7 @@ maximum RC. The sign-off's checks on this layout
     FAIL  electrical   17 of 19 items passed, 279 s
             fail slew/func/ss_100C_1v60: 17 pins over; worst spare_4_4_nand_0/B 1.11 ns (at most 0.75)
 
-``make eco-equivalence`` (eqcheck on the routed netlist against the patched RTL) did not decide: after 22 minutes
+``make eco-equivalence`` (the equivalence checker on the routed netlist against the patched RTL) did not decide: after 22 minutes
 it ended with 8 compare points of restructured arithmetic open (exit 2), which counts as a failure of that target.
 The sign-off's equivalence check above proved the same netlist against the patched synthesis.
 
