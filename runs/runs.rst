@@ -412,7 +412,7 @@ DRC with the results of the sign-off's DRC decks.
    * - signoff-2.1
      - 03db463
      - whole runs from a clean checkout: base SIGNOFF PASS (29 checks, every own check passing); change SIGNOFF
-       OPEN (29 passed, electrical open), own checks passing after bd59943
+       OPEN (29 passed, electrical open), own checks passing after 4e9b07b
      - 77,357
      - +0.432
      - 0.000

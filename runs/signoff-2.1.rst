@@ -5,7 +5,7 @@ From a clean checkout of commit 03db463 beside the locked limits, with an empty 
 THREADS=8`` (45 minutes), which rebuilt release 2.0's layout and signed it off with the new bench, then ``make
 eco-signoff THREADS=8`` (36 minutes), which built the change's trial on that layout and judged it with the change's
 configuration. The own checks of the change stopped at the four-state check, which compared ``ID`` with release
-2.0's value; after that check was corrected (commit bd59943) they ran again on the same build, and every one passed.
+2.0's value; after that check was corrected (commit 4e9b07b) they ran again on the same build, and every one passed.
 The result lines are in ``signoff-2.1/base.txt`` and ``signoff-2.1/change.txt``, and both configurations' figures
 in ``signoff.csv``.
 
