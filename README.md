@@ -142,7 +142,7 @@ command's lock, design, bench, coverage and mutant checks
 placement with its checks, the early sign-off of the placed design and the equivalence proof
 (`make -k BUILD=build THREADS=6 synth floorplan place check-floorplan early equivalence`), and last the lock,
 design and bench checks of release 2.1's configuration on the patched sources (`make eco-sources`, then
-`signoff run signoff/dronne_ais_eco.toml --only lock,design,bench -j 8`). On a clean clone of commit 286379c with an empty HOME it took 618 s, 4 steps passed.
+`signoff run signoff/dronne_ais_eco.toml --only lock,design,bench -j 8`). On a clean clone of commit 8fc662f with an empty HOME it took 773 s, 5 steps passed.
 `make signoff` rebuilds the block to GDS, runs every sign-off check and the own checks, and records the figures in
 `runs/signoff.csv` (43 minutes on 8 threads in run release-2.0: the sign-off 33, the clock gating proof 6). `make check-gating` runs the clock gating
 proof (about six minutes) and `make check-gating-fault` the same proof on two copies, each with one wrong enable,
