@@ -6,7 +6,8 @@ THREADS=8`` (45 minutes), which rebuilt release 2.0's layout and signed it off w
 eco-signoff THREADS=8`` (36 minutes), which built the change's trial on that layout and judged it with the change's
 configuration. The own checks of the change stopped at the four-state check, which compared ``ID`` with release
 2.0's value; after that check was corrected (commit 4e9b07b) they ran again on the same build, and every one passed.
-The result lines are in ``signoff-2.1/base.txt`` and ``signoff-2.1/change.txt``, and both configurations' figures
+The corrected check was seen failing on a copy of the RTL whose ``ID`` differs in an upper byte
+(``ID read 41495401``). The result lines are in ``signoff-2.1/base.txt`` and ``signoff-2.1/change.txt``, and both configurations' figures
 in ``signoff.csv``.
 
 ::
