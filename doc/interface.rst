@@ -339,7 +339,7 @@ runs, and left at their last value while it is stopped or in reset.
      - ``MSG_SENT``
      - RO
      - 0
-     - packets whose last word was accepted (stream)
+     - message packets whose last word was accepted (stream)
    * - 0x064
      - ``MSG_ABORTED``
      - RO
