@@ -241,8 +241,8 @@ runs, and left at their last value while it is stopped or in reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4149_5321
-     - [7:0] release, 0x21 from release 2.1 and 0x01 before it (``ID`` reads 0x4149_5301 up to release 2.0)
+     - 0x4149_5301
+     - [7:0] release, 0x01
    * - 0x004
      - ``CTRL``
      - RW
@@ -283,13 +283,12 @@ runs, and left at their last value while it is stopped or in reset.
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [0] message committed, [1] stop breach, [2] sample dropped, [3] pass completed (from release 1.1),
-       [4] pass started (from release 2.1); [31:5] reserved (from release 2.1), read 0 and must be written 0
+     - [0] message committed, [1] stop breach, [2] sample dropped, [3] pass completed (from release 1.1)
    * - 0x024
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - same bits, sticky; ``irq`` is the OR of the enabled ones; [31:5] reserved (from release 2.1)
+     - same bits, sticky; ``irq`` is the OR of the enabled ones
    * - 0x028
      - ``BREACH_CLEAR``
      - WO
@@ -398,34 +397,13 @@ before the snapshot has taken the new count, the bit is set at most 10 ``pclk`` 
 falls, and the completion is never lost. ``presetn`` clears the bit and ``PASS_COUNT`` together, so a reset of the
 APB domain while the bit is set neither keeps it nor sets it again.
 
-Bit 4 (from release 2.1) is set when a pass starts. It is set at the ``pclk`` edge after the one at which ``STATUS``
-bit 4 rises, and ``irq`` follows at the next edge. Regular passes and passes started by ``PASS_START`` set it
-alike, and every pass start sets it, because the core leaves ``STATUS`` bit 4 low for longer than a ``pclk`` period
-between two passes (see Pass scheduling). Software uses the bit to stamp each pass with the SoC's slot time, which
-turns the sample numbers in that pass's messages into time.
-
-- ``presetn`` clears the bit and the register that holds the previous value of ``STATUS`` bit 4. A pass that is
-  already running when ``presetn`` ends therefore sets the bit once, when ``STATUS`` bit 4 is first seen high.
-  ``IRQ_ENABLE`` leaves reset at 0, so ``irq`` stays low until software enables the bit.
-- A core reset ends the pass, and ``STATUS`` bit 4 falls. The next pass after the core leaves reset sets the bit
-  again.
-- A core stop inside a pass holds ``STATUS`` bit 4 high, so the restart does not set the bit again.
-- The core signals the end of one pass (bit 3, through the snapshot) and the start of the next (bit 4) on separate
-  paths. When a pass follows straight on another, the two bits may be set in either order, so software must take
-  the order of passes from ``PASS_COUNT`` and not from the order of the interrupts.
-
-Up to release 2.0, ``IRQ_ENABLE`` and ``IRQ_STATUS`` have bits 3:0 only, and bits 31:4 read 0.
-
 Pass scheduling
 ---------------
 
 A pass begins when the core is idle and either ``PASS_START`` has been written or, with ``run`` set,
-``PASS_INTERVAL`` channel A samples have arrived since the last pass began. From release 2.1 a pass also waits
-until the core's pass-active register has been low for at least four ``dsp_clk`` cycles (48.8 ns, more than one
-``pclk`` period), so that ``STATUS`` bit 4 shows every gap between passes. Only a pass that follows straight on
-another is delayed by this, by three ``dsp_clk`` cycles: a ``PASS_START`` written during a pass, or a
-``PASS_INTERVAL`` shorter than a pass. Up to release 2.0 such a pass leaves pass-active low for one ``dsp_clk``
-cycle, which ``STATUS`` bit 4 misses about two times in three.
+``PASS_INTERVAL`` channel A samples have arrived since the last pass began. A pass that follows straight on another
+(a ``PASS_START`` written during a pass, or a ``PASS_INTERVAL`` shorter than a pass) leaves pass-active low for one
+``dsp_clk`` cycle, which ``STATUS`` bit 4 misses about two times in three.
 
 Stops
 -----
@@ -538,3 +516,25 @@ Where two requests meet on one address or resource, the outcome is fixed as foll
 - Burst table: lookups and inserts come from the one burst in process, in order, so they never meet.
 - Message buffer: the core writes only the slot at the write pointer and the stream reads only the slot at the read
   pointer, and the two are never equal while the slot holds a message being read, since a full buffer stops writes.
+
+Release 2.1 (not built)
+-----------------------
+
+Release 2.1 was not built, and the block as delivered has none of the function below. The change's patches in
+``eco/`` and its bench follow this description.
+
+- ``ID`` reads 0x4149_5321.
+- ``IRQ_ENABLE`` and ``IRQ_STATUS`` bit 4 (pass started) is set at the ``pclk`` edge after the one at which
+  ``STATUS`` bit 4 rises, and ``irq`` follows at the next edge. Regular passes and passes started by ``PASS_START``
+  set it alike. Software uses the bit to stamp each pass with the SoC's slot time, which turns the sample numbers in
+  that pass's messages into time. Bits 31:5 are reserved, read 0 and must be written 0.
+- A pass waits until the core's pass-active register has been low for at least four ``dsp_clk`` cycles (48.8 ns,
+  more than one ``pclk`` period), so that ``STATUS`` bit 4 shows every gap between passes and every pass start sets
+  bit 4. Only a pass that follows straight on another is delayed by this, by three ``dsp_clk`` cycles.
+- ``presetn`` clears bit 4 and the register that holds the previous value of ``STATUS`` bit 4. A pass that is
+  already running when ``presetn`` ends therefore sets the bit once, when ``STATUS`` bit 4 is first seen high.
+- A core reset ends the pass, and ``STATUS`` bit 4 falls. The next pass after the core leaves reset sets the bit
+  again. A core stop inside a pass holds ``STATUS`` bit 4 high, so the restart does not set the bit again.
+- The core signals the end of one pass (bit 3, through the snapshot) and the start of the next (bit 4) on separate
+  paths. When a pass follows straight on another, the two bits may be set in either order, so software must take
+  the order of passes from ``PASS_COUNT`` and not from the order of the interrupts.

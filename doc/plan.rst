@@ -463,9 +463,9 @@ give. That figure took a larger logic region with fewer cells, and the logic her
 Release 2.1: a metal-only change on release 2.0
 -----------------------------------------------
 
-Release 2.1 adds interrupt bit 4 (pass started), holds a gap of four ``dsp_clk`` cycles between passes and reads
-``ID`` as 0x4149_5321 (interface note, Interrupts and Pass scheduling). It was to be made on the routed layout of
-release 2.0 by wiring spare cells, with every cell of 2.0 left as it is.
+Release 2.1 was to add interrupt bit 4 (pass started), hold a gap of four ``dsp_clk`` cycles between passes and
+read ``ID`` as 0x4149_5321 (interface note, Release 2.1). It was not built. It was to be made on the routed layout
+of release 2.0 by wiring spare cells, with every cell of 2.0 left as it is.
 
 Method:
 
