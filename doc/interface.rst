@@ -272,7 +272,9 @@ runs, and left at their last value while it is stopped or in reset.
      - ``SWEEP_SPAN``
      - RW
      - 0x600
-     - [10:0] offsets swept per channel in a pass, 128 to 1,536
+     - [10:0] newest samples of each channel swept in a pass, at most those held (1,536), in ``SWEEP_SPAN`` - 127
+       window positions. A channel with fewer than 128 is not swept, and a span under 1,436 leaves part of the
+       processing window (1,000 to 1,436 samples behind the write position) unsearched
    * - 0x01C
      - ``STATUS``
      - RO

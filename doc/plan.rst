@@ -16,11 +16,12 @@ registers them and writes them into a 64-entry flip-flop FIFO, which is the cros
 FIFO one sample per cycle and writes each sample into the sample buffer at its channel's write position, as 16-bit I
 and Q. Each channel is a circular buffer of 1,536 samples, a slot and a half.
 
-A pass sweeps both channels, channel A first, newest offset first. The correlation window holds 128 samples (24
-training bits and the 8-bit start flag at four samples per symbol) rounded to 6-bit I and Q. At each offset the window
-presents 8 taps per cycle to every lane for 16 cycles, then takes the next older sample. Lane k correlates against the
-preamble rotated to (2k - LANES + 1) x 250 Hz, over four coherent segments of 32 samples whose magnitudes it adds. The
-bank keeps the best lane at each offset and declares a hit at a local maximum over offsets above the threshold.
+A pass sweeps the newest ``SWEEP_SPAN`` samples of both channels, channel A first, newest offset first. The
+correlation window holds 128 samples (24 training bits and the 8-bit start flag at four samples per symbol) rounded to
+6-bit I and Q. At each offset the window presents 8 taps per cycle to every lane for 16 cycles, then takes the next
+older sample. Lane k correlates against the preamble rotated to (2k - LANES + 1) x 250 Hz, over four coherent segments
+of 32 samples whose magnitudes it adds. The bank keeps the best lane at each offset and declares a hit at a local
+maximum over offsets above the threshold.
 
 A hit goes to burst processing if its burst is whole and clear of the write position. The estimator takes the carrier
 phase and the fine Doppler from the four segment sums, and the start to a quarter sample from the three metrics around
@@ -122,7 +123,10 @@ We derive the main sizes here. The cell counts come from the first synthesis and
 
 - FIFO depth. A core stop lasts up to 0.8 ms, in which 0.8 ms x 76.8 kS/s = 61.4, so 62 samples arrive. The core
   acknowledges a stop only with at most two entries queued, so 64 entries hold a stop without loss.
-- Pass time. 2 channels x 1,536 offsets x 16 cycles = 49,152 cycles, plus about 1,500 cycles per processed burst. A
+- Pass time. A pass sweeps the newest ``SWEEP_SPAN`` samples of each channel in ``SWEEP_SPAN`` - 127 window
+  positions of 16 cycles. Over two full channels at the reset span of 1,536, with no hit, the RTL takes
+  32 x 1,409 + 297 = 45,385 cycles, the 297 being set-up, window fills and pipeline ends, plus about 1,500 cycles per
+  processed burst. The pass-time target counts 2 channels x 1,536 offsets x 16 cycles = 49,152 cycles instead. A
   regular pass starts every 128 samples of channel A (3.33 ms, 273,000 ``dsp_clk`` cycles), so a pass uses about a
   fifth of its interval.
 - Whole bursts. A burst of one slot is at most 256 symbols, 1,024 samples, from its first training sample. A hit at
