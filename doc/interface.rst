@@ -198,23 +198,25 @@ high and ``m_axis_tready`` low.
      - payload bytes, 1 to 21
    * - 0
      - 18:16
-     - pass number modulo 8
+     - ``PASS_COUNT`` during the pass (the passes completed before it), modulo 8
    * - 0
      - 15:0
-     - CRC-16 field as received
+     - CRC-16 field as received, the first CRC bit received in bit 0
    * - 1
      - 31:16
      - correlation metric of the hit, saturated to 16 bits
    * - 1
      - 15:0
-     - low 16 bits of the absolute sample number of the burst's first training sample on its channel
+     - low 16 bits of the sample number of the hit on its channel, counted from 0 at the core's reset, which lies
+       within 1.2 samples of the first sample of the burst's first training symbol
    * - 2 to 7
      - 31:0
      - payload bytes, byte 0 in bits 7:0, the last word padded with zeros
 
 The payload is the bits between the start flag and the CRC field after destuffing, in the order received, the first
 bit in bit 0 of byte 0. The CRC is the HDLC CRC-16 (polynomial 0x1021 bit-reversed, preset all ones, complemented).
-Only messages with a good CRC are sent.
+Only frames of 1 to 21 whole bytes with a good CRC are sent. A hit that gives any other frame counts in
+``BURSTS_FAILED``.
 
 An abort packet is one word, ``32'h8000_0000``, with ``m_axis_tlast`` high. It is sent only after a stream reset has
 cut a message of which at least one word was accepted, and it is followed by that whole message again, unless a reset
