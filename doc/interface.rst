@@ -228,9 +228,10 @@ APB registers
 -------------
 
 Byte addresses, 32-bit registers. Bits 1:0 of ``paddr`` are ignored. An access outside the map sets ``pslverr``, a
-read of it returns 0 and a write is ignored. Every register is in the ``pclk`` domain. Counters of the other domains
-are copies taken through one snapshot handshake per domain, renewed about every 10 ``pclk`` cycles while that domain
-runs, and left at their last value while it is stopped or in reset.
+read of it returns 0 and a write is ignored. WO registers read 0, a write to an RO register is ignored without
+``pslverr``, and bits not listed read 0 and are ignored when written. Every register is in the ``pclk`` domain.
+Counters of the other domains are copies taken through one snapshot handshake per domain, renewed about every 10
+``pclk`` cycles while that domain runs, and left at their last value while it is stopped or in reset.
 
 .. list-table::
    :header-rows: 1
@@ -254,17 +255,20 @@ runs, and left at their last value while it is stopped or in reset.
      - ``PASS_START``
      - WO
      -
-     - writing 1 to bit 0 starts one pass as soon as the core is free
+     - writing 1 to bit 0 starts one pass as soon as the core is free. Any number of writes while a pass runs or
+       waits start one further pass in all
    * - 0x00C
      - ``CORR_THRESHOLD``
      - RW
      - 0x0000_2000
-     - [17:0] hit threshold on the correlation metric
+     - [17:0] hit threshold on the correlation metric. A clean burst of amplitude A (LSB at the sample port) peaks
+       at 28 A to 32 A at ``CORR_SHIFT`` 5 for A up to 900, above which the window saturates. Each step less of
+       ``CORR_SHIFT`` doubles the metric and halves that limit
    * - 0x010
      - ``CORR_SHIFT``
      - RW
      - 5
-     - [2:0] right shift from 16-bit samples to the 6-bit window
+     - [2:0] right shift with rounding from 16-bit samples to the 6-bit window, whose values saturate at +-31
    * - 0x014
      - ``PASS_INTERVAL``
      - RW
@@ -281,7 +285,7 @@ runs, and left at their last value while it is stopped or in reset.
      - ``STATUS``
      - RO
      - 
-     - [0] core in reset, [1] core stopped, [2] capture stopped, [3] stream stopped, [4] pass active,
+     - [0] core in reset, [1] ``dsp_stop_ack``, [2] ``smp_stop_ack``, [3] ``bus_stop_ack``, [4] pass active,
        [8] ``stop_breach``
    * - 0x020
      - ``IRQ_ENABLE``
@@ -363,12 +367,14 @@ runs, and left at their last value while it is stopped or in reset.
      - ``PASS_BURSTS``
      - RO
      - 0
-     - hits that went to burst processing in the last completed pass (core)
+     - hits that went to burst processing in the last completed pass, each counted once in ``MSG_COMMITTED``,
+       ``MSG_RESIDUAL``, ``MSG_DROPPED_FULL`` or ``BURSTS_FAILED`` (core)
    * - 0x074
      - ``BURSTS_FAILED``
      - RO
      - 0
-     - hits whose CRC failed (core)
+     - hits that gave no good frame: a wrong start flag, seven ones in a row, no end flag within 256 symbols, not
+       1 to 21 whole bytes, or a wrong CRC (core)
    * - 0x078
      - ``WRITE_POS``
      - RO
