@@ -169,7 +169,7 @@ may come in any order.
 The down-converter must stop sending before it raises ``smp_stop_req`` and may send again only after
 ``smp_stop_ack`` has fallen. A sample offered while the capture clock is stopped is not taken, and sets the sticky
 ``STATUS.stop_breach`` bit, which is kept on the ungated ``smp_clk`` and cleared by ``BREACH_CLEAR`` or ``presetn``
-only.
+only. A breach in the ``smp_clk`` cycle in which a clear reaches capture wins, and ``stop_breach`` stays set.
 
 Stream messages
 ---------------
@@ -399,6 +399,9 @@ Bits 0 and 3 come from the core's counter snapshot and bit 2 from the capture sn
 ``pclk`` cycle in which a snapshot arrives with a new value of its counter (``MSG_COMMITTED``, ``SMP_DROPPED``,
 ``PASS_COUNT``). Several events between two snapshots, or between two reads, set the bit once.
 
+Bit 1 is set when ``stop_breach`` rises, as seen through its ``pclk`` synchronizer. A breach while ``stop_breach`` is
+still set sets nothing, so software writes ``BREACH_CLEAR`` when it clears bit 1.
+
 Bit 3 (from release 1.1) is set when a pass completes, that is when ``PASS_COUNT`` advances. Regular passes and
 passes started by ``PASS_START`` set it alike. A pass cut by a core reset does not advance ``PASS_COUNT`` and sets
 nothing. While the core runs, bit 3 is set at most 9 ``pclk`` cycles after ``STATUS`` bit 4 falls at the end of the
@@ -413,7 +416,9 @@ Pass scheduling
 A pass begins when the core is idle and either ``PASS_START`` has been written or, with ``run`` set,
 ``PASS_INTERVAL`` channel A samples have arrived since the last pass began. A pass that follows straight on another
 (a ``PASS_START`` written during a pass, or a ``PASS_INTERVAL`` shorter than a pass) leaves pass-active low for one
-``dsp_clk`` cycle, which ``STATUS`` bit 4 misses about two times in three.
+``dsp_clk`` cycle, which ``STATUS`` bit 4 misses about two times in three. A pass in which neither channel holds
+128 samples within ``SWEEP_SPAN`` sweeps nothing and lasts 3 ``dsp_clk`` cycles, so ``STATUS`` bit 4 may not show
+it, but ``PASS_COUNT`` still advances.
 
 Stops
 -----
@@ -433,7 +438,9 @@ request is high.
   The pass goes on where it stopped.
 - Capture is idle with no sample in its input register. The down-converter stops sending first, so the acknowledge
   follows within about 8 ``pclk`` cycles.
-- The stream is idle with ``m_axis_tvalid`` low between packets.
+- The stream is idle with ``m_axis_tvalid`` low between packets. The acknowledge rises within 8 ``pclk`` cycles of
+  the request's rise or of the acceptance of the last word of the packet under way, whichever is later. A packet
+  that starts within 3 ``pclk`` cycles of the request counts as under way.
 
 Resets
 ------
@@ -495,6 +502,9 @@ Resets around a pass:
 - A ``PASS_START`` write whose access ends under ``presetn`` starts nothing. A write completed at least 2 ``pclk``
   cycles before ``presetn`` falls starts its pass; within those 2 cycles either outcome is allowed. A write starts at
   most one pass, and ``presetn`` alone starts none.
+- A ``PASS_START`` write completed while the core is in reset starts nothing if ``dsp_rst_n`` rises at least 2
+  ``dsp_clk`` cycles later, and a write completed 2 or more cycles after the rise starts its pass. While the core is
+  stopped the write waits for the restart, and then starts its pass if the core has left reset by then.
 - During a core stop, ``presetn`` leaves the stop handshake as it is, since its registers have no reset. The core's
   counters start again two ``dsp_clk`` edges after ``presetn`` rises, stopped or not. Samples drained from the FIFO
   while ``presetn`` is low are counted nowhere, and samples queued before ``presetn`` rises and written after it count
