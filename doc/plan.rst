@@ -4,9 +4,10 @@ Dronne-AIS plan
 Dronne-AIS is the collision-resolving AIS burst demodulator of the payload SoC. It is one flat hardened block,
 ``dronne_ais``, in sky130hd with eight kit SRAMs. It takes both AIS channels from the down-converter as complex
 baseband at 38.4 kS/s each, finds bursts by correlation over a bank of Doppler lanes, demodulates them with an 8-state
-Viterbi detector, checks the CRC and sends good messages on AXI4-Stream. Good bursts are rebuilt and subtracted from the
-sample buffer, so that weaker bursts under them are found when the search goes on. This note is the specification. The
-port-level behaviour, the register map and the message format are in the interface note (*Dronne-AIS interface*).
+Viterbi detector, checks the CRC and sends good messages on AXI4-Stream. Good bursts are rebuilt and subtracted from
+the sample buffer, so that weaker bursts under them can be found when the search goes on. This note is the
+specification. The port-level behaviour, the register map and the message format are in the interface note
+(*Dronne-AIS interface*).
 
 Data flow
 ---------
@@ -27,22 +28,23 @@ A hit goes to burst processing if its burst is whole and clear of the write posi
 phase and the fine Doppler from the four segment sums, and the start to a quarter sample from the three metrics around
 the peak. The derotator removes phase and Doppler from the burst's samples, two per cycle, and the Viterbi detector
 recovers the symbol levels, one add-compare-select step per symbol in one cycle, while it tracks the remaining phase.
-The frame decoder undoes NRZI, checks the start flag, removes stuffing, finds the end flag and checks the CRC-16. A good
-message is written into the message buffer unless the burst table holds a burst of the same channel, a start within
-four samples and an equal CRC, in which case it is a residual and is dropped. Either way the remodulator rebuilds the
-burst from its levels and subtracts it from the sample buffer in place,
-two samples per cycle. The sweep then goes back to the offset four samples newer than the hit, fills the window again
-and continues, so a weaker burst with the same or an earlier start is found in the same pass.
+The frame decoder undoes NRZI, checks the start flag, removes stuffing, finds the end flag and checks the CRC-16. A
+good message is written into the message buffer unless the burst table holds a burst of the same channel, a start
+within four samples and an equal CRC, in which case it is a residual and is dropped. Either way the remodulator
+rebuilds the burst from its levels and subtracts it from the sample buffer in place, two samples per cycle. The sweep
+then goes back to the offset four samples newer than the hit, fills the window again and continues, so a weaker burst
+with the same or an earlier start can be found in the same pass, unless power that the rebuild leaves lies over its
+frame (Rebuild accuracy).
 
 A weaker burst that starts later than a stronger one is reached first, while the stronger one still covers it, and its
 hit fails. The scheduler keeps the offset of the newest hit that failed since the last subtraction of the channel's
 sweep. When the hit of a subtraction lies less than 1,024 samples (a burst's read span less the 8 samples read ahead)
 older than that offset, the sweep goes back to four samples newer than the failed hit, not than the removed one, and
 the kept offset is cleared. Every failed hit between the two is then evaluated again on the cleaned samples, newest
-first, and a stack of bursts at starts a few samples apart resolves in one pass. The re-sweep costs 16 cycles per
-offset between the two hits. After four subtractions within four samples of one offset, a further one there goes on
-from the next older offset and restarts nothing, so a burst that keeps decoding from its own residual cannot hold the
-pass.
+first, and a stack of bursts at starts a few samples apart resolves in one pass, to the depth given under Rebuild
+accuracy. The re-sweep costs 16 cycles per offset between the two hits. After four subtractions within four samples of
+one offset, a further one there goes on from the next older offset and restarts nothing, so a burst that keeps
+decoding from its own residual cannot hold the pass.
 
 The stream unit sends committed messages from the message buffer, one packet each.
 
@@ -185,10 +187,23 @@ at worst over 16 bursts), and to -26.5 dB under a burst 10 dB weaker (-15.4 dB a
 50 Hz/s it would leave about 0.03 rad at the burst's ends.
 
 This depth bounds how deep a stack can go. The residual of the strongest burst lies about 30 dB under it, so a burst
-30 dB weaker than the strongest sits at the level of that residual, and no number of passes decodes it. In the model's
-stack of four bursts 20 samples apart and 10 dB apart (38, 28, 18 and 8 dB over the noise), one pass decodes the first
-three and never the fourth. The stacks that the detector can separate, about 10 dB apart, decode in one pass with the
-retry of failed hits, where the sweep alone needed a pass per level.
+30 dB weaker than the strongest sits at the level of that residual, and no number of passes decodes it. The depth that
+holds in most runs over random phases and payloads is two levels 10 dB apart. In the model, stacks of four bursts 20
+samples apart and 10 dB apart (38, 28, 18 and 8 dB over the noise, Dopplers -400, 1,400, -1,600 and 600 Hz, starts 0.3
+samples apart, random payloads of 21 bytes and phases, no ramps, 20 LSB rms of noise, ``CORR_SHIFT`` 4 and a threshold
+of 0x0A00) decode the first three in one pass in 9 of 64 runs and at least the first two in 57. The fourth never
+decodes, and in 4 runs the strongest burst fails its CRC and nothing decodes. The worst residual under a burst 10 dB
+weaker, -15.4 dB above, leaves room for these misses. The retry of failed hits decodes such levels in one pass, where
+the sweep alone needed a pass per level.
+
+The rebuild covers a burst from its first training sample through two symbols after the end flag. Power that a
+transmitter sends outside that span stays in the buffer, such as the ramp-up before the training sequence and the
+ramp-down after the end flag that ITU-R M.1371 allows (Annex 2, power-versus-time mask), and a weaker burst whose
+frame lies under it is not recovered. In the model, a burst at 20 dB over the noise that starts 400 samples before one
+at 30 dB decodes in one pass in 64 of 64 runs without ramps, in 37 with a ramp-up of 2 bits and in 6 with ramp-up and
+ramp-down of 8 bits, and with 8-bit ramps in 7 when it starts 380 samples before and in 12 at 420. Each figure takes
+64 runs with random payloads of 21 bytes, start fractions and phases, both bursts within 50 Hz of a lane centre, and
+ramps of unmodulated carrier whose amplitude rises or falls linearly, with noise and registers as above.
 
 Memories
 --------

@@ -4,8 +4,9 @@ Dronne-AIS is the collision-resolving AIS burst demodulator of a small-satellite
 sky130hd block, `dronne_ais`, with eight kit SRAMs. It takes both AIS channels from the down-converter at 38.4 kS/s
 each, searches them with a bank of eight Doppler lanes, demodulates each hit with an 8-state Viterbi detector, checks
 the CRC, sends good messages on AXI4-Stream, and subtracts every decoded burst from its sample buffer so that weaker
-bursts under it are found in the same pass. The core runs at 82 MHz; capture, APB and stream have clocks of their
-own, and the core, capture and stream domains can be stopped and reset on their own.
+bursts under it can be found in the same pass, in the model two levels 10 dB apart in most cases, but not under the
+power ramps that a transmitter sends outside its frame. The core runs at 82 MHz; capture, APB and stream have clocks
+of their own, and the core, capture and stream domains can be stopped and reset on their own.
 
 ![Routed layout of release 2.0, run signoff-2.0](runs/layout.png)
 
