@@ -11,12 +11,12 @@ unless a row says otherwise, since outline, pins, supplies, port budgets and con
 behaviour, registers, resets and stops are specified in the interface note (*Dronne-AIS interface*), and the
 floorplan and clocking in the plan (*Dronne-AIS plan*).
 
-Release 2.1 function, waiting for a base-layer release
-------------------------------------------------------
+Release 2.1 function, not built
+-------------------------------
 
 Release 2.1 was planned as a metal-only change on release 2.0, and the spare cells cannot carry it (release notes),
-so the block handed off is release 2.0. Its function is specified from release 2.1 on in the interface note and will
-come with the next base-layer release. Software that is written now can serve both:
+so the block handed off has none of its function. The interface note describes it in its own section (Release 2.1),
+marked as not built. Software that is written now can serve a later block that has it:
 
 - ``ID`` bits 7:0 give the release: 0x01 up to release 2.0, 0x21 from release 2.1. Software reads them before it
   enables bit 4.

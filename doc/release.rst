@@ -10,7 +10,7 @@ Release 2.1 (not made)
 ----------------------
 
 Release 2.1 was to be the block's first metal-only change on release 2.0: interrupt bit 4 (pass started), a gap of
-four ``dsp_clk`` cycles between passes, and ``ID`` 0x4149_5321 (interface note, Interrupts and Pass scheduling).
+four ``dsp_clk`` cycles between passes, and ``ID`` 0x4149_5321 (interface note, Release 2.1).
 The spare cells of release 2.0 cannot carry it, so no 2.1 layout is released and no cell was added. The change
 waits for the next base-layer release, which should carry the function in its sources.
 
