@@ -50,22 +50,25 @@ check-clock-tree: $(CLOCK_TREE_DEF) $(SRAM_VIEWS) checks/clock_tree.tcl
 		grep -q '^CLOCK TREE PASS' $(CLOCK_TREE_LOG) && test $$status -eq 0
 
 # CLOCK GATING PROOF
-# The gated RTL against the RTL of release 1.1, register by register, with every clock gate read as an enable and
-# the test inputs low. The reference is taken from the commit that merged release 1.1 into the sources. It takes
-# about six minutes and 15 GB.
-GATING_REFERENCE := 6c46601
+# The gated RTL against the same sources with release 2.0's clock gating taken out, register by register, with every
+# clock gate read as an enable and the test inputs low. checks/gating/ungate.patch is the difference from release
+# 2.0's sources (commit 0fd1b69) back to release 1.1's (commit 6c46601) in rtl/, written by git diff; a repair that
+# meets one of its hunks edits that hunk alike. It takes about six minutes and 15 GB.
+GATING_REFERENCE_PATCH := checks/gating/ungate.patch
 
-check-gating: $(CHECK_RTL) checks/gating/gating_proof.py
+check-gating: $(CHECK_RTL) checks/gating/gating_proof.py $(GATING_REFERENCE_PATCH)
 	rm -rf $(CHECKS)/gating && mkdir -p $(CHECKS)/gating/reference
-	git archive $(GATING_REFERENCE) rtl design.json | tar -x -C $(CHECKS)/gating/reference
+	cp -r rtl design.json $(CHECKS)/gating/reference/
+	patch -s -p1 -d $(CHECKS)/gating/reference < $(GATING_REFERENCE_PATCH)
 	python3 checks/gating/gating_proof.py --reference $(CHECKS)/gating/reference --design . --out $(CHECKS)/gating/proof
 
 # The same proof on copies of the sources with one enable wrong must fail, each on the signals behind that gate.
 GATING_FAULTS := wrong_clock_enable:u_window.ring wrong_memory_enable:u_macro.csb1
 
-check-gating-fault: checks/gating/gating_proof.py $(foreach fault,$(GATING_FAULTS),tests/faults/$(firstword $(subst :, ,$(fault))).patch)
+check-gating-fault: checks/gating/gating_proof.py $(GATING_REFERENCE_PATCH) $(foreach fault,$(GATING_FAULTS),tests/faults/$(firstword $(subst :, ,$(fault))).patch)
 	rm -rf $(CHECKS)/gating_fault && mkdir -p $(CHECKS)/gating_fault/reference
-	git archive $(GATING_REFERENCE) rtl design.json | tar -x -C $(CHECKS)/gating_fault/reference
+	cp -r rtl design.json $(CHECKS)/gating_fault/reference/
+	patch -s -p1 -d $(CHECKS)/gating_fault/reference < $(GATING_REFERENCE_PATCH)
 	for fault in $(GATING_FAULTS); do \
 		name=$${fault%%:*}; expected=$${fault#*:}; copy=$(CHECKS)/gating_fault/$$name; \
 		mkdir -p $$copy/design && cp -r rtl design.json $$copy/design/ || exit 1; \
