@@ -152,5 +152,6 @@ FORCE:
 
 include checks/checks.mk
 include flow/views.mk
-include flow/eco.mk
-include flow/masks.mk
+
+# Release 2.1's metal-only trial on release 2.0's spare cells (eco/, flow/eco.mk, flow/masks.mk and the change's
+# sign-off configuration) builds on release 2.0's sources and runs from a checkout of commit a8d3c26.

@@ -141,15 +141,13 @@ It installs what it uses and runs the model tests (`python3 -m pytest -q tests`)
 command's lock, design, bench, coverage and mutant checks
 (`signoff run signoff/dronne_ais.toml --only lock,design,bench,coverage,mutants -j 8`) and the flow through global
 placement with its checks, the early sign-off of the placed design and the equivalence proof
-(`make -k BUILD=build THREADS=6 synth floorplan place check-floorplan early equivalence`), and last the lock,
-design and bench checks of release 2.1's configuration on the patched sources (`make eco-sources`, then
-`signoff run signoff/dronne_ais_eco.toml --only lock,design,bench -j 8`). On a clean clone of commit 8fc662f with an empty HOME it took 773 s, 5 steps passed.
+(`make -k BUILD=build THREADS=6 synth floorplan place check-floorplan early equivalence`).
 `make signoff` rebuilds the block to GDS, runs every sign-off check and the own checks, and records the figures in
 `runs/signoff.csv` (43 minutes on 8 threads in run release-2.0: the sign-off 33, the clock gating proof 6). `make check-gating` runs the clock gating
 proof (about six minutes) and `make check-gating-fault` the same proof on two copies, each with one wrong enable,
-which must both fail. `make eco-signoff` builds release 2.1's trial on the base layout and judges it with the change's
-configuration and own checks, the pin access of the spares and the mask list among them (36 minutes in run
-signoff-2.1), and `make check-mask-list-fault` shows the mask list failing on a GDS with one cell moved.
+which must both fail. Release 2.1's metal-only trial (`eco/`, `flow/eco.mk`, `flow/masks.mk`,
+`signoff/dronne_ais_eco.toml`) is outside the build and CI, and runs from a checkout of commit a8d3c26, whose
+`make eco-signoff` builds it on release 2.0's layout (36 minutes in run signoff-2.1).
 
 ## Tools
 
