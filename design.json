@@ -8,6 +8,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_clocked.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
     "rtl/clock_control.sv",

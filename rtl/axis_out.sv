@@ -11,7 +11,7 @@ module axis_out
   output logic        rd_en,
   output logic [2:0]  rd_index,
   input  logic [31:0] rd_data,
-  output logic        rd_done,        // last beat accepted this cycle
+  output logic        rd_done,        // last beat accepted in the cycle before
   input  logic        rd_cleared,     // message buffer pointers being cleared
   output logic [31:0] m_axis_tdata,
   output logic        m_axis_tvalid,
@@ -122,8 +122,14 @@ module axis_out
   assign rd_index = word_index;
   assign idle = (state == IDLE);
 
-  // The slot is freed on the edge that takes the last beat, so no reset can separate the two.
-  assign rd_done = (state == SEND) & accept & m_axis_tlast;
+  // The slot is freed, and the packet counted, one edge after the one that takes the last beat, from a record that
+  // no reset clears, because the stream reset clears the framing registers at once.
+  logic abort_done;
+
+  always_ff @(posedge clk) begin
+    rd_done <= (state == SEND) & accept & m_axis_tlast;
+    abort_done <= (state == ABORT) & accept;
+  end
 
   // PARTLY SENT
   // No reset: a stream reset after an accepted beat must still send the abort. It is cleared only at power-on,
@@ -147,7 +153,7 @@ module axis_out
       if (rd_done) begin
         msg_sent <= msg_sent + 32'd1;
       end
-      if ((state == ABORT) & accept) begin
+      if (abort_done) begin
         msg_aborted <= msg_aborted + 32'd1;
       end
     end

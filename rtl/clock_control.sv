@@ -34,6 +34,9 @@ module clock_control #(
   output logic               smp_rst_sync_n,     // capture reset
   output logic               p_rst_sync_n,       // APB reset, also the APB counters' reset
   output logic               bus_rst_sync_n,     // stream reset
+  output logic               dsp_rst_clocked_n,  // core reset, asserted and released on dsp_clk edges
+  output logic               smp_rst_clocked_n,  // capture reset, asserted and released on smp_clk edges
+  output logic               bus_rst_clocked_n,  // stream reset, asserted and released on bus_clk edges
   output logic               dsp_acct_rst_n,     // presetn on dsp_clk, for core counters
   output logic               smp_acct_rst_n,     // presetn on smp_clk, for capture counters and stop_breach
   output logic               bus_acct_rst_n,     // presetn on bus_clk, for stream counters
@@ -73,22 +76,49 @@ module clock_control #(
     .rst_out_n (bus_rst_sync_n)
   );
 
+  // CLOCKED COPIES OF THE DOMAIN RESETS
+  // Registers kept across a domain's reset decide from these when that reset is in force, so their decisions change
+  // only on an edge of the ungated clock. Each copy follows its domain's reset by two edges on both assertion and
+  // release, and the core's follows region 0.
+  reset_sync_clocked u_dsp_clocked_reset_sync (
+    .clk       (dsp_clk),
+    .rst_in_n  (dsp_rst_region_n[0]),
+    .test_mode (test_mode),
+    .rst_out_n (dsp_rst_clocked_n)
+  );
+
+  reset_sync_clocked u_smp_clocked_reset_sync (
+    .clk       (smp_clk),
+    .rst_in_n  (smp_rst_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (smp_rst_clocked_n)
+  );
+
+  reset_sync_clocked u_bus_clocked_reset_sync (
+    .clk       (bus_clk),
+    .rst_in_n  (bus_rst_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (bus_rst_clocked_n)
+  );
+
   // ACCOUNTING RESETS
-  reset_sync u_dsp_acct_reset_sync (
+  // presetn clears the core's configuration copies and the counters on a clock edge of their own domain, because the
+  // scheduler, the FIFO clear handshakes and the framing, which presetn does not reset, load from them.
+  reset_sync_clocked u_dsp_acct_reset_sync (
     .clk       (dsp_clk),
     .rst_in_n  (presetn),
     .test_mode (test_mode),
     .rst_out_n (dsp_acct_rst_n)
   );
 
-  reset_sync u_smp_acct_reset_sync (
+  reset_sync_clocked u_smp_acct_reset_sync (
     .clk       (smp_clk),
     .rst_in_n  (presetn),
     .test_mode (test_mode),
     .rst_out_n (smp_acct_rst_n)
   );
 
-  reset_sync u_bus_acct_reset_sync (
+  reset_sync_clocked u_bus_acct_reset_sync (
     .clk       (bus_clk),
     .rst_in_n  (presetn),
     .test_mode (test_mode),

@@ -68,6 +68,9 @@ module dronne_ais
   logic               smp_rst_sync_n;
   logic               p_rst_sync_n;
   logic               bus_rst_sync_n;
+  logic               dsp_rst_clocked_n;
+  logic               smp_rst_clocked_n;
+  logic               bus_rst_clocked_n;
   logic               dsp_acct_rst_n;
   logic               smp_acct_rst_n;
   logic               bus_acct_rst_n;
@@ -112,6 +115,9 @@ module dronne_ais
     .smp_rst_sync_n   (smp_rst_sync_n),
     .p_rst_sync_n     (p_rst_sync_n),
     .bus_rst_sync_n   (bus_rst_sync_n),
+    .dsp_rst_clocked_n (dsp_rst_clocked_n),
+    .smp_rst_clocked_n (smp_rst_clocked_n),
+    .bus_rst_clocked_n (bus_rst_clocked_n),
     .dsp_acct_rst_n   (dsp_acct_rst_n),
     .smp_acct_rst_n   (smp_acct_rst_n),
     .bus_acct_rst_n   (bus_acct_rst_n),
@@ -122,7 +128,9 @@ module dronne_ais
   logic        fifo_write;
   logic [24:0] fifo_write_data;
   logic        fifo_full;
+  logic        fifo_written;
   logic        fifo_read_valid;
+  logic        fifo_read_taken;
   logic [24:0] fifo_read_data;
   logic        fifo_read;
   logic [31:0] smp_taken;
@@ -143,6 +151,7 @@ module dronne_ais
     .fifo_write   (fifo_write),
     .fifo_data    (fifo_write_data),
     .fifo_full    (fifo_full),
+    .fifo_written (fifo_written),
     .idle         (capture_idle),
     .smp_taken    (smp_taken),
     .smp_dropped  (smp_dropped),
@@ -156,15 +165,19 @@ module dronne_ais
     .wr_ungated_clk (smp_clk),
     .wr_gate_open   (smp_gate_open),
     .wr_rst_n       (smp_rst_sync_n),
+    .wr_rst_clocked_n (smp_rst_clocked_n),
     .wr_acct_rst_n  (smp_acct_rst_n),
     .wr_en          (fifo_write),
     .wr_data        (fifo_write_data),
     .full           (fifo_full),
+    .written        (fifo_written),
     .rd_ungated_clk (dsp_clk),
     .rd_gate_open   (dsp_gate_open),
     .rd_rst_n       (dsp_rst_region_n[0]),
+    .rd_rst_clocked_n (dsp_rst_clocked_n),
     .rd_en          (fifo_read),
     .rd_valid       (fifo_read_valid),
+    .read_taken     (fifo_read_taken),
     .rd_data        (fifo_read_data),
     .fifo_count     (fifo_count)
   );
@@ -210,6 +223,7 @@ module dronne_ais
     .cap_chan       (fifo_read_data[24]),
     .cap_data       (drain_sample),
     .cap_ready      (fifo_read),
+    .cap_taken      (fifo_read_taken),
     .win_rd         (win_rd),
     .win_chan       (win_chan),
     .win_index      (win_index),
@@ -591,7 +605,7 @@ module dronne_ais
     .wr_clk         (dsp_gclk),
     .wr_ungated_clk (dsp_clk),
     .wr_gate_open   (dsp_gate_open),
-    .wr_rst_n       (dsp_rst_region_n[3]),
+    .wr_rst_clocked_n (dsp_rst_clocked_n),
     .wr_acct_rst_n  (dsp_acct_rst_n),
     .wr_valid       (msg_wr_valid),
     .wr_word        (msg_wr_word),
@@ -602,6 +616,7 @@ module dronne_ais
     .rd_ungated_clk (bus_clk),
     .rd_gate_open   (bus_gate_open),
     .rd_rst_n       (bus_rst_sync_n),
+    .rd_rst_clocked_n (bus_rst_clocked_n),
     .rd_avail       (msg_rd_avail),
     .rd_en          (msg_rd_en),
     .rd_index       (msg_rd_index),

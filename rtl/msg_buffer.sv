@@ -4,7 +4,7 @@ module msg_buffer (
   input  logic        wr_clk,            // dsp_gclk, SRAM write port and word index
   input  logic        wr_ungated_clk,    // dsp_clk, slot pointer and clear handshake
   input  logic        wr_gate_open,      // core gate passes the next edge
-  input  logic        wr_rst_n,          // core region 3 reset
+  input  logic        wr_rst_clocked_n,  // dsp_rst_clocked_n, word index and clear handshake
   input  logic        wr_acct_rst_n,     // presetn on dsp_clk, arms the power-on clear
   input  logic        wr_valid,          // next word of the message, words 0..7 in order
   input  logic [31:0] wr_word,
@@ -15,11 +15,12 @@ module msg_buffer (
   input  logic        rd_ungated_clk,    // bus_clk, slot pointer and clear handshake
   input  logic        rd_gate_open,      // stream gate passes the next edge
   input  logic        rd_rst_n,          // bus_rst_sync_n, read as a level only
+  input  logic        rd_rst_clocked_n,  // bus_rst_clocked_n, for the clear handshake
   output logic        rd_avail,          // a committed message is at the head
   input  logic        rd_en,             // read strobe
   input  logic [2:0]  rd_index,          // word of the head message
   output logic [31:0] rd_data,           // two rd_clk cycles after rd_en
-  input  logic        rd_done,           // last beat accepted, free the head slot
+  input  logic        rd_done,           // record of the last beat's acceptance, free the head slot
   output logic        rd_cleared         // 1 while a pointer clear holds the read side
 );
 
@@ -40,6 +41,8 @@ module msg_buffer (
   endfunction
 
   // Slot pointers and the clear handshake have no reset. They are cleared only when both domains are in reset.
+  // They move only on the commit and done records, which no reset clears, so a reset in a setup window keeps or
+  // takes a message whole.
   logic [POINTER_BITS-1:0] wr_pointer;
   logic [POINTER_BITS-1:0] wr_gray;
   logic [POINTER_BITS-1:0] rd_pointer;
@@ -77,7 +80,7 @@ module msg_buffer (
   always_ff @(posedge wr_ungated_clk) begin
     case (clear_state)
       CLEAR_IDLE: begin
-        if (~wr_rst_n & ~rd_running_seen & ~overlap_served & ~clear_ack_seen) begin
+        if (~wr_rst_clocked_n & ~rd_running_seen & ~overlap_served & ~clear_ack_seen) begin
           clear_state <= CLEAR_REQUEST;
         end
       end
@@ -105,7 +108,7 @@ module msg_buffer (
   always_ff @(posedge wr_ungated_clk or negedge wr_acct_rst_n) begin
     if (!wr_acct_rst_n) begin
       overlap_served <= 1'b0;
-    end else if (wr_rst_n | rd_running_seen) begin
+    end else if (wr_rst_clocked_n | rd_running_seen) begin
       overlap_served <= 1'b0;
     end else if ((clear_state == CLEAR_LOWER) & clear_result_seen) begin
       overlap_served <= 1'b1;
@@ -117,14 +120,16 @@ module msg_buffer (
 
   // WRITE SIDE
   // The slot pointer moves once per message, after its last word, so a core reset never shows part of a message.
+  // Words and the commit come from scheduler registers that the core reset does not clear, and the word index is
+  // cleared on a dsp_clk edge, so no word of a committed message can move under a reset.
   logic [2:0] word_index;
   logic       word_write;
 
   assign full = write_blocked | ((wr_pointer - rd_pointer_seen) == POINTER_BITS'(SLOTS));
-  assign word_write = wr_valid & ~full & wr_rst_n;
+  assign word_write = wr_valid & ~full;
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
+  always_ff @(posedge wr_clk or negedge wr_rst_clocked_n) begin
+    if (!wr_rst_clocked_n) begin
       word_index <= '0;
     end else if (commit | abandon) begin
       word_index <= '0;
@@ -137,7 +142,7 @@ module msg_buffer (
     if ((clear_state == CLEAR_REQUEST) & clear_ack_seen & clear_result_seen) begin
       wr_pointer <= '0;
       wr_gray <= '0;
-    end else if (commit & ~abandon & ~full & wr_rst_n & wr_gate_open) begin
+    end else if (commit & ~abandon & ~full & wr_gate_open) begin
       wr_pointer <= wr_pointer + 1'b1;
       wr_gray <= to_gray(wr_pointer + 1'b1);
     end
@@ -167,7 +172,7 @@ module msg_buffer (
       ANSWER_IDLE: begin
         if (clear_request_seen) begin
           answer_state <= ANSWER_DECIDE;
-          clear_result <= ~rd_rst_n;
+          clear_result <= ~rd_rst_clocked_n;
         end
       end
       // The read pointer is cleared one cycle before the acknowledge rises, for the same reason.
@@ -209,7 +214,7 @@ module msg_buffer (
   // READ SIDE
   // The read pointer keeps its slot through a stream reset, so the stream starts the message again.
   always_ff @(posedge rd_ungated_clk) begin
-    if ((answer_state == ANSWER_IDLE) & clear_request_seen & ~rd_rst_n) begin
+    if ((answer_state == ANSWER_IDLE) & clear_request_seen & ~rd_rst_clocked_n) begin
       rd_pointer <= '0;
       rd_gray <= '0;
     end else if (rd_done & rd_gate_open) begin
@@ -218,7 +223,8 @@ module msg_buffer (
     end
   end
 
-  assign rd_avail = ~rd_cleared & (wr_pointer_seen != rd_pointer);
+  // A done record still to be applied holds the head, so the stream never starts the message just sent.
+  assign rd_avail = ~rd_cleared & ~rd_done & (wr_pointer_seen != rd_pointer);
 
   // POINTER CROSSINGS
   sync_bit #(

@@ -416,30 +416,34 @@ module pass_scheduler
     if (!rst_n) begin
       message_step <= '0;
       fd_byte_index <= '0;
-      msg_wr_valid <= 1'b0;
-      msg_wr_word <= '0;
-      msg_commit <= 1'b0;
     end else begin
-      msg_wr_valid <= 1'b0;
-      msg_commit <= 1'b0;
       if ((state == S_MESSAGE_START) && !stop_request) begin
         message_step <= '0;
         fd_byte_index <= '1;
       end else if (state == S_MESSAGE) begin
         message_step <= message_step + 5'd1;
         fd_byte_index <= fd_byte_index + 5'd1;
-        if (message_step == 5'd0) begin
-          msg_wr_word <= {KIND_MESSAGE, chan, hit_lane, fd_bytes, pass_count[2:0], fd_crc};
-          msg_wr_valid <= 1'b1;
-        end else if (message_step == 5'd1) begin
-          msg_wr_word <= {hit_metric, burst_start_time};
-          msg_wr_valid <= 1'b1;
-        end else if (message_step == COMMIT_STEP) begin
-          msg_commit <= 1'b1;
-        end else begin
-          msg_wr_word <= {payload_byte, msg_wr_word[31:8]};
-          msg_wr_valid <= (arriving_byte[1:0] == 2'd3);
-        end
+      end
+    end
+  end
+
+  // The message buffer keeps its slot pointer across a core reset, so the words and the commit that move it come
+  // from registers that this reset does not clear. In reset the state is idle, so they fall on the next edge.
+  always_ff @(posedge clk) begin
+    msg_wr_valid <= 1'b0;
+    msg_commit <= 1'b0;
+    if (state == S_MESSAGE) begin
+      if (message_step == 5'd0) begin
+        msg_wr_word <= {KIND_MESSAGE, chan, hit_lane, fd_bytes, pass_count[2:0], fd_crc};
+        msg_wr_valid <= 1'b1;
+      end else if (message_step == 5'd1) begin
+        msg_wr_word <= {hit_metric, burst_start_time};
+        msg_wr_valid <= 1'b1;
+      end else if (message_step == COMMIT_STEP) begin
+        msg_commit <= 1'b1;
+      end else begin
+        msg_wr_word <= {payload_byte, msg_wr_word[31:8]};
+        msg_wr_valid <= (arriving_byte[1:0] == 2'd3);
       end
     end
   end
@@ -704,6 +708,25 @@ module pass_scheduler
     end
   end
 
+  // COUNTER EVENTS
+  // The counters are kept across a core reset, which clears the state at once, so they count records of each
+  // cycle's events, with the figures of a pass end, taken a cycle later from registers that this reset does not clear.
+  logic        pass_ended;
+  logic [31:0] ended_cycles;
+  logic [15:0] ended_bursts;
+  logic        burst_failed;
+  logic        residual_found;
+  logic        dropped_full;
+
+  always_ff @(posedge clk) begin
+    pass_ended <= (state == S_END);
+    ended_cycles <= cycles_run + 32'd1;
+    ended_bursts <= bursts_run;
+    burst_failed <= sweep_resume;
+    residual_found <= (state == S_LOOKUP) && tbl_lookup_done && tbl_lookup_match;
+    dropped_full <= (state == S_LOOKUP) && tbl_lookup_done && !tbl_lookup_match && msg_full;
+  end
+
   always_ff @(posedge clk or negedge acct_rst_n) begin
     if (!acct_rst_n) begin
       pass_count <= '0;
@@ -714,21 +737,21 @@ module pass_scheduler
       msg_residual <= '0;
       msg_dropped_full <= '0;
     end else begin
-      if (state == S_END) begin
+      if (pass_ended) begin
         pass_count <= pass_count + 32'd1;
-        pass_cycles <= cycles_run + 32'd1;
-        pass_bursts <= {16'd0, bursts_run};
+        pass_cycles <= ended_cycles;
+        pass_bursts <= {16'd0, ended_bursts};
       end
-      if (sweep_resume) begin
+      if (burst_failed) begin
         bursts_failed <= bursts_failed + 32'd1;
       end
       if (msg_commit) begin
         msg_committed <= msg_committed + 32'd1;
       end
-      if ((state == S_LOOKUP) && tbl_lookup_done && tbl_lookup_match) begin
+      if (residual_found) begin
         msg_residual <= msg_residual + 32'd1;
       end
-      if ((state == S_LOOKUP) && tbl_lookup_done && !tbl_lookup_match && msg_full) begin
+      if (dropped_full) begin
         msg_dropped_full <= msg_dropped_full + 32'd1;
       end
     end

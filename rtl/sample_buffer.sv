@@ -9,6 +9,7 @@ module sample_buffer (
   input  logic        cap_chan,
   input  logic [31:0] cap_data,             // {I16, Q16}, sign extended
   output logic        cap_ready,            // write accepted this cycle
+  input  logic        cap_taken,            // the FIFO's record of the read in the cycle before
 
   input  logic        win_rd,
   input  logic        win_chan,
@@ -149,13 +150,21 @@ module sample_buffer (
   assign time_b = chan_time[1];
 
   // DRAIN COUNTERS
+  // The counters follow the FIFO's record of each read, a cycle late, because a core reset clears the drain's
+  // strobe at once. The head entry is copied in every cycle, so the copy never depends on that strobe.
+  logic [24:0] drained;
+
+  always_ff @(posedge clk) begin
+    drained <= {cap_chan, cap_data[27:16], cap_data[11:0]};
+  end
+
   always_ff @(posedge clk or negedge acct_rst_n) begin
     if (!acct_rst_n) begin
       smp_written <= '0;
       smp_checksum <= '0;
-    end else if (cap_accept) begin
+    end else if (cap_taken) begin
       smp_written <= smp_written + 32'd1;
-      smp_checksum <= smp_checksum + {7'd0, cap_chan, cap_data[27:16], cap_data[11:0]};
+      smp_checksum <= smp_checksum + {7'd0, drained};
     end
   end
 

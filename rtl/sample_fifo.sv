@@ -1,18 +1,22 @@
 // Sample FIFO from the capture domain to the core, 64 flop entries with Gray pointers.
 module sample_fifo (
-  input  logic        wr_clk,            // smp_gclk, entry array
-  input  logic        wr_ungated_clk,    // smp_clk, write pointer and clear handshake
+  input  logic        wr_clk,            // smp_gclk, write data record
+  input  logic        wr_ungated_clk,    // smp_clk, entry array, write pointer and clear handshake
   input  logic        wr_gate_open,      // capture gate passes the next edge
   input  logic        wr_rst_n,          // smp_rst_sync_n, read as a level only
+  input  logic        wr_rst_clocked_n,  // smp_rst_clocked_n, for the clear handshake
   input  logic        wr_acct_rst_n,     // presetn on smp_clk, arms the power-on clear
   input  logic        wr_en,             // ignored while full
   input  logic [24:0] wr_data,
   output logic        full,              // also 1 while the pointers are being cleared
+  output logic        written,           // the sample offered in the cycle before was written
   input  logic        rd_ungated_clk,    // dsp_clk, read pointer and clear handshake
   input  logic        rd_gate_open,      // core gate passes the next edge
   input  logic        rd_rst_n,          // core region 0 reset, read as a level only
+  input  logic        rd_rst_clocked_n,  // dsp_rst_clocked_n, for the clear handshake
   input  logic        rd_en,             // take the head entry this cycle, only with rd_valid
   output logic        rd_valid,
+  output logic        read_taken,        // the head entry offered in the cycle before was taken
   output logic [24:0] rd_data,           // head entry, from the array through the read mux
   output logic [6:0]  fifo_count         // entries seen by the core, 0..64
 );
@@ -34,7 +38,10 @@ module sample_fifo (
   endfunction
 
   // Pointers and the clear handshake have no reset. They are cleared only when both domains are in reset,
-  // through the handshake below, so a reset of one side alone keeps every entry.
+  // through the handshake below, so a reset of one side alone keeps every entry. They move one cycle after the
+  // transfer, from a record that no reset clears, because the write and read strobes come from registers that the
+  // capture and core resets clear at once. Each record settles in a whole cycle and steers every bit of a pointer
+  // alike, so a reset in a setup window keeps or takes the transfer whole.
   logic [24:0]             entry [DEPTH];
   logic [POINTER_BITS-1:0] wr_pointer;
   logic [POINTER_BITS-1:0] wr_gray;
@@ -82,7 +89,7 @@ module sample_fifo (
   always_ff @(posedge wr_ungated_clk) begin
     case (clear_state)
       CLEAR_IDLE: begin
-        if (~wr_rst_n & ~rd_running_seen & ~overlap_served & ~clear_ack_seen) begin
+        if (~wr_rst_clocked_n & ~rd_running_seen & ~overlap_served & ~clear_ack_seen) begin
           clear_state <= CLEAR_REQUEST;
           if (at_zero) begin
             round_holds <= 1'b0;
@@ -116,7 +123,7 @@ module sample_fifo (
   always_ff @(posedge wr_ungated_clk or negedge wr_acct_rst_n) begin
     if (!wr_acct_rst_n) begin
       overlap_served <= 1'b0;
-    end else if (wr_rst_n | rd_running_seen) begin
+    end else if (wr_rst_clocked_n | rd_running_seen) begin
       overlap_served <= 1'b0;
     end else if ((clear_state == CLEAR_LOWER) & clear_result_seen) begin
       overlap_served <= 1'b1;
@@ -126,24 +133,39 @@ module sample_fifo (
   assign clear_request = clear_state[1];
   assign write_blocked = (clear_state == CLEAR_REQUEST) & round_holds;
 
-  // WRITE POINTER
-  assign full = write_blocked | ((wr_pointer - rd_pointer_seen) == POINTER_BITS'(DEPTH));
+  // WRITE RECORD
+  logic [POINTER_BITS-1:0] wr_count;
+  logic [24:0]             written_data;
+
+  assign wr_count = wr_pointer - rd_pointer_seen;
+  assign full = write_blocked | (wr_count == POINTER_BITS'(DEPTH)) | (written & (wr_count == POINTER_BITS'(DEPTH - 1)));
   assign write = wr_en & ~full & wr_rst_n;
 
+  always_ff @(posedge wr_ungated_clk) begin
+    written <= write & wr_gate_open;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    written_data <= wr_data;
+  end
+
+  // WRITE POINTER
   always_ff @(posedge wr_ungated_clk) begin
     if ((clear_state == CLEAR_REQUEST) & clear_ack_seen & clear_result_seen & round_holds) begin
       wr_pointer <= '0;
       wr_gray <= '0;
-    end else if (write & wr_gate_open) begin
+    end else if (written) begin
       wr_pointer <= wr_pointer + 1'b1;
       wr_gray <= to_gray(wr_pointer + 1'b1);
     end
   end
 
   // ENTRY ARRAY
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      entry[wr_pointer[5:0]] <= wr_data;
+  // The entries take the record on the ungated clock, as the pointer does, because a capture reset can close the
+  // gate on the edge after a write.
+  always_ff @(posedge wr_ungated_clk) begin
+    if (written) begin
+      entry[wr_pointer[5:0]] <= written_data;
     end
   end
 
@@ -172,7 +194,7 @@ module sample_fifo (
       ANSWER_IDLE: begin
         if (clear_request_seen) begin
           answer_state <= ANSWER_DECIDE;
-          clear_result <= ~rd_rst_n;
+          clear_result <= ~rd_rst_clocked_n;
         end
       end
       // The read pointer is cleared one cycle before the acknowledge rises, for the same reason.
@@ -211,16 +233,30 @@ module sample_fifo (
     .q     (clear_result_seen)
   );
 
-  // READ POINTER
+  // READ RECORD
   always_ff @(posedge rd_ungated_clk) begin
-    if ((answer_state == ANSWER_IDLE) & clear_request_seen & ~rd_rst_n) begin
+    read_taken <= rd_en & rd_valid & rd_rst_n & rd_gate_open;
+  end
+
+  // READ POINTER
+  // The next pointer is kept beside the pointer, so the head moves on in the cycle of a read without an
+  // incrementer in front of the entry multiplexer.
+  logic [POINTER_BITS-1:0] rd_next;
+  logic [POINTER_BITS-1:0] rd_head;
+
+  always_ff @(posedge rd_ungated_clk) begin
+    if ((answer_state == ANSWER_IDLE) & clear_request_seen & ~rd_rst_clocked_n) begin
       rd_pointer <= '0;
+      rd_next <= POINTER_BITS'(1);
       rd_gray <= '0;
-    end else if (rd_en & rd_valid & rd_rst_n & rd_gate_open) begin
-      rd_pointer <= rd_pointer + 1'b1;
-      rd_gray <= to_gray(rd_pointer + 1'b1);
+    end else if (read_taken) begin
+      rd_pointer <= rd_next;
+      rd_next <= rd_next + 1'b1;
+      rd_gray <= to_gray(rd_next);
     end
   end
+
+  assign rd_head = read_taken ? rd_next : rd_pointer;
 
   // POINTER CROSSINGS
   sync_bit #(
@@ -250,8 +286,8 @@ module sample_fifo (
   // Entries are read through the mux without a register, so the core's own register takes them with rd_en.
   // While a clear round holds the read side, writes may go on, so the count reads as full and a core in reset
   // is not idle for a stop until the round ends.
-  assign fifo_count = read_blocked ? 7'(DEPTH) : (wr_pointer_seen - rd_pointer);
-  assign rd_valid = ~read_blocked & (wr_pointer_seen != rd_pointer);
-  assign rd_data = entry[rd_pointer[5:0]];
+  assign fifo_count = read_blocked ? 7'(DEPTH) : (wr_pointer_seen - rd_head);
+  assign rd_valid = ~read_blocked & (wr_pointer_seen != rd_head);
+  assign rd_data = entry[rd_head[5:0]];
 
 endmodule

@@ -11,6 +11,7 @@ module smp_capture (
   output logic        fifo_write,    // write this cycle
   output logic [24:0] fifo_data,     // {chan, I, Q}
   input  logic        fifo_full,     // also 1 while the FIFO pointers are being cleared
+  input  logic        fifo_written,  // the FIFO's record of the write in the cycle before
   output logic        idle,          // input register empty
   output logic [31:0] smp_taken,     // samples accepted at the port
   output logic [31:0] smp_dropped,   // samples that found the FIFO full
@@ -23,7 +24,10 @@ module smp_capture (
   logic        sample_valid;
   logic [24:0] sample;
   logic        take;
+  logic        taken;
+  logic        dropped;
   logic        held;
+  logic        flushed;
 
   // FIRST SAMPLE AFTER RESET
   // One register after the synchronizer, so the first sample is taken on the fourth edge after the pin rises.
@@ -56,34 +60,34 @@ module smp_capture (
   assign fifo_data = sample;
   assign idle = ~sample_valid;
 
-  // TAKEN AND DROPPED
-  always_ff @(posedge clk or negedge acct_rst_n) begin
+  // COUNTER EVENTS
+  // The capture reset clears the input register at once, so the counters count records of each edge's outcome,
+  // taken a cycle later from registers that no reset clears. A sample held in the input register is either written,
+  // which the FIFO records, dropped or flushed by the reset.
+  always_ff @(posedge ungated_clk) begin
+    taken <= take & gate_open;
+    dropped <= sample_valid & fifo_full & gate_open;
+    held <= taken;
+  end
+
+  assign flushed = held & ~fifo_written & ~dropped;
+
+  // COUNTERS
+  always_ff @(posedge ungated_clk or negedge acct_rst_n) begin
     if (!acct_rst_n) begin
       smp_taken <= '0;
       smp_dropped <= '0;
+      smp_flushed <= '0;
     end else begin
-      if (take) begin
+      if (taken) begin
         smp_taken <= smp_taken + 32'd1;
       end
-      if (sample_valid & fifo_full) begin
+      if (dropped) begin
         smp_dropped <= smp_dropped + 32'd1;
       end
-    end
-  end
-
-  // FLUSHED
-  // A capture reset clears the input register asynchronously, so a copy on the ungated clock remembers the sample.
-  always_ff @(posedge ungated_clk or negedge acct_rst_n) begin
-    if (!acct_rst_n) begin
-      held <= 1'b0;
-      smp_flushed <= '0;
-    end else if (!rst_n) begin
-      held <= 1'b0;
-      if (held) begin
+      if (flushed) begin
         smp_flushed <= smp_flushed + 32'd1;
       end
-    end else if (gate_open) begin
-      held <= take;
     end
   end
 
