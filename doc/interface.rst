@@ -382,8 +382,9 @@ Counters of the other domains are copies taken through one snapshot handshake pe
      - [10:0] channel A write position, [26:16] channel B write position (core)
 
 The counters are cleared by ``presetn`` only, and keep counting across their own domain's reset, which simply gives
-them no events. ``presetn`` reaches each domain's counters through that domain's own synchronizer, so the counters of
-two domains start again two of their own clock edges after ``presetn`` rises. A sample offered before the third
+them no events. A counter moves one cycle of its domain's clock after its event. ``presetn`` reaches each domain's
+counters through that domain's own synchronizer, so the counters of two domains start again two of their own clock
+edges after ``presetn`` rises. A sample offered before the third
 ``smp_clk`` edge after ``presetn`` rises may therefore be counted in ``SMP_WRITTEN`` but not in ``SMP_TAKEN``; the
 accounting holds for samples offered from that edge on. Configuration registers reach the core as static values that it copies at the start of each pass.
 
@@ -449,6 +450,15 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 a stopped domain still enters and leaves reset. The core's release passes one more register stage in each region of
 the strip and reaches every core register on the third ``dsp_clk`` edge after ``dsp_rst_n`` rises, stopped or not.
 
+What a reset keeps changes only on an edge of its own clock, never while that reset is being asserted. The sample FIFO
+and message buffer pointers and entries, the counters and the scheduler's copies of the configuration load only from
+registers that the reset of their domain does not clear. Each transfer, count and commit is recorded on the edge at
+which it happens and applied on the next edge, whatever reset falls between the two, so a reset asserted close to an
+edge keeps a transfer whole or drops it whole, and never leaves a pointer or a counter with part of a change. The FIFO
+clear handshakes judge whether a domain is in reset from a copy of its reset that follows it by two edges of that
+domain's ungated clock, and ``presetn`` clears the counters and the configuration copies in the core, capture and
+stream domains on the second edge of their own clock after it falls.
+
 .. list-table::
    :header-rows: 1
 
@@ -458,8 +468,9 @@ the strip and reaches every core register on the third ``dsp_clk`` edge after ``
      - Keeps
    * - ``dsp_rst_n``
      - 200 ns
-     - pass state, correlation window, burst processing, the message being assembled, the sample buffer (valid count
-       and write positions to 0) and the burst table
+     - pass state, correlation window, burst processing, the message being assembled (a message whose commit was
+       registered on the edge before the reset is kept and sent), the sample buffer (valid count and write positions
+       to 0) and the burst table
      - sample FIFO pointers and entries, message buffer pointers and committed messages, counters, configuration
    * - ``smp_rst_n``
      - 260 ns

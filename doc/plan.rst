@@ -110,7 +110,7 @@ Units
      - root clock gates, reset synchronizers, regional release stage, stop handshakes
 
 Clock gates, synchronizers and SRAMs are instantiated only through the wrappers ``clock_gate``, ``sync_bit``,
-``reset_sync``, ``sram_512x32`` and ``sram_256x32``.
+``reset_sync``, ``reset_sync_clocked``, ``sram_512x32`` and ``sram_256x32``.
 
 Sizes and margins
 -----------------
@@ -289,7 +289,56 @@ Crossings:
 - Configuration and commands from APB: static values and toggles, synchronized.
 - Stop requests and acknowledges: single bits through two-stage synchronizers.
 - Resets: each through its own reset synchronizer; ``presetn`` also through one synchronizer in each domain, for the
-  counters.
+  counters and the configuration copies.
+
+Every reset is asserted at once on its own domain, but each domain keeps some registers across its own reset alone.
+These reset-domain crossings are built so that a kept register loads only from registers that its reset does not
+clear, and so changes only on an edge of its clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Kept registers
+     - Loaded from
+     - Structure
+   * - ``smp_rst_n``
+     - sample FIFO write pointer, Gray write pointer and entries
+     - write record ``written`` and the data copy ``written_data``
+     - record of the edge's write, applied on the next edge, with the clear handshake on ``smp_rst_clocked_n``
+   * - ``smp_rst_n``
+     - ``SMP_TAKEN``, ``SMP_DROPPED``, ``SMP_FLUSHED``
+     - records ``taken``, ``dropped``, ``held`` and the FIFO's ``written``
+     - records of each edge's outcome, counted on the next edge
+   * - ``dsp_rst_n``
+     - sample FIFO read pointers
+     - read record ``read_taken``
+     - record of the edge's read, applied on the next edge, with the clear handshake on ``dsp_rst_clocked_n``
+   * - ``dsp_rst_n``
+     - message buffer write pointers and committed slots
+     - scheduler's ``msg_wr_valid``, ``msg_wr_word`` and ``msg_commit``, which have no reset
+     - word index and clear handshake on ``dsp_rst_clocked_n``
+   * - ``dsp_rst_n``
+     - ``SMP_WRITTEN``, ``SMP_CHECKSUM`` and the scheduler's counters
+     - the FIFO's ``read_taken`` with a copy of the head entry, and the scheduler's event records
+     - records of each edge's events, counted on the next edge
+   * - ``bus_rst_n``
+     - message buffer read pointers, ``MSG_SENT``, ``MSG_ABORTED``
+     - the framing's ``rd_done`` and ``abort_done``, which have no reset
+     - record of the last beat's acceptance, applied on the next edge, with the clear handshake on ``bus_rst_clocked_n``
+   * - ``presetn``
+     - the scheduler's pass-start copies and state
+     - the core's configuration copies and the pass start pulse
+     - ``presetn`` reaches them through ``reset_sync_clocked`` on ``dsp_clk``, asserted on a clock edge
+   * - each gated domain's reset
+     - root gate and stop handshake registers
+     - the domain's idle signal
+     - one register that settles within a cycle before the gate's latch closes
+
+A record register samples a strobe that the reset can clear in its setup window, so it may go metastable. It then has
+a whole cycle of its clock, less the logic behind it, to settle, and it steers every bit of the kept register alike.
+The clocked copies of the resets (``reset_sync_clocked``) have no clear on any stage, so they change only after an
+edge of the ungated clock, and a copy needs that clock running to follow its reset.
 
 Reset rules, minimum lengths and first transfers are in the interface note. In short, a reset of one domain alone
 keeps the FIFO pointers and entries between domains, a core reset flushes the sample buffer, the burst table and the

@@ -63,9 +63,15 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
-from = ["dsp_rst_n", "smp_rst_n", "presetn", "bus_rst_n"]
+from = ["dsp_rst_n", "smp_rst_n", "bus_rst_n"]
 modes = ["func"]
-reason = "each reset pin is released through a two-stage synchronizer on its own domain's ungated clock"
+reason = "each reset pin is asserted at once and released through a two-stage synchronizer on its own domain's ungated clock, the core's with a third stage per region; the pointers, entries and counters kept across the reset load only from record registers that it does not clear, and the FIFO clear handshakes read a clocked copy of the domain reset (reset_sync_clocked, no clear on any stage)"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "presetn is asserted at once and released through a two-stage synchronizer on pclk, whose registers feed nothing that a reset keeps; on dsp_clk, smp_clk and bus_clk it passes reset_sync_clocked, asserted and released on the second edge, because the scheduler, the FIFO clear handshakes and the framing, which presetn does not reset, load from the registers that it clears there"
 
 [[crossing]]
 scheme = "other"
