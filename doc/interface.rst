@@ -469,8 +469,8 @@ stream domains on the second edge of their own clock after it falls.
    * - ``dsp_rst_n``
      - 200 ns
      - pass state, correlation window, burst processing, the message being assembled (a message whose commit was
-       registered on the edge before the reset is kept and sent), the sample buffer (valid count and write positions
-       to 0) and the burst table
+       registered on the edge before the reset may still be committed, and is then counted and sent), the sample
+       buffer (valid count and write positions to 0) and the burst table
      - sample FIFO pointers and entries, message buffer pointers and committed messages, counters, configuration
    * - ``smp_rst_n``
      - 260 ns

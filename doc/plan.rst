@@ -316,20 +316,21 @@ clear, and so changes only on an edge of its clock:
      - record of the edge's read, applied on the next edge, with the clear handshake on ``dsp_rst_clocked_n``
    * - ``dsp_rst_n``
      - message buffer write pointers and committed slots
-     - scheduler's ``msg_wr_valid``, ``msg_wr_word`` and ``msg_commit``, which have no reset
-     - word index and clear handshake on ``dsp_rst_clocked_n``
+     - scheduler's ``msg_wr_valid``, ``msg_wr_word`` and ``msg_commit``
+     - these registers, the word index and the clear handshake on ``dsp_rst_clocked_n``
    * - ``dsp_rst_n``
      - ``SMP_WRITTEN``, ``SMP_CHECKSUM`` and the scheduler's counters
      - the FIFO's ``read_taken`` with a copy of the head entry, and the scheduler's event records
      - records of each edge's events, counted on the next edge
    * - ``bus_rst_n``
      - message buffer read pointers, ``MSG_SENT``, ``MSG_ABORTED``
-     - the framing's ``rd_done`` and ``abort_done``, which have no reset
-     - record of the last beat's acceptance, applied on the next edge, with the clear handshake on ``bus_rst_clocked_n``
+     - the framing's ``rd_done`` and ``abort_done``
+     - records of the last beat's acceptance, applied on the next edge, with the records and the clear handshake on
+       ``bus_rst_clocked_n``
    * - ``presetn``
      - the scheduler's pass-start copies and state
      - the core's configuration copies and the pass start pulse
-     - ``presetn`` reaches them through ``reset_sync_clocked`` on ``dsp_clk``, asserted on a clock edge
+     - ``presetn`` clears the copies and the pulse through ``reset_sync_clocked`` on ``dsp_clk``, on a clock edge
    * - each gated domain's reset
      - root gate and stop handshake registers
      - the domain's idle signal
@@ -337,6 +338,10 @@ clear, and so changes only on an edge of its clock:
 
 A record register samples a strobe that the reset can clear in its setup window, so it may go metastable. It then has
 a whole cycle of its clock, less the logic behind it, to settle, and it steers every bit of the kept register alike.
+Records on a gated clock (the message commit and the stream's done records) are cleared by the clocked copy of their
+reset, two edges after it, so a record that a stop holds past its reset is dropped with its count rather than applied
+after a clear of the pointers.
+
 The clocked copies of the resets (``reset_sync_clocked``) have no clear on any stage, so they change only after an
 edge of the ungated clock, and a copy needs that clock running to follow its reset.
 

@@ -4,6 +4,7 @@ module axis_out
 (
   input  logic        clk,            // bus_gclk
   input  logic        rst_n,          // bus_rst_sync_n
+  input  logic        rst_clocked_n,  // bus_rst_clocked_n, done records only
   input  logic        acct_rst_n,     // presetn on bus_clk
   input  logic        stop_seen,      // stop requested: start no new packet
   output logic        idle,           // no beat pending, between packets
@@ -123,12 +124,17 @@ module axis_out
   assign idle = (state == IDLE);
 
   // The slot is freed, and the packet counted, one edge after the one that takes the last beat, from a record that
-  // no reset clears, because the stream reset clears the framing registers at once.
+  // the stream reset clears only on a clock edge, because it clears the framing registers at once.
   logic abort_done;
 
-  always_ff @(posedge clk) begin
-    rd_done <= (state == SEND) & accept & m_axis_tlast;
-    abort_done <= (state == ABORT) & accept;
+  always_ff @(posedge clk or negedge rst_clocked_n) begin
+    if (!rst_clocked_n) begin
+      rd_done <= 1'b0;
+      abort_done <= 1'b0;
+    end else begin
+      rd_done <= (state == SEND) & accept & m_axis_tlast;
+      abort_done <= (state == ABORT) & accept;
+    end
   end
 
   // PARTLY SENT

@@ -217,6 +217,7 @@ module dronne_ais
   sample_buffer u_sample_buffer (
     .test_mode      (test_mode),
     .clk            (dsp_gclk),
+    .ungated_clk    (dsp_clk),
     .rst_n          (dsp_rst_region_n[0]),
     .acct_rst_n     (dsp_acct_rst_n),
     .cap_valid      (fifo_read_valid),
@@ -511,6 +512,7 @@ module dronne_ais
     .clk               (dsp_gclk),
     .rst_n             (dsp_rst_region_n[3]),
     .acct_rst_n        (dsp_acct_rst_n),
+    .rst_clocked_n     (dsp_rst_clocked_n),
     .cfg_run           (cfg_run),
     .pass_start        (pass_start),
     .cfg_threshold     (cfg_threshold),
@@ -628,6 +630,7 @@ module dronne_ais
   axis_out u_axis_out (
     .clk           (bus_gclk),
     .rst_n         (bus_rst_sync_n),
+    .rst_clocked_n (bus_rst_clocked_n),
     .acct_rst_n    (bus_acct_rst_n),
     .stop_seen     (bus_stop_seen),
     .idle          (stream_idle),

@@ -5,6 +5,7 @@ module pass_scheduler
   input  logic        clk,
   input  logic        rst_n,
   input  logic        acct_rst_n,            // accounting reset, counters only
+  input  logic        rst_clocked_n,         // clocked copy of the core reset, message write registers only
 
   input  logic        cfg_run,               // CTRL.run
   input  logic        pass_start,            // PASS_START pulse
@@ -428,22 +429,29 @@ module pass_scheduler
   end
 
   // The message buffer keeps its slot pointer across a core reset, so the words and the commit that move it come
-  // from registers that this reset does not clear. In reset the state is idle, so they fall on the next edge.
-  always_ff @(posedge clk) begin
-    msg_wr_valid <= 1'b0;
-    msg_commit <= 1'b0;
-    if (state == S_MESSAGE) begin
-      if (message_step == 5'd0) begin
-        msg_wr_word <= {KIND_MESSAGE, chan, hit_lane, fd_bytes, pass_count[2:0], fd_crc};
-        msg_wr_valid <= 1'b1;
-      end else if (message_step == 5'd1) begin
-        msg_wr_word <= {hit_metric, burst_start_time};
-        msg_wr_valid <= 1'b1;
-      end else if (message_step == COMMIT_STEP) begin
-        msg_commit <= 1'b1;
-      end else begin
-        msg_wr_word <= {payload_byte, msg_wr_word[31:8]};
-        msg_wr_valid <= (arriving_byte[1:0] == 2'd3);
+  // from registers that this reset clears only on a clock edge, through its clocked copy. In reset the state is
+  // idle, so they fall on the next edge anyway, unless the core stops on that edge.
+  always_ff @(posedge clk or negedge rst_clocked_n) begin
+    if (!rst_clocked_n) begin
+      msg_wr_valid <= 1'b0;
+      msg_wr_word <= '0;
+      msg_commit <= 1'b0;
+    end else begin
+      msg_wr_valid <= 1'b0;
+      msg_commit <= 1'b0;
+      if (state == S_MESSAGE) begin
+        if (message_step == 5'd0) begin
+          msg_wr_word <= {KIND_MESSAGE, chan, hit_lane, fd_bytes, pass_count[2:0], fd_crc};
+          msg_wr_valid <= 1'b1;
+        end else if (message_step == 5'd1) begin
+          msg_wr_word <= {hit_metric, burst_start_time};
+          msg_wr_valid <= 1'b1;
+        end else if (message_step == COMMIT_STEP) begin
+          msg_commit <= 1'b1;
+        end else begin
+          msg_wr_word <= {payload_byte, msg_wr_word[31:8]};
+          msg_wr_valid <= (arriving_byte[1:0] == 2'd3);
+        end
       end
     end
   end

@@ -1,6 +1,7 @@
 // Two-channel circular sample store over six interleaved 512 x 32 memories.
 module sample_buffer (
   input  logic        clk,
+  input  logic        ungated_clk,          // dsp_clk, drain counters
   input  logic        rst_n,
   input  logic        test_mode,            // opens the memory clock gates
   input  logic        acct_rst_n,           // accounting reset, counters only
@@ -151,14 +152,15 @@ module sample_buffer (
 
   // DRAIN COUNTERS
   // The counters follow the FIFO's record of each read, a cycle late, because a core reset clears the drain's
-  // strobe at once. The head entry is copied in every cycle, so the copy never depends on that strobe.
+  // strobe at once. The head entry is copied in every cycle, so the copy never depends on that strobe. The counters
+  // run on the ungated clock, as the record does, since a core reset can close the gate on the edge after a read.
   logic [24:0] drained;
 
   always_ff @(posedge clk) begin
     drained <= {cap_chan, cap_data[27:16], cap_data[11:0]};
   end
 
-  always_ff @(posedge clk or negedge acct_rst_n) begin
+  always_ff @(posedge ungated_clk or negedge acct_rst_n) begin
     if (!acct_rst_n) begin
       smp_written <= '0;
       smp_checksum <= '0;
