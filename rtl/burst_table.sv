@@ -4,11 +4,12 @@ module burst_table (
   input  logic        rst_n,
   input  logic        test_mode,       // opens the memory clock gates
   input  logic        lookup,          // pulse: search the channel for chan, start, crc
-  input  logic        insert,          // pulse: enter chan, start, lane, crc
+  input  logic        insert,          // pulse: enter chan, start, crc
   input  logic        chan,
-  input  logic [10:0] start,           // buffer index of the burst start
-  input  logic [4:0]  lane,
+  input  logic [15:0] start,           // sample number of the burst start, low bits
   input  logic [15:0] crc,
+  input  logic [15:0] time_a,          // sample number of the next write, low bits
+  input  logic [15:0] time_b,
   output logic        lookup_done,     // pulse
   output logic        lookup_match     // with lookup_done: a residual of an entry
 );
@@ -16,23 +17,48 @@ module burst_table (
   localparam int CHANNEL_ENTRIES = 128;
   localparam int BUFFER_SAMPLES = 1536;
   localparam int RESIDUAL_DISTANCE = 4;
-  localparam logic signed [11:0] NEAR = 12'(RESIDUAL_DISTANCE);
-  localparam logic signed [11:0] FAR = 12'(BUFFER_SAMPLES - RESIDUAL_DISTANCE);
+  localparam int AGE_BIT = 10;
 
   // ENTRY COUNTS
+  // A channel's entries are the newest count of its ring. At every 1,024th sample of the channel the entries
+  // entered before the previous such step leave the ring. Their starts then lie at least 2,024 samples behind
+  // the write position, so none can still match, and no entry lives long enough for its 16-bit start to wrap.
   logic [7:0] count [2];
+  logic [7:0] recent [2];
   logic [6:0] insert_index [2];
+  logic [1:0] age_seen;
+  logic [1:0] age_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count[0] <= '0;
-      count[1] <= '0;
-      insert_index[0] <= '0;
-      insert_index[1] <= '0;
-    end else if (insert) begin
-      insert_index[chan] <= insert_index[chan] + 7'd1;
-      if (count[chan] != 8'(CHANNEL_ENTRIES)) begin
-        count[chan] <= count[chan] + 8'd1;
+  assign age_step[0] = time_a[AGE_BIT] ^ age_seen[0];
+  assign age_step[1] = time_b[AGE_BIT] ^ age_seen[1];
+
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    logic       insert_here;
+    logic [7:0] kept;
+
+    assign insert_here = insert & (chan == c[0]);
+    assign kept = !age_step[c] ? count[c] :
+                  (recent[c] < count[c]) ? recent[c] : count[c];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count[c] <= '0;
+        recent[c] <= '0;
+        insert_index[c] <= '0;
+        age_seen[c] <= 1'b0;
+      end else begin
+        age_seen[c] <= c ? time_b[AGE_BIT] : time_a[AGE_BIT];
+        if (insert_here) begin
+          insert_index[c] <= insert_index[c] + 7'd1;
+          count[c] <= (kept == 8'(CHANNEL_ENTRIES)) ? kept : kept + 8'd1;
+        end else begin
+          count[c] <= kept;
+        end
+        if (age_step[c]) begin
+          recent[c] <= {7'd0, insert_here};
+        end else if (insert_here && (recent[c] != 8'(CHANNEL_ENTRIES))) begin
+          recent[c] <= recent[c] + 8'd1;
+        end
       end
     end
   end
@@ -56,7 +82,7 @@ module burst_table (
   always_ff @(posedge clk) begin
     if (insert) begin
       write_addr <= {chan, insert_index[chan]};
-      write_data <= {lane, start, crc};
+      write_data <= {start, crc};
     end
   end
 
@@ -73,12 +99,14 @@ module burst_table (
   );
 
   // LOOKUP SCAN
-  // Reads entries 0 .. count - 1 of the channel, one a cycle, and compares each as it returns.
+  // Reads the channel's count newest entries, one a cycle, and compares each as it returns.
   logic        key_chan;
-  logic [10:0] key_start;
+  logic [15:0] key_start;
   logic [15:0] key_crc;
+  logic [15:0] key_time;
   logic [7:0]  scan_count;
   logic [7:0]  scan_index;
+  logic [6:0]  scan_address;
   logic        scanning;
   logic [1:0]  read_pending;
   logic [1:0]  read_last;
@@ -86,24 +114,31 @@ module burst_table (
   logic        compare_last;
   logic        found;
   logic        entry_match;
-  logic signed [11:0] distance;
+  logic [15:0] distance;
+  logic [15:0] age;
   logic        empty_lookup;
 
   assign read = scanning;
-  assign read_addr = {key_chan, scan_index[6:0]};
+  assign read_addr = {key_chan, scan_address};
 
+  // The key start is kept four samples ahead, so one unsigned compare takes starts from 4 before to 4 after it.
   always_ff @(posedge clk) begin
     if (lookup) begin
       key_chan <= chan;
-      key_start <= start;
+      key_start <= start + 16'(RESIDUAL_DISTANCE);
       key_crc <= crc;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    key_time <= key_chan ? time_b : time_a;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_count <= '0;
       scan_index <= '0;
+      scan_address <= '0;
       scanning <= 1'b0;
       empty_lookup <= 1'b0;
       read_pending <= '0;
@@ -113,9 +148,11 @@ module burst_table (
       if (lookup) begin
         scan_count <= count[chan];
         scan_index <= '0;
+        scan_address <= insert_index[chan] - count[chan][6:0];
         scanning <= (count[chan] != 8'd0);
       end else if (scanning) begin
         scan_index <= scan_index + 8'd1;
+        scan_address <= scan_address + 7'd1;
         scanning <= (scan_index + 8'd1 != scan_count);
       end
       read_pending <= {read_pending[0], scanning};
@@ -123,11 +160,12 @@ module burst_table (
     end
   end
 
-  // Both starts lie in 0..1535, so the circular distance is small when the plain difference is near 0 or
-  // near the buffer length either way.
-  assign distance = $signed({1'b0, key_start}) - $signed({1'b0, read_data[26:16]});
+  // Entries live for fewer than 4,000 samples, so differences of the 16-bit sample numbers are exact.
+  assign distance = key_start - read_data[31:16];
+  assign age = key_time - read_data[31:16];
   assign entry_match = (read_data[15:0] == key_crc) &&
-                       (((distance >= -NEAR) && (distance <= NEAR)) || (distance >= FAR) || (distance <= -FAR));
+                       (distance <= 16'(2 * RESIDUAL_DISTANCE)) &&
+                       (age <= 16'(BUFFER_SAMPLES));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -467,12 +467,12 @@ module dronne_ais
   assign bst_index = remod_rd ? remod_rd_index : sched_bst_index;
 
   // BURST TABLE
-  logic       tbl_lookup;
-  logic       tbl_insert;
-  logic       tbl_chan;
-  logic [4:0] tbl_lane;
-  logic       tbl_lookup_done;
-  logic       tbl_lookup_match;
+  logic        tbl_lookup;
+  logic        tbl_insert;
+  logic        tbl_chan;
+  logic [15:0] tbl_start;
+  logic        tbl_lookup_done;
+  logic        tbl_lookup_match;
 
   burst_table u_burst_table (
     .test_mode    (test_mode),
@@ -481,9 +481,10 @@ module dronne_ais
     .lookup       (tbl_lookup),
     .insert       (tbl_insert),
     .chan         (tbl_chan),
-    .start        (burst_offset),
-    .lane         (tbl_lane),
+    .start        (tbl_start),
     .crc          (fd_crc),
+    .time_a       (time_a[15:0]),
+    .time_b       (time_b[15:0]),
     .lookup_done  (tbl_lookup_done),
     .lookup_match (tbl_lookup_match)
   );
@@ -572,11 +573,11 @@ module dronne_ais
     .remod_start       (remod_start),
     .remod_in_valid    (remod_in_valid),
     .remod_done        (remod_done),
+    .burst_offset      (burst_offset),
     .tbl_lookup        (tbl_lookup),
     .tbl_insert        (tbl_insert),
     .tbl_chan          (tbl_chan),
-    .tbl_start         (burst_offset),
-    .tbl_lane          (tbl_lane),
+    .tbl_start         (tbl_start),
     .tbl_lookup_done   (tbl_lookup_done),
     .tbl_lookup_match  (tbl_lookup_match),
     .msg_wr_valid      (msg_wr_valid),

@@ -69,12 +69,12 @@ module pass_scheduler
   output logic        remod_start,
   output logic        remod_in_valid,
   input  logic        remod_done,
+  output logic [10:0] burst_offset,          // buffer index of the burst start
 
   output logic        tbl_lookup,
   output logic        tbl_insert,
   output logic        tbl_chan,
-  output logic [10:0] tbl_start,
-  output logic [4:0]  tbl_lane,
+  output logic [15:0] tbl_start,             // sample number of the burst start, low bits
   input  logic        tbl_lookup_done,
   input  logic        tbl_lookup_match,
 
@@ -321,9 +321,8 @@ module pass_scheduler
     end
   end
 
+  assign burst_offset = hit_offset;
   assign tbl_chan = chan;
-  assign tbl_start = hit_offset;
-  assign tbl_lane = hit_lane;
 
   // BURST READS
   logic [10:0] burst_index;
@@ -412,6 +411,11 @@ module pass_scheduler
   assign burst_start_time = (chan ? time_b : time_a) - {5'd0, index_sub(chan ? wpos_b : wpos_a, hit_offset)};
   assign arriving_byte = message_step - 5'd2;
   assign payload_byte = (arriving_byte < fd_bytes) ? fd_byte_data : 8'd0;
+
+  // The table's copy is registered, because the table adds to it in the cycle that it takes it.
+  always_ff @(posedge clk) begin
+    tbl_start <= burst_start_time;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
