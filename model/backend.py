@@ -11,6 +11,7 @@ MAX_PAYLOAD_BYTES = 21
 BUFFER_SAMPLES = 1536
 TABLE_ENTRIES = 128
 RESIDUAL_DISTANCE = 4
+AGE_BITS = 10
 HEAD_SAMPLES = 8
 TAIL_SYMBOLS = 2
 
@@ -294,37 +295,41 @@ def subtract(samples, rebuilt):
 
 # RESIDUAL RULE
 
-def circular_distance(a, b):
-    d = (a - b) % BUFFER_SAMPLES
-    return min(d, BUFFER_SAMPLES - d)
-
-
 class BurstTable:
-    """Decoded bursts per channel, circular, the oldest overwritten."""
+    """Decoded bursts per channel by start sample number and CRC, the oldest overwritten.
+
+    An entry leaves the table at the second 1,024-sample step of its channel's sample number after its insert,
+    by when its start lies more than a buffer behind the write position, as in the RTL. The lookup's cost
+    follows the entries that are left.
+    """
 
     def __init__(self):
         self.entries = [[], []]
-        self.insert_index = [0, 0]
 
     def flush(self):
         self.__init__()
 
-    def insert(self, channel, start, lane, crc):
-        entry = (lane & 31, start % BUFFER_SAMPLES, crc & 0xFFFF)
-        index = self.insert_index[channel]
-        if index < len(self.entries[channel]):
-            self.entries[channel][index] = entry
-        else:
-            self.entries[channel].append(entry)
-        self.insert_index[channel] = (index + 1) % TABLE_ENTRIES
+    def retire(self, channel, now):
+        step = now >> AGE_BITS
+        self.entries[channel] = [entry for entry in self.entries[channel] if (entry[2] >> AGE_BITS) + 2 > step]
 
-    def lookup(self, channel, start, crc):
-        return any(is_residual(entry, start, crc) for entry in self.entries[channel])
+    def live(self, channel, now):
+        self.retire(channel, now)
+        return len(self.entries[channel])
+
+    def insert(self, channel, start, crc, now):
+        self.retire(channel, now)
+        self.entries[channel] = self.entries[channel][1 - TABLE_ENTRIES:] + [(start, crc & 0xFFFF, now)]
+
+    def lookup(self, channel, start, crc, now):
+        self.retire(channel, now)
+        return any(is_residual(entry, start, crc, now) for entry in self.entries[channel])
 
 
-def is_residual(entry, start, crc):
-    _, entry_start, entry_crc = entry
-    return entry_crc == crc and circular_distance(start, entry_start) <= RESIDUAL_DISTANCE
+def is_residual(entry, start, crc, now):
+    entry_start, entry_crc, _ = entry
+    return (entry_crc == crc and abs(start - entry_start) <= RESIDUAL_DISTANCE
+            and now - entry_start <= BUFFER_SAMPLES)
 
 
 # CANCELLATION

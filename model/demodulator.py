@@ -264,9 +264,10 @@ class Demodulator:
             report.events.append(("failed", channel, hit.offset, hit.lane, hit.metric, frame["reason"]))
             return False
 
-        report.cycles += LOOKUP_SETUP_CYCLES + len(self.table.entries[channel])
+        now = self.time[channel]
+        report.cycles += LOOKUP_SETUP_CYCLES + self.table.live(channel, now)
         touched = bool(self.subtracted[channel] & set(int(v) for v in index[:WINDOW + READ_BEFORE + 1]))
-        if self.table.lookup(channel, hit.offset, frame["crc"]):
+        if self.table.lookup(channel, start, frame["crc"], now):
             report.residual += 1
             report.events.append(("residual", channel, hit.offset, hit.lane, hit.metric, frame["crc"]))
         else:
@@ -275,7 +276,7 @@ class Demodulator:
             report.messages.append(Message(words, channel, report.number, start, touched))
             report.committed += 1
             report.events.append(("message", channel, hit.offset, hit.lane, hit.metric, frame["crc"]))
-            self.table.insert(channel, hit.offset, hit.lane, frame["crc"])
+            self.table.insert(channel, start, frame["crc"], now)
 
         symbols = frame["symbols"]
         phase0 = (est.phase0 - REFERENCE_QUARTER_TURN) & 0xFFFF

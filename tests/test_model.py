@@ -149,6 +149,28 @@ def test_residual_dropped_in_second_pass():
     assert model.reports[1].committed == 0
 
 
+def test_residual_rule_by_absolute_start():
+    table = backend.BurstTable()
+    table.insert(0, 100, 0x1234, 1200)
+    assert table.lookup(0, 104, 0x1234, 1300)
+    assert table.lookup(0, 96, 0x1234, 100 + 1536)
+    assert not table.lookup(0, 105, 0x1234, 1300)
+    assert not table.lookup(0, 100, 0x1235, 1300)
+    assert not table.lookup(1, 100, 0x1234, 1300)
+    assert not table.lookup(0, 100, 0x1234, 100 + 1537)
+    assert not table.lookup(0, 100 + 2 * 1536 + 2, 0x1234, 100 + 2 * 1536 + 1200)
+
+
+def test_burst_table_keeps_every_entry_that_can_match():
+    # A burst is entered 1,000 to 1,436 samples after its start, and must stay until its start is a buffer old.
+    for inserted in range(0, 4096, 7):
+        for start in (inserted - 1436, inserted - 1000):
+            table = backend.BurstTable()
+            table.insert(1, start, 0xBEEF, inserted)
+            assert all(table.lookup(1, start, 0xBEEF, now) for now in range(inserted, start + 1537, 13))
+            assert table.live(1, inserted + 2048) == 0
+
+
 def test_outer_lane_bursts_found():
     case, model, messages, problems = run_case("outer_lane")
     assert not problems
