@@ -31,6 +31,7 @@ package ais_pkg;
   localparam logic [1:0] KIND_MESSAGE = 2'b01;
   localparam logic [1:0] KIND_ABORT = 2'b10;
   localparam logic [31:0] ABORT_WORD = 32'h8000_0000;
+  localparam int ABORT_WORDS = SLOT_WORDS + 1;      // longer than any message
 
   // REGISTER MAP
   localparam logic [31:0] ID_VALUE = 32'h4149_5301;

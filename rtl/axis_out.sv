@@ -3,9 +3,11 @@ module axis_out
   import ais_pkg::*;
 (
   input  logic        clk,            // bus_gclk
+  input  logic        ungated_clk,    // bus_clk, packet open flag
+  input  logic        gate_open,      // stream gate passes the next edge
   input  logic        rst_n,          // bus_rst_sync_n
   input  logic        rst_clocked_n,  // bus_rst_clocked_n, done records only
-  input  logic        acct_rst_n,     // presetn on bus_clk
+  input  logic        acct_rst_n,     // presetn on bus_clk, counters only
   input  logic        stop_seen,      // stop requested: start no new packet
   output logic        idle,           // no beat pending, between packets
   input  logic        rd_avail,       // message buffer read side
@@ -18,8 +20,8 @@ module axis_out
   output logic        m_axis_tvalid,
   output logic        m_axis_tlast,
   input  logic        m_axis_tready,
-  output logic [31:0] msg_sent,       // packets whose last beat was accepted
-  output logic [31:0] msg_aborted     // abort beats accepted
+  output logic [31:0] msg_sent,       // message packets whose last beat was accepted
+  output logic [31:0] msg_aborted     // abort packets whose last beat was accepted
 );
 
   typedef enum logic [1:0] {
@@ -38,7 +40,7 @@ module axis_out
   logic       accept;
   logic [5:0] rounded_bytes;
   logic [3:0] payload_words;
-  logic       partly_sent;
+  logic       packet_open;
 
   assign accept = m_axis_tvalid & m_axis_tready;
 
@@ -67,10 +69,11 @@ module axis_out
       read_ready <= read_wait;
       case (state)
         IDLE: begin
-          if (accepting & ~stop_seen) begin
-            if (partly_sent) begin
+          if (accepting & ~stop_seen & ~rd_cleared) begin
+            if (packet_open & ~rd_done & ~abort_done) begin
+              word_index <= '0;
               m_axis_tdata <= ABORT_WORD;
-              m_axis_tlast <= 1'b1;
+              m_axis_tlast <= 1'b0;
               m_axis_tvalid <= 1'b1;
               state <= ABORT;
             end else if (rd_avail) begin
@@ -80,11 +83,17 @@ module axis_out
             end
           end
         end
+        // ABORT_WORDS beats of the abort word, tlast on the last one
         ABORT: begin
           if (m_axis_tready) begin
-            m_axis_tvalid <= 1'b0;
-            m_axis_tlast <= 1'b0;
-            state <= IDLE;
+            if (m_axis_tlast) begin
+              m_axis_tvalid <= 1'b0;
+              m_axis_tlast <= 1'b0;
+              state <= IDLE;
+            end else begin
+              word_index <= word_index + 1'b1;
+              m_axis_tlast <= (word_index == 3'(ABORT_WORDS - 2));
+            end
           end
         end
         FETCH: begin
@@ -123,30 +132,37 @@ module axis_out
   assign rd_index = word_index;
   assign idle = (state == IDLE);
 
-  // The slot is freed, and the packet counted, one edge after the one that takes the last beat, from a record that
-  // the stream reset clears only on a clock edge, because it clears the framing registers at once.
+  // BEAT RECORDS
+  // The slot is freed, the packet counted and the open flag moved one edge after the one that takes a beat, from
+  // records that the stream reset clears only on a clock edge, because it clears the framing registers at once. One
+  // record decides each beat, so a reset in a setup window cannot free a slot and leave the packet open.
   logic abort_done;
+  logic open_record;
 
   always_ff @(posedge clk or negedge rst_clocked_n) begin
     if (!rst_clocked_n) begin
       rd_done <= 1'b0;
       abort_done <= 1'b0;
+      open_record <= 1'b0;
     end else begin
       rd_done <= (state == SEND) & accept & m_axis_tlast;
-      abort_done <= (state == ABORT) & accept;
+      abort_done <= (state == ABORT) & accept & m_axis_tlast;
+      open_record <= accept & ~m_axis_tlast;
     end
   end
 
-  // PARTLY SENT
-  // No reset: a stream reset after an accepted beat must still send the abort. It is cleared only at power-on,
-  // when the message buffer is cleared while presetn is also asserted.
-  always_ff @(posedge clk) begin
-    if (rd_cleared & ~acct_rst_n) begin
-      partly_sent <= 1'b0;
-    end else if ((state == ABORT) & accept) begin
-      partly_sent <= 1'b0;
-    end else if ((state == SEND) & accept) begin
-      partly_sent <= ~m_axis_tlast;
+  // PACKET OPEN
+  // A packet is open at the receiver from a beat accepted without tlast to the next beat with it. The flag has no
+  // reset and runs on the ungated clock, so that a stream reset keeps it and a clear of the message buffer's pointers
+  // sets it even while the stream is stopped. It takes each record at the next edge that the gate passes, as the
+  // read pointer does. The stream starts nothing while that clear is under way.
+  always_ff @(posedge ungated_clk) begin
+    if (rd_cleared) begin
+      packet_open <= 1'b1;
+    end else if (gate_open & (rd_done | abort_done)) begin
+      packet_open <= 1'b0;
+    end else if (gate_open & open_record) begin
+      packet_open <= 1'b1;
     end
   end
 

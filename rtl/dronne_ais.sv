@@ -630,6 +630,8 @@ module dronne_ais
 
   axis_out u_axis_out (
     .clk           (bus_gclk),
+    .ungated_clk   (bus_clk),
+    .gate_open     (bus_gate_open),
     .rst_n         (bus_rst_sync_n),
     .rst_clocked_n (bus_rst_clocked_n),
     .acct_rst_n    (bus_acct_rst_n),
