@@ -218,11 +218,21 @@ bit in bit 0 of byte 0. The CRC is the HDLC CRC-16 (polynomial 0x1021 bit-revers
 Only frames of 1 to 21 whole bytes with a good CRC are sent. A hit that gives any other frame counts in
 ``BURSTS_FAILED``.
 
-An abort packet is one word, ``32'h8000_0000``, with ``m_axis_tlast`` high. It is sent only after a stream reset has
-cut a message of which at least one word was accepted, and it is followed by that whole message again, unless a reset
-of the core at the same time has cleared the message buffer too, when the abort packet stands alone. The receiver
-discards an abort packet, and takes a packet as running from the word after one ``m_axis_tlast`` up to the next, so
-the cut words and the abort word together form a packet that it discards.
+An abort packet is nine words, each ``32'h8000_0000``, with ``m_axis_tlast`` on the ninth. The receiver takes a
+packet as running from the word after one ``m_axis_tlast`` up to the next, and discards every packet of more than
+eight words. A message has at most eight words, so the cut words of a message and the abort packet together make at
+least ten and are discarded whatever the payload, and an abort packet that follows no cut words is discarded alike.
+
+The stream keeps a flag that a packet is open at the receiver. It is set when a word of a message or abort packet is
+accepted without ``m_axis_tlast`` and cleared when a word with ``m_axis_tlast`` is accepted. Every reset that clears
+the message buffer's pointers also sets it, that is a core and a stream reset asserted together, as at power-on. When
+the stream leaves reset with the flag set, it sends one abort packet before anything else. ``presetn`` plays no part
+in this.
+
+- A stream reset alone that cuts a message after one of its words was accepted is followed by the abort packet and
+  then by that whole message again.
+- After a power-on, or any core and stream reset asserted together, one abort packet comes before the first message,
+  whatever the port carried before.
 
 APB registers
 -------------
@@ -351,7 +361,7 @@ Counters of the other domains are copies taken through one snapshot handshake pe
      - ``MSG_ABORTED``
      - RO
      - 0
-     - abort packets sent (stream)
+     - abort packets whose last word was accepted (stream)
    * - 0x068
      - ``PASS_COUNT``
      - RO
@@ -484,7 +494,7 @@ stream domains on the second edge of their own clock after it falls.
      - 200 ns
      - the output register and word index; ``m_axis_tvalid`` falls and the read side goes back to the first word of
        the message in flight
-     - message buffer pointers, committed messages, the flag that a message was partly sent
+     - message buffer pointers, committed messages, the flag that a packet is open
 
 Each minimum covers two synchronizer stages and at least four cycles of the slowest clock that the reset must clear,
 with all clocks running, for a block whose state is known, that is after a power-on reset.
@@ -494,9 +504,10 @@ all four clocks running and the stop requests low. In that time no acknowledge r
 only while its request is high, and one that starts high falls within about 320 ns. The clear handshake of each FIFO
 between domains repeats while ``presetn`` is low. From an unknown state the sample FIFO may need two rounds on
 ``smp_clk``, about 700 ns, to clear both pointers. A round that finds the FIFO empty holds no write, so capture takes
-its first sample at the fourth ``smp_clk`` edge, as after any capture reset. The flag that a message was partly sent
-and the counters are cleared too. Power-on cannot use the minimum lengths of single resets. A block that has lost its state later, for example after a
-supply droop, needs the same power-on reset.
+its first sample at the fourth ``smp_clk`` edge, as after any capture reset. The counters are cleared, and the flag
+that a packet is open is set, so the stream sends one abort packet before the first message. Power-on cannot use the
+minimum lengths of single resets. A block that has lost its state later, for example after a supply droop, needs the
+same power-on reset.
 
 Outside power-on, the pointers of the sample FIFO and of the message buffer are cleared only when both domains of that
 FIFO are in reset together. Either both pointers clear or neither does, because the overlap is seen in the write

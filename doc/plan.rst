@@ -28,13 +28,18 @@ A hit goes to burst processing if its burst is whole and clear of the write posi
 phase and the fine Doppler from the four segment sums, and the start to a quarter sample from the three metrics around
 the peak. The derotator removes phase and Doppler from the burst's samples, two per cycle, and the Viterbi detector
 recovers the symbol levels, one add-compare-select step per symbol in one cycle, while it tracks the remaining phase.
-The frame decoder undoes NRZI, checks the start flag, removes stuffing, finds the end flag and checks the CRC-16. A
-good message is written into the message buffer unless the burst table holds a burst of the same channel, a start
-within four samples and an equal CRC, in which case it is a residual and is dropped. Either way the remodulator
-rebuilds the burst from its levels and subtracts it from the sample buffer in place, two samples per cycle. The sweep
-then goes back to the offset four samples newer than the hit, fills the window again and continues, so a weaker burst
-with the same or an earlier start can be found in the same pass, unless power that the rebuild leaves lies over its
-frame (Rebuild accuracy).
+The frame decoder undoes NRZI, checks the start flag, removes stuffing, finds the end flag and checks the CRC-16. A good
+message is written into the message buffer unless the burst table holds a burst of the same channel, an equal CRC and
+a start within four samples of the new one, in which case it is a residual and is dropped. Starts are compared as
+absolute sample numbers of the channel, counted from 0 at the core's reset (interface note, message word 1). An entry
+whose start is more than 1,536 samples behind its channel's write position has had its samples overwritten and
+matches nothing, so an identical frame a whole number of buffer laps later is sent. The table keeps the low 16 bits of
+each start with its CRC, and drops a channel's entries at the second 1,024-sample step of that channel's sample
+number after their insert, when they can no longer match, so that no kept start has wrapped. Either way the
+remodulator rebuilds the burst from its levels and subtracts it from the sample buffer in place, two samples per
+cycle. The sweep then goes back to the offset four samples newer than the hit, fills the window again and continues,
+so a weaker burst with the same or an earlier start can be found in the same pass, unless power that the rebuild
+leaves lies over its frame (Rebuild accuracy).
 
 A weaker burst that starts later than a stronger one is reached first, while the stronger one still covers it, and its
 hit fails. The scheduler keeps the offset of the newest hit that failed since the last subtraction of the channel's
