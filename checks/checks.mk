@@ -13,9 +13,9 @@ CLOCK_TREE_DEF ?= $(BUILD)/clock/clock.def
 CLOCK_TREE_SPEF ?=
 
 .PHONY: checks check-scan check-reset-release check-outline check-clock-tree check-xcheck check-gating \
-	check-gating-fault report-clocks
+	check-gating-fault report-clocks check-reset-domains
 
-checks: check-xcheck check-reset-release check-scan check-outline check-clock-tree check-gating
+checks: check-xcheck check-reset-release check-reset-domains check-scan check-outline check-clock-tree check-gating
 
 # SCAN SHIFT
 # Every chain of the placed netlist, at its length in the placement log's chain record.
@@ -78,6 +78,21 @@ check-gating-fault: checks/gating/gating_proof.py $(GATING_REFERENCE_PATCH) $(fo
 		echo "$$name: $$(tail -n 1 $$copy/proof.log)"; \
 		test $$status -eq 1 && grep -q "FAIL.*$$expected" $$copy/proof.log || { echo "$$name was not caught"; exit 1; }; \
 	done
+
+# RESET DOMAIN CROSSINGS
+# Each register group that a reset of one domain alone keeps, on the synthesized netlist: no data, enable or clock
+# gate enable cone may reach that reset's pin or a register that the reset clears or sets asynchronously, unless the
+# register is itself cleared by it. The groups and their instance patterns are in groups.tsv.
+RESET_DOMAINS_NETLIST ?= $(BUILD)/synth/netlist.v
+RESET_DOMAINS_LIBERTY := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(foreach macro,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+
+check-reset-domains: $(RESET_DOMAINS_NETLIST) checks/reset_domains/reset_domains.py checks/reset_domains/groups.tsv
+	@mkdir -p $(CHECKS)/reset_domains
+	@python3 checks/reset_domains/reset_domains.py --netlist $(RESET_DOMAINS_NETLIST) \
+		--groups checks/reset_domains/groups.tsv $(foreach lib,$(RESET_DOMAINS_LIBERTY),--liberty $(lib)) \
+		> $(CHECKS)/reset_domains/reset_domains.log; status=$$?; \
+		cat $(CHECKS)/reset_domains/reset_domains.log; exit $$status
 
 # FOUR-STATE RESET CHECK
 check-xcheck: $(CHECK_RTL) checks/run_bench.py tests/xcheck/xcheck_tb.sv
