@@ -98,13 +98,13 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=resets,core_reset_pass_end +seed=2",
-      "+test=reset_alone,apb_reset_stop +seed=3",
-      "+test=reset_min +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_alone,apb_reset_stop,presetn_overlap +seed=3",
+      "+test=reset_min,power_on_cut +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=apb,apb_reset_start +seed=5",
       "+test=backpressure +seed=6",
       "+test=collisions +seed=7",
       "+test=outer_lane +seed=8",
-      "+test=l1_l2 +seed=9",
+      "+test=l1_l2,abort_payload +seed=9",
       "+test=stops,core_stop_long +seed=10",
       "+test=full_buffer +seed=11",
       "+test=traffic +seed=12"

@@ -18,3 +18,292 @@
     end
     wait_pclk(16);
   endtask
+
+  // STREAM CUT CASE
+  // Channel A holds a 12-byte and a 16-byte message at one start, the latter ending in 0x8000_0000, and channel B an
+  // 8-byte one. Each channel is fed and decoded on its own, so a pass sweeps only that channel.
+  function automatic int case_message(input int channel, input int bytes);
+    for (int expected = 0; expected < expected_count; expected++) begin
+      if (int'(expected_words[expected][0][29]) == channel && int'(expected_words[expected][0][23:19]) == bytes) begin
+        return expected;
+      end
+    end
+    fail($sformatf("case %s has no message of %0d bytes on channel %0d", case_name, bytes, channel));
+    return 0;
+  endfunction
+
+  function automatic int copies_of(input int expected, input int first);
+    int copies;
+    copies = 0;
+    check_start = 1;
+    start_shift = 0;
+    for (int packet = first; packet < dronne_ais_tb.u_stream.packets; packet++) begin
+      if (same_message(packet, expected)) begin
+        copies++;
+      end
+    end
+    return copies;
+  endfunction
+
+  task automatic decode_channel(input int channel, input int messages, output bit ready);
+    logic [31:0] base;
+    logic [31:0] committed;
+    logic [31:0] cycles;
+    logic [31:0] bursts;
+    bit loaded;
+    ready = 0;
+    load_case("stream_cut", loaded);
+    if (!loaded) begin
+      return;
+    end
+    write_register(CORR_THRESHOLD, case_threshold);
+    write_register(CORR_SHIFT, case_shift);
+    write_register(SWEEP_SPAN, 32'(case_span_needed()));
+    write_register(CTRL, 32'h0);
+    read_register(MSG_COMMITTED, base);
+    feed_case(channel, 0, dronne_ais_tb.u_samples.case_channel_length(channel));
+    run_pass(400_000.0, cycles, bursts);
+    read_register(MSG_COMMITTED, committed);
+    if (committed - base != 32'(messages)) begin
+      fail($sformatf("channel %0d pass of case stream_cut committed %0d messages, %0d expected", channel,
+                     committed - base, messages));
+      return;
+    end
+    ready = 1;
+  endtask
+
+  task automatic wait_valid();
+    realtime start;
+    start = $realtime;
+    while (!dronne_ais_tb.m_axis_tvalid && $realtime - start < 2000.0) begin
+      wait_bus(1);
+    end
+  endtask
+
+  // Waits with tready low until the head message is on the port, and returns its length.
+  task automatic head_message(output int length);
+    length = 0;
+    wait_valid();
+    if (!dronne_ais_tb.m_axis_tvalid || dronne_ais_tb.m_axis_tdata[31:30] != 2'b01) begin
+      fail($sformatf("no message on the port after the pass (tvalid %0b, tdata %08h)", dronne_ais_tb.m_axis_tvalid,
+                     dronne_ais_tb.m_axis_tdata));
+      return;
+    end
+    length = dronne_ais_tb.u_stream.packet_words_expected(dronne_ais_tb.m_axis_tdata);
+  endtask
+
+  // Accepts the given number of words on the port and then holds tready low.
+  task automatic accept_words(input int count, input string where);
+    realtime start;
+    int target;
+    target = dronne_ais_tb.u_stream.beats + count;
+    dronne_ais_tb.u_stream.allow_beats(count);
+    start = $realtime;
+    while (dronne_ais_tb.u_stream.beats != target && $realtime - start < 2000.0) begin
+      wait_bus(1);
+    end
+    wait_bus(2);
+    if (dronne_ais_tb.u_stream.beats != target) begin
+      fail($sformatf("%s: %0d words accepted, %0d wanted", where, count - (target - dronne_ais_tb.u_stream.beats),
+                     count));
+    end
+  endtask
+
+  task automatic wait_message(input int expected, input int first, input real timeout, input string where);
+    realtime start;
+    start = $realtime;
+    while (copies_of(expected, first) == 0 && $realtime - start < timeout) begin
+      wait_bus(20);
+    end
+    wait_bus(200);
+  endtask
+
+  // PAYLOAD ENDING IN THE ABORT WORD
+  // Both channel A messages wait behind a low tready. The one ahead of the 16-byte message leaves whole, and the
+  // 16-byte message, whose last word is 0x8000_0000, is cut by a stream reset with only that word left. The cut words
+  // and the abort packet must form a packet that the receiver discards, and each message must reach it once.
+  task automatic run_abort_payload();
+    int first;
+    int discarded;
+    int length;
+    int whole;
+    int cut;
+    bit ready;
+    watchdog_ns = 1_500_000.0;
+    power_on();
+    set_ready(READY_LOW, 0);
+    first = dronne_ais_tb.u_stream.packets;
+    discarded = dronne_ais_tb.u_stream.discarded;
+    decode_channel(0, 2, ready);
+    if (!ready) begin
+      return;
+    end
+    whole = case_message(0, 12);
+    cut = case_message(0, 16);
+    head_message(length);
+    if (dronne_ais_tb.m_axis_tdata[23:19] != 5'd16) begin
+      accept_words(length, "message ahead of the cut one");
+      head_message(length);
+    end
+    accept_words(length - 1, "16-byte message before the cut");
+    wait_valid();
+    if (!dronne_ais_tb.m_axis_tvalid || !dronne_ais_tb.m_axis_tlast || dronne_ais_tb.m_axis_tdata !== ABORT_WORD) begin
+      fail($sformatf("last word of the 16-byte message on the port is %08h, tlast %0b, not 8000_0000 with tlast",
+                     dronne_ais_tb.m_axis_tdata, dronne_ais_tb.m_axis_tlast));
+    end
+    dronne_ais_tb.u_sequencer.reset_pulse(STREAM, random_real(BUS_RESET_MIN, BUS_RESET_MIN + 100.0));
+    set_ready(READY_ALWAYS, 100);
+    wait_message(cut, first, 20_000.0, "abort payload");
+
+    if (copies_of(whole, first) != 1 || copies_of(cut, first) != 1) begin
+      fail($sformatf("abort payload: the receiver took the 12-byte message %0d times and the 16-byte one %0d times",
+                     copies_of(whole, first), copies_of(cut, first)));
+    end
+    if (dronne_ais_tb.u_stream.discarded - discarded != 1) begin
+      fail($sformatf("abort payload: the receiver discarded %0d packets after the cut, one expected",
+                     dronne_ais_tb.u_stream.discarded - discarded));
+    end
+    void'(compare_loose(first, dronne_ais_tb.u_stream.packets, -1, 1, 0, "abort payload"));
+    check_message_counters("abort payload");
+  endtask
+
+  // APB RESET ACROSS A JOINT CORE AND STREAM RESET
+  // Two words of the head message are accepted and tready falls. dsp_rst_n and bus_rst_n then overlap by 106 ns, and
+  // presetn falls 67 ns after the core's release and rises 169 ns after the stream's, each pin held at least its
+  // minimum. The two cut words must be closed by an abort packet, and the channel B message decoded afterwards must
+  // reach the receiver once. The queued messages may have been cleared by the overlap, but none may come twice.
+  task automatic run_presetn_overlap();
+    int first;
+    int discarded;
+    int length;
+    int fresh;
+    bit ready;
+    watchdog_ns = 1_500_000.0;
+    power_on();
+    set_ready(READY_LOW, 0);
+    first = dronne_ais_tb.u_stream.packets;
+    decode_channel(0, 2, ready);
+    if (!ready) begin
+      return;
+    end
+    fresh = case_message(1, 8);
+    head_message(length);
+    accept_words(2, "head message before the resets");
+    discarded = dronne_ais_tb.u_stream.discarded;
+    note($sformatf("2 of the %0d words of the head message accepted", length));
+
+    // Reset sequence
+    dronne_ais_tb.u_sequencer.drive_reset(CORE, 0);
+    #106.0;
+    dronne_ais_tb.u_sequencer.drive_reset(STREAM, 0);
+    #106.0;
+    dronne_ais_tb.u_sequencer.drive_reset(CORE, 1);
+    #67.0;
+    dronne_ais_tb.u_sequencer.drive_reset(APB, 0);
+    #50.0;
+    dronne_ais_tb.u_sequencer.drive_reset(STREAM, 1);
+    #169.0;
+    dronne_ais_tb.u_sequencer.drive_reset(APB, 1);
+    wait_pclk(4);
+    set_ready(READY_ALWAYS, 100);
+
+    decode_channel(1, 1, ready);
+    if (!ready) begin
+      return;
+    end
+    wait_message(fresh, first, 20_000.0, "presetn overlap");
+    if (copies_of(fresh, first) != 1) begin
+      fail($sformatf("presetn overlap: the message decoded after the resets reached the receiver %0d times",
+                     copies_of(fresh, first)));
+    end
+    if (dronne_ais_tb.u_stream.discarded - discarded != 1) begin
+      fail($sformatf("presetn overlap: the receiver discarded %0d packets after the cut, one expected",
+                     dronne_ais_tb.u_stream.discarded - discarded));
+    end
+    void'(compare_loose(first, dronne_ais_tb.u_stream.packets, -1, 1, 0, "presetn overlap"));
+    check_stream_epoch("presetn overlap");
+  endtask
+
+  // POWER-ON IN MID-PACKET
+  // k of the head message's n words are accepted (1 <= k < n, from the seed), then all four reset pins fall together
+  // for 1.0 to 1.3 us. An abort packet must close the cut words, the power-on must clear the queued messages, and the
+  // channel B message decoded afterwards must reach the receiver once.
+  task automatic run_power_on_cut();
+    int first;
+    int discarded;
+    int length;
+    int words;
+    int fresh;
+    bit ready;
+    watchdog_ns = 1_500_000.0;
+    power_on();
+    set_ready(READY_LOW, 0);
+    first = dronne_ais_tb.u_stream.packets;
+    decode_channel(0, 2, ready);
+    if (!ready) begin
+      return;
+    end
+    fresh = case_message(1, 8);
+    head_message(length);
+    words = random_range(1, length - 1);
+    accept_words(words, "head message before the power-on");
+    discarded = dronne_ais_tb.u_stream.discarded;
+    note($sformatf("%0d of the %0d words of the head message accepted", words, length));
+
+    dronne_ais_tb.u_sequencer.power_on_reset(random_real(1000.0, 1300.0));
+    wait_pclk(4);
+    take_reset_abort("power-on reset in mid-packet");
+    set_ready(READY_ALWAYS, 100);
+
+    decode_channel(1, 1, ready);
+    if (!ready) begin
+      return;
+    end
+    wait_message(fresh, first, 20_000.0, "power-on in mid-packet");
+    if (dronne_ais_tb.u_stream.packets - first != 1 || copies_of(fresh, first) != 1) begin
+      fail($sformatf("power-on in mid-packet: %0d packets taken by the receiver, the new message %0d times",
+                     dronne_ais_tb.u_stream.packets - first, copies_of(fresh, first)));
+    end
+    if (dronne_ais_tb.u_stream.discarded - discarded != 1) begin
+      fail($sformatf("power-on in mid-packet: the receiver discarded %0d packets after the cut, one expected",
+                     dronne_ais_tb.u_stream.discarded - discarded));
+    end
+    void'(compare_loose(first, dronne_ais_tb.u_stream.packets, -1, 1, 0, "power-on in mid-packet"));
+    check_message_counters("power-on in mid-packet");
+  endtask
+
+  initial begin
+    int position;
+    @(run_begin);
+    position = test_position("abort_payload");
+    if (position >= 0) begin
+      wait (test_turn == position);
+      begin_test();
+      run_abort_payload();
+      end_test();
+    end
+  end
+
+  initial begin
+    int position;
+    @(run_begin);
+    position = test_position("presetn_overlap");
+    if (position >= 0) begin
+      wait (test_turn == position);
+      begin_test();
+      run_presetn_overlap();
+      end_test();
+    end
+  end
+
+  initial begin
+    int position;
+    @(run_begin);
+    position = test_position("power_on_cut");
+    if (position >= 0) begin
+      wait (test_turn == position);
+      begin_test();
+      run_power_on_cut();
+      end_test();
+    end
+  end
