@@ -83,11 +83,16 @@ def stuff(bits):
     return out
 
 
-def frame_bits(payload):
+def training_bits(first=0):
+    """The 24 alternating training bits, beginning with the given bit."""
+    return [(first + i) % 2 for i in range(len(TRAINING_BITS))]
+
+
+def frame_bits(payload, training_first=0):
     """Air bits from the first training bit through the end flag."""
     data = bytes_to_bits(payload)
     body = stuff(data + crc16(data))
-    return TRAINING_BITS + FLAG_BITS + body + FLAG_BITS
+    return training_bits(training_first) + FLAG_BITS + body + FLAG_BITS
 
 
 def nrzi_levels(bits, start_level=1):

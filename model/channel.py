@@ -19,6 +19,9 @@ class Burst:
     level_db: float     # amplitude over the noise floor's RMS
     doppler: float = 0.0
     phase: float = 0.0  # carrier phase at the start, radians
+    training_first: int = 0   # first training bit
+    level_before: int = 1     # NRZI level before the first training bit
+    ramp_symbols: int = 0     # ramp-up before the training and ramp-down after the end flag, 0 for none
 
 
 # BURST WAVEFORM
@@ -27,12 +30,32 @@ def burst_symbols(payload):
     return len(ais_signal.frame_bits(payload))
 
 
-def burst_levels(payload):
-    return ais_signal.nrzi_levels(ais_signal.frame_bits(payload))
+def burst_levels(payload, training_first=0, level_before=1):
+    return ais_signal.nrzi_levels(ais_signal.frame_bits(payload, training_first), level_before)
 
 
-def burst_length(payload):
-    return ais_signal.SAMPLES_PER_SYMBOL * (burst_symbols(payload) + TAIL_SYMBOLS) + 2
+def burst_length(payload, ramp_symbols=0):
+    tail = max(ramp_symbols, TAIL_SYMBOLS)
+    return ais_signal.SAMPLES_PER_SYMBOL * (ramp_symbols + burst_symbols(payload) + tail) + 2
+
+
+def first_sample(burst):
+    """First channel sample index that a burst's carrier may reach."""
+    return int(math.floor(burst.start)) - 1 - ais_signal.SAMPLES_PER_SYMBOL * burst.ramp_symbols
+
+
+# RAMPS
+# The ramp-up holds the NRZI level that precedes the training, and the ramp-down, which begins after the end flag,
+# carries no modulation. Both follow a raised cosine.
+
+def envelope(relative, symbols, ramp_symbols):
+    if ramp_symbols == 0:
+        return np.ones(len(relative))
+    ramp = ais_signal.SAMPLES_PER_SYMBOL * ramp_symbols
+    end = ais_signal.SAMPLES_PER_SYMBOL * symbols
+    rise = 0.5 - 0.5 * np.cos(math.pi * np.clip(relative + ramp + 0.5, 0.0, ramp) / ramp)
+    fall = 0.5 + 0.5 * np.cos(math.pi * np.clip(relative - end + 0.5, 0.0, ramp) / ramp)
+    return rise * fall
 
 
 def burst_waveform(burst, first_index, length):
@@ -40,15 +63,23 @@ def burst_waveform(burst, first_index, length):
     if abs(burst.doppler) > MAX_DOPPLER:
         raise ValueError("Doppler outside the channel's range")
     symbols = burst_symbols(burst.payload)
+    ramp = burst.ramp_symbols
     index = first_index + np.arange(length)
     relative = index - burst.start
     fraction = (first_index - burst.start) / ais_signal.SAMPLES_PER_SYMBOL
-    theta = ais_signal.phase_track(burst_levels(burst.payload), length, -fraction)
+    levels = [burst.level_before] * ramp + burst_levels(burst.payload, burst.training_first, burst.level_before)
+    theta = ais_signal.phase_track(levels, length, -fraction, -ramp)
+    if ramp:
+        # The phase track counts the ramp-up's symbols from its own start, so the carrier phase is taken back to the
+        # first training sample.
+        theta = theta - math.pi * 0.5 * burst.level_before * ramp
     carrier = 2.0 * math.pi * burst.doppler * relative / ais_signal.SAMPLE_RATE + burst.phase
-    amplitude = 10.0 ** (burst.level_db / 20.0)
+    amplitude = 10.0 ** (burst.level_db / 20.0) * envelope(relative, symbols, ramp)
     # The carrier covers the whole samples nearest the burst's span, as the remodulator rebuilds it, so a
     # fractional start does not leave a lone sample at either end.
-    on_air = (relative >= -0.5) & (relative < ais_signal.SAMPLES_PER_SYMBOL * (symbols + TAIL_SYMBOLS) - 0.5)
+    tail = max(ramp, TAIL_SYMBOLS)
+    on_air = ((relative >= -0.5 - ais_signal.SAMPLES_PER_SYMBOL * ramp)
+              & (relative < ais_signal.SAMPLES_PER_SYMBOL * (symbols + tail) - 0.5))
     return np.where(on_air, amplitude * np.exp(1j * (theta + carrier)), 0.0)
 
 
@@ -62,8 +93,8 @@ def render(bursts, samples, noise_rms, seed):
         noise = rng.normal(size=samples) + 1j * rng.normal(size=samples)
         channels.append(noise * (noise_rms / math.sqrt(2.0)))
     for burst in bursts:
-        first = max(int(math.floor(burst.start)) - 1, 0)
-        last = min(first + burst_length(burst.payload) + 2, samples)
+        first = max(first_sample(burst), 0)
+        last = min(first + burst_length(burst.payload, burst.ramp_symbols) + 2, samples)
         if last > first:
             channels[burst.channel][first:last] += noise_rms * burst_waveform(burst, first, last - first)
     return channels
