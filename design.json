@@ -102,9 +102,9 @@
       "+test=reset_min,power_on_cut +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=apb,apb_reset_start +seed=5",
       "+test=backpressure +seed=6",
-      "+test=collisions +seed=7",
-      "+test=outer_lane +seed=8",
-      "+test=l1_l2,abort_payload +seed=9",
+      "+test=collisions,residual_laps +seed=7",
+      "+test=outer_lane,bin_edge +seed=8",
+      "+test=l1_l2,abort_payload,preamble_forms +seed=9",
       "+test=stops,core_stop_long +seed=10",
       "+test=full_buffer +seed=11",
       "+test=traffic +seed=12"
