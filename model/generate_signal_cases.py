@@ -121,17 +121,23 @@ def case_preamble_forms():
                       FORMS_THRESHOLD, 1424, [2 * samples])
 
 
-# Two bursts of fixed parameters close to a bin edge, noise-free on channel A alone, each with its first training
-# sample at sample 198 and 1,198 samples fed, so that the hit lies at the whole distance.
+# Two bursts of fixed parameters close to a bin edge, noise-free on channel A alone, with 1,198 samples fed. Their
+# samples are counted from 1 and their carrier phase is given at the start of the ramp-up, so the first training
+# sample is channel sample 197 and lies 1,001 samples behind the write position. In this reading the first burst
+# is taken in lane 4 with a start fraction of -2 quarter samples and a Doppler estimate of -74 phase units per
+# sample, and what its subtraction leaves gives two failed hits.
 EDGE_SAMPLES = 1198
-EDGE_START = 198.0
+EDGE_START = 197.0
 
 
-def case_bin_edge(name, seed, amplitude, doppler, phase, payload):
+def case_bin_edge(name, seed, amplitude, doppler, ramp_phase, payload):
+    ramp_samples = ais_signal.SAMPLES_PER_SYMBOL * RAMP_SYMBOLS
+    phase = ramp_phase + 2.0 * math.pi * doppler * ramp_samples / ais_signal.SAMPLE_RATE
     burst = channel.Burst(0, payload, EDGE_START, 0.0, doppler, phase, 0, 1, RAMP_SYMBOLS)
-    description = ("noise-free burst on channel A alone, amplitude %d LSB, %.2f Hz, carrier phase %.4f rad at its "
-                   "first training sample (sample 198), %d payload bytes, M.1371 ramps of 8 bits, 1,198 samples fed "
-                   "after a core reset, CORR_THRESHOLD 6,000, one pass" % (amplitude, doppler, phase, len(payload)))
+    description = ("noise-free burst on channel A alone, amplitude %d LSB, %.2f Hz, carrier phase %.4f rad at the "
+                   "start of its ramp-up, first training sample at sample 198 counted from 1, %d payload bytes, "
+                   "M.1371 ramps of 8 bits, 1,198 samples fed after a core reset, CORR_THRESHOLD 6,000, one pass" % (
+                       amplitude, doppler, ramp_phase, len(payload)))
     return SignalCase(name, seed, description, [burst], [amplitude], EDGE_SAMPLES, 0.0, 6000, 1012,
                       [EDGE_SAMPLES], order=(0,))
 

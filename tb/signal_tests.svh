@@ -5,7 +5,7 @@
 
   // A case from a joint reset with the registers of its expected file and a pass at each count that it gives. Every
   // expected message must then arrive exactly once with its start, and no other message may arrive.
-  task automatic signal_case(input string name, output logic [31:0] residual);
+  task automatic signal_case(input string name, output logic [31:0] residual, output logic [31:0] failed);
     bit loaded;
     int first;
     int sent;
@@ -15,6 +15,7 @@
     logic [31:0] start_figures [3];
     logic [31:0] end_figures [3];
     residual = 0;
+    failed = 0;
     load_case(name, loaded);
     if (!loaded) begin
       return;
@@ -49,6 +50,7 @@
     void'(compare_messages(first, dronne_ais_tb.u_stream.packets, -1, 1, name));
     check_message_counters(name);
     read_register(MSG_RESIDUAL, residual);
+    read_register(BURSTS_FAILED, failed);
   endtask
 
   // A clean burst that its subtraction leaves strong is found again when the sweep goes back after it, and then
@@ -58,6 +60,14 @@
   function automatic void check_no_residual(input string name, input logic [31:0] residual, input string reason);
     if (residual != 0) begin
       fail($sformatf("%s: MSG_RESIDUAL %0d, %s", name, residual, reason));
+    end
+  endfunction
+
+  // A clean burst alone at a lane centre gives no failed hit in the model, before or after its subtraction, so a
+  // failed hit near a bin edge is a miss or the remains of a poor subtraction.
+  function automatic void check_no_failed(input string name, input logic [31:0] failed);
+    if (failed != 0) begin
+      fail($sformatf("%s: BURSTS_FAILED %0d, a clean burst alone at a lane centre leaves none", name, failed));
     end
   endfunction
 
@@ -71,10 +81,11 @@
   // One burst of each of the four forms that the training and the NRZI level before it can take.
   task automatic run_preamble_forms();
     logic [31:0] residual;
+    logic [31:0] failed;
     signal_setup(2_000_000.0);
     note({"preamble_forms: the expected messages come in the order training from 0 after +1, from 0 after -1, ",
           "from 1 after +1, from 1 after -1"});
-    signal_case("preamble_forms", residual);
+    signal_case("preamble_forms", residual, failed);
     check_no_residual("preamble_forms", residual, AFTER_SUBTRACTION);
   endtask
 
@@ -83,13 +94,17 @@
   // 0 Hz and 1,500 Hz, and then one on each channel at a carrier phase that release 2.0 misses.
   task automatic run_bin_edge();
     logic [31:0] residual;
+    logic [31:0] failed;
     signal_setup(3_000_000.0);
-    signal_case("bin_edge_zero", residual);
+    signal_case("bin_edge_zero", residual, failed);
     check_no_residual("bin_edge_zero", residual, AFTER_SUBTRACTION);
-    signal_case("bin_edge_outer", residual);
+    check_no_failed("bin_edge_zero", failed);
+    signal_case("bin_edge_outer", residual, failed);
     check_no_residual("bin_edge_outer", residual, AFTER_SUBTRACTION);
-    signal_case("bin_edge_phases", residual);
+    check_no_failed("bin_edge_outer", failed);
+    signal_case("bin_edge_phases", residual, failed);
     check_no_residual("bin_edge_phases", residual, AFTER_SUBTRACTION);
+    check_no_failed("bin_edge_phases", failed);
   endtask
 
   // RESIDUAL RULE
@@ -97,8 +112,9 @@
   // counted as a residual.
   task automatic run_residual_laps();
     logic [31:0] residual;
+    logic [31:0] failed;
     signal_setup(3_000_000.0);
-    signal_case("residual_laps", residual);
+    signal_case("residual_laps", residual, failed);
     check_no_residual("residual_laps", residual, "every copy lies at least 2,048 samples from the others");
   endtask
 
