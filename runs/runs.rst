@@ -421,3 +421,15 @@ DRC with the results of the sign-off's DRC decks.
      - 0 router, 3 of 3 decks
      - 922,483
      - signoff-2.1.rst
+   * - bench-signal
+     - 99b6aa4
+     - design and bench on release 2.0's RTL with three new tests (15 of 18 items pass; preamble_forms, bin_edge
+       and residual_laps fail as intended); twelve runs 41.0 s and 39.0 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - bench-signal.rst
