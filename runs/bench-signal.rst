@@ -66,6 +66,11 @@ Results on release 2.0
 
 The core's counts equal the model's in every pass.
 
+To see the tests pass where release 2.0 is right, we also fed control copies of the cases (not committed): every
+form changed to training from 0 after +1 (8 hits, 4 failed, 4 committed), the two ``bin_edge_phases`` bursts moved
+to their lanes' centres (2 hits, 0 failed, 2 committed), and the third ``residual_laps`` copy moved 10 samples
+later (committed in its pass). Each passes every check of its test.
+
 Bench time
 ----------
 
