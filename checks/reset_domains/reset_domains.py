@@ -9,8 +9,8 @@ EXAMPLES = 3
 
 
 # LIBERTY
-# Only what the trace needs: pin directions, the clock, clear and preset pins of each flip-flop, and the pins of
-# each integrated clock gate.
+# Only what the trace needs: pin directions and functions, the clock, clear and preset pins of each flip-flop, and
+# the pins of each integrated clock gate.
 
 class Cell:
     def __init__(self, name):
@@ -20,6 +20,7 @@ class Cell:
         self.clock_gate = False
         self.clock_pins = set()
         self.async_pins = set()
+        self.functions = {}
 
 
 GROUP_OPEN = re.compile(r'^\s*(\w+)\s*\(([^)]*)\)\s*\{')
@@ -48,6 +49,8 @@ def read_liberty(path, cells):
                 key, value = attribute.group(1), attribute.group(2).strip()
                 if key == "direction" and pin is not None:
                     cell.directions[pin] = value
+                elif key == "function" and pin is not None and stack and stack[-1] in ("pin", "bus"):
+                    cell.functions[pin] = value
                 elif key == "clock_gating_integrated_cell":
                     cell.clock_gate = True
                 elif key in ("clocked_on", "enable") and stack and stack[-1] in ("ff", "latch"):
@@ -132,6 +135,115 @@ def read_netlist(path):
     return instances, inputs
 
 
+# FUNCTIONAL MODE
+# The trace follows only inputs that can change a gate's output with test_mode and scan_en low, so that the scan
+# bypass of a reset synchronizer, which passes the pin only in shift, is not read as a path in the functional mode.
+FUNCTIONAL_CONSTANTS = {"test_mode": 0, "scan_en": 0}
+FUNCTION_TOKEN = re.compile(r"\s*([A-Za-z_]\w*|[01]|[!&|+*^()])")
+
+
+def compile_function(text):
+    """A Liberty boolean function as a Python function of a dict of pin values, with its pin names."""
+    python = []
+    names = []
+    position = 0
+    while position < len(text):
+        token = FUNCTION_TOKEN.match(text, position)
+        if token is None:
+            if text[position:].strip():
+                raise ValueError("function not read: %s" % text)
+            break
+        position = token.end()
+        word = token.group(1)
+        if word in ("&", "*"):
+            python.append(" and ")
+        elif word in ("|", "+"):
+            python.append(" or ")
+        elif word == "^":
+            python.append(" != ")
+        elif word == "!":
+            python.append(" not ")
+        elif word in ("(", ")"):
+            python.append(word)
+        elif word in ("0", "1"):
+            python.append(" %s " % ("True" if word == "1" else "False"))
+        else:
+            if word not in names:
+                names.append(word)
+            python.append(" bool(values[%r]) " % word)
+    code = compile("".join(python).strip(), "<liberty>", "eval")
+    return (lambda values: int(bool(eval(code, {}, {"values": values})))), names
+
+
+def functional_constants(design):
+    """Nets held constant in the functional mode, from the constant ports, tie cells and the gates they reach."""
+    constants = {}
+    for port, value in FUNCTIONAL_CONSTANTS.items():
+        if port in design.inputs:
+            constants[port] = value
+    changed = True
+    while changed:
+        changed = False
+        for instance in design.instances.values():
+            if design.kind(instance) != "logic":
+                continue
+            for pin, nets in instance.pins.items():
+                if not nets or nets[0] in constants:
+                    continue
+                function = design.function(instance, pin)
+                if function is None:
+                    continue
+                evaluate, names = function
+                known = {name: constants[instance.pins[name][0]] for name in names
+                         if instance.pins.get(name) and instance.pins[name][0] in constants}
+                free = [name for name in names if name not in known]
+                if len(free) > 8:
+                    continue
+                results = set()
+                for bits in range(1 << len(free)):
+                    values = dict(known)
+                    values.update({name: (bits >> index) & 1 for index, name in enumerate(free)})
+                    results.add(evaluate(values))
+                    if len(results) > 1:
+                        break
+                if len(results) == 1:
+                    constants[nets[0]] = results.pop()
+                    changed = True
+    return constants
+
+
+def sensitive_pins(design, instance, constants):
+    """Input pins of a logic instance that can change one of its outputs, given the constant nets."""
+    pins = set()
+    found_function = False
+    for pin in instance.pins:
+        function = design.function(instance, pin)
+        if function is None:
+            continue
+        found_function = True
+        evaluate, names = function
+        known = {name: constants[instance.pins[name][0]] for name in names
+                 if instance.pins.get(name) and instance.pins[name][0] in constants}
+        free = [name for name in names if name not in known]
+        if len(free) > 8:
+            pins.update(free)
+            continue
+        for name in free:
+            others = [other for other in free if other != name]
+            for bits in range(1 << len(others)):
+                values = dict(known)
+                values.update({other: (bits >> index) & 1 for index, other in enumerate(others)})
+                values[name] = 0
+                low = evaluate(values)
+                values[name] = 1
+                if evaluate(values) != low:
+                    pins.add(name)
+                    break
+    if not found_function:
+        return None
+    return pins
+
+
 # DESIGN GRAPH
 
 class Design:
@@ -149,6 +261,18 @@ class Design:
                 if cell.directions.get(pin) == "output":
                     for net in nets:
                         self.driver[net] = instance
+        self.compiled = {}
+        self.sensitive = {}
+        self.constants = functional_constants(self)
+
+    def function(self, instance, pin):
+        cell = self.cells[instance.cell]
+        if cell.directions.get(pin) != "output" or pin not in cell.functions:
+            return None
+        key = (cell.name, pin)
+        if key not in self.compiled:
+            self.compiled[key] = compile_function(cell.functions[pin])
+        return self.compiled[key]
 
     def kind(self, instance):
         cell = self.cells[instance.cell]
@@ -191,7 +315,12 @@ class Design:
             if self.kind(instance) == "gate" and not through_gates:
                 sources.setdefault(instance.name, net)
                 continue
-            for _, before in self.input_nets(instance):
+            if instance.name not in self.sensitive:
+                self.sensitive[instance.name] = sensitive_pins(self, instance, self.constants)
+            pins = self.sensitive[instance.name]
+            for pin, before in self.input_nets(instance):
+                if pins is not None and pin not in pins:
+                    continue
                 if before not in towards:
                     towards[before] = net
                     queue.append(before)
