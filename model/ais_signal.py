@@ -7,6 +7,8 @@ SAMPLES_PER_SYMBOL = 4
 BT = 0.4
 PULSE_SYMBOLS = 3
 TRAINING_BITS = [i % 2 for i in range(24)]
+# A burst's form: bit 0 set for training that begins with a 1, bit 1 set for NRZI level -1 before the training.
+FORMS = 4
 FLAG_BITS = [0, 1, 1, 1, 1, 1, 1, 0]
 PREAMBLE_SYMBOLS = len(TRAINING_BITS) + len(FLAG_BITS)
 PHASE_UNITS = 65536
@@ -83,16 +85,29 @@ def stuff(bits):
     return out
 
 
-def training_bits(first=0):
-    """The 24 alternating training bits, beginning with the given bit."""
-    return [(first + i) % 2 for i in range(len(TRAINING_BITS))]
+def training_bits(form=0):
+    return [(i + form) % 2 for i in range(len(TRAINING_BITS))]
 
 
-def frame_bits(payload, training_first=0):
+def frame_bits(payload, form=0):
     """Air bits from the first training bit through the end flag."""
     data = bytes_to_bits(payload)
     body = stuff(data + crc16(data))
-    return training_bits(training_first) + FLAG_BITS + body + FLAG_BITS
+    return training_bits(form) + FLAG_BITS + body + FLAG_BITS
+
+
+def form_start_level(form):
+    """NRZI level before the first training bit."""
+    return -1 if form & 2 else 1
+
+
+def frame_levels(payload, form=0):
+    return nrzi_levels(frame_bits(payload, form), form_start_level(form))
+
+
+def first_level(form):
+    """Level of the first training symbol: -1 for forms 0 and 3, +1 for forms 1 and 2."""
+    return -1 if form in (0, 3) else 1
 
 
 def nrzi_levels(bits, start_level=1):

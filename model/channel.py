@@ -23,6 +23,11 @@ class Burst:
     level_before: int = 1     # NRZI level before the first training bit
     ramp_symbols: int = 0     # ramp-up before the training and ramp-down after the end flag, 0 for none
 
+    @property
+    def form(self):
+        """Preamble form as ais_signal numbers it: bit 0 the first training bit, bit 1 a level of -1 before it."""
+        return self.training_first | (2 if self.level_before < 0 else 0)
+
 
 # BURST WAVEFORM
 

@@ -35,7 +35,13 @@ def frequency_step(lane, lanes):
 
 
 def step_reference(step):
-    """Quantized reference (re, im) for n = 0..127 at a frequency of step * 250 Hz."""
+    """Quantized reference (re, im) for n = 0..127 at a frequency of step * 250 Hz.
+
+    The reference is the preamble form with training from a 0 and NRZI level +1 before it. The bank finds the
+    other three forms with the same table: their training segments are the reference form's at an offset one to
+    three symbols newer, and the start flag with level -1 before it is the reference's conjugate at the mirror
+    lane.
+    """
     theta = phase_track(reference_levels(), WINDOW, 0.0, -1)
     table = []
     for n in range(WINDOW):
@@ -72,6 +78,7 @@ def package_text():
         "",
         "  // ROWS BY FREQUENCY STEP",
         f"  // Row i holds the lane at (i - {STEP_LIMIT}) x 250 Hz, point n in bits 8n+7:8n as {{re[3:0], im[3:0]}}.",
+        "  // The rows are the preamble with training from a 0 and level +1 before it, and the lanes derive the other forms.",
         f"  localparam logic [{8 * WINDOW - 1}:0] ROWS [STEPS] = '{{",
     ]
     for index, step in enumerate(range(-STEP_LIMIT, STEP_LIMIT + 1)):

@@ -16,6 +16,14 @@ CORDIC_WIDTH = 20
 CORDIC_GUARD = 1
 GAIN_OFFSET = 16
 GAIN_MAX = 7
+SEGMENTS = 4
+QUARTER_TURN = 16384
+FORM_DELAY = 4
+FORM_TURNS = [0, -QUARTER_TURN, 2 * QUARTER_TURN, -QUARTER_TURN]
+# Twice the distance in samples from the start to the centre of the segments that give the phase: all four, or
+# training segments 0 and 1, which lie 4 form samples later.
+WINDOW_CENTRE = 127
+TRAINING_CENTRE = 63
 
 # DEROTATOR FORMATS
 DEROTATED_BITS = 10
@@ -65,6 +73,7 @@ class Estimate:
     freq: int         # signed phase units per sample
     frac: int         # signed quarter samples, -2..2
     gain_shift: int   # right shift of the samples before derotation
+    first_level: int = -1  # level of the first training symbol, from the hit's preamble form
 
 
 def lane_step(lane, lanes):
@@ -73,14 +82,14 @@ def lane_step(lane, lanes):
     return (numerator + 1) // 3 if numerator >= 0 else -((-numerator + 1) // 3)
 
 
-def cordic_angle(x, y):
-    """atan2(y, x) in phase units by vectoring, as the estimator computes it."""
+def cordic_angle(x, y, initial=0):
+    """atan2(y, x) plus initial in phase units by vectoring, as the estimator computes it."""
     angles = gmsk_tables.cordic_angles()
     x <<= CORDIC_GUARD
     y <<= CORDIC_GUARD
-    z = 0
+    z = initial
     if x < 0:
-        x, y, z = -x, -y, gmsk_tables.HALF_TURN
+        x, y, z = -x, -y, initial + gmsk_tables.HALF_TURN
     for i, angle in enumerate(angles):
         if y >= 0:
             x, y, z = x + (y >> i), y - (x >> i), z + angle
@@ -106,26 +115,42 @@ def gain_shift(metric, corr_shift):
     return max(0, min(GAIN_MAX, top + corr_shift - GAIN_OFFSET))
 
 
-def estimate(seg_re, seg_im, lane, lanes, metric_newer, metric, metric_older, corr_shift):
-    """Phase, frequency, start fraction and gain of a hit, bit for bit as the estimator computes them."""
-    total_re = sum(seg_re)
-    total_im = sum(seg_im)
-    angle_total = cordic_angle(total_re, total_im)
-    angles = [cordic_angle(re, im) for re, im in zip(seg_re, seg_im)]
+def training_turn(form, lane, lanes):
+    """Angle added to the training segments of a hit of form 1 to 3.
+
+    Those segments come from the offset 4 x form samples newer, so they lead the start flag by that many samples of
+    the lane's frequency, and by a whole number of quarter turns that depends on the form.
+    """
+    delay = FORM_DELAY * form
+    return (FORM_TURNS[form] - delay * lane_step(lane, lanes)) & 0xFFFF
+
+
+def estimate(seg_re, seg_im, lane, lanes, metric_newer, metric, metric_older, corr_shift, form=0):
+    """Phase, frequency, start fraction and gain of a hit, bit for bit as the estimator computes them.
+
+    Forms 1 to 3 take the phase and the slope from training segments 0 and 1 alone, since their segment 2 reaches
+    into the start flag and their start flag segment comes from another offset.
+    """
+    turn = training_turn(form, lane, lanes)
+    count = SEGMENTS if form == 0 else 2
+    total_angle = cordic_angle(sum(seg_re[:count]), sum(seg_im[:count]), turn)
+    angles = [cordic_angle(re, im, turn if s < SEGMENTS - 1 else 0)
+              for s, (re, im) in enumerate(zip(seg_re, seg_im))]
     slope = 0
-    for s, weight in enumerate((1, 2, 1)):
+    for s, weight in enumerate((1, 2, 1) if form == 0 else (4, 0, 0)):
         slope += weight * _wrap(angles[s + 1] - angles[s])
     fine = (slope + 64) >> 7
     freq = _wrap(lane_step(lane, lanes) + fine)
-    phase0 = (angle_total - ((slope * 127 + 128) >> 8)) & 0xFFFF
+    centre = WINDOW_CENTRE if form == 0 else TRAINING_CENTRE + 2 * FORM_DELAY * form
+    phase0 = (total_angle - ((slope * centre + 128) >> 8)) & 0xFFFF
     return Estimate(phase0, freq, quarter_fraction(metric_newer, metric, metric_older),
-                    gain_shift(metric, corr_shift))
+                    gain_shift(metric, corr_shift), ais_signal.first_level(form))
 
 
 def estimate_hit(hit, lanes, corr_shift):
-    """estimate() of a hit record with seg_re, seg_im, lane and the three metrics."""
+    """estimate() of a hit record with seg_re, seg_im, lane, the three metrics and the form."""
     return estimate(list(hit.seg_re), list(hit.seg_im), hit.lane, lanes, hit.metric_newer, hit.metric,
-                    hit.metric_older, corr_shift)
+                    hit.metric_older, corr_shift, getattr(hit, "form", 0))
 
 
 # DEROTATOR
@@ -224,11 +249,17 @@ class Demodulation:
     errors: list = field(default_factory=list)       # phase error of the tentative path per window
 
 
+def start_state(first_level):
+    """Detector state before window 1: both levels of the first training symbol, and the sign that the
+    estimator's phase convention gives them."""
+    return _state(1, 1, 1) if first_level > 0 else _state(0, 0, 0)
+
+
 class _Detector:
-    def __init__(self, frac):
+    def __init__(self, frac, first_level=-1):
         self.reference = _reference(frac)
         self.metric = [-START_PENALTY] * 8
-        self.metric[_state(0, 0, 0)] = 0
+        self.metric[start_state(first_level)] = 0
         self.history = [0] * 4
         self.best = 0
         self.levels = []
@@ -325,7 +356,7 @@ def demodulate(samples, est):
     RTL when the pairs arrive back to back."""
     assert len(samples) == READ_SAMPLES
     skip = gmsk_tables.sample_skip(est.frac)
-    detector = _Detector(est.frac)
+    detector = _Detector(est.frac, est.first_level)
     loop = _Loop()
     updates = {}
     track = 0

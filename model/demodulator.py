@@ -2,7 +2,9 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+import ais_signal
 import backend
+import corr_metric
 import demod
 from corr_metric import is_hit
 from corr_reference import lane_reference
@@ -87,7 +89,8 @@ def magnitude(real, imag):
 
 
 def correlate(window_i, window_q, reference):
-    """Segment sums (offsets, lanes, 4) and metrics (offsets, lanes) of quantized windows (offsets, 128).
+    """Segment sums (offsets, lanes, 4) of quantized windows (offsets, 128), and the start flag segment's sums
+    (offsets, lanes) against the reference's conjugate, negated.
 
     Same integer arithmetic as corr_metric, vectorized; the products are exact in double precision.
     """
@@ -97,12 +100,68 @@ def correlate(window_i, window_q, reference):
     wq = window_q.reshape(-1, SEGMENTS, SEGMENT).astype(np.float64)
     ri = ref_i.reshape(lanes, SEGMENTS, SEGMENT).astype(np.float64)
     rq = ref_q.reshape(lanes, SEGMENTS, SEGMENT).astype(np.float64)
-    real = np.einsum("osj,lsj->ols", wi, ri) + np.einsum("osj,lsj->ols", wq, rq)
-    imag = np.einsum("osj,lsj->ols", wq, ri) - np.einsum("osj,lsj->ols", wi, rq)
-    real = np.rint(real).astype(np.int64)
-    imag = np.rint(imag).astype(np.int64)
-    metrics = magnitude(real, imag).sum(axis=2)
-    return real, imag, metrics
+    a = np.rint(np.einsum("osj,lsj->ols", wi, ri)).astype(np.int64)
+    b = np.rint(np.einsum("osj,lsj->ols", wq, rq)).astype(np.int64)
+    c = np.rint(np.einsum("osj,lsj->ols", wq, ri)).astype(np.int64)
+    d = np.rint(np.einsum("osj,lsj->ols", wi, rq)).astype(np.int64)
+    flag = SEGMENTS - 1
+    return a + b, c - d, b[..., flag] - a[..., flag], -c[..., flag] - d[..., flag]
+
+
+class Sweep:
+    """Lane sums and metrics of every offset of one sweep, newest first, with the best form per offset.
+
+    Form f's training segments at offset o are those of the best lane at o + 4 f, which must have been evaluated
+    since the last (re)fill. Its start flag segment at o is that lane's, or with level -1 before the training the
+    mirror lane's against the conjugate. A hit of form 1 to 3 carries training segments 0 and 1 alone.
+    """
+
+    def __init__(self, offsets, real, imag, flag_real, flag_imag, lanes):
+        self.offsets = offsets
+        self.lanes = lanes
+        count = len(offsets)
+        magnitudes = magnitude(real, imag)
+        self.real = real
+        self.imag = imag
+        self.training = magnitudes[..., :3].sum(axis=2)
+        self.flag = magnitudes[..., 3]
+        self.conjugate_size = magnitude(flag_real, flag_imag)
+        self.lane_metric = self.training + self.flag
+        self.lane = np.argmax(self.lane_metric, axis=1)
+        self.metric0 = self.lane_metric[np.arange(count), self.lane]
+        self.start = 0
+
+    def restart(self, position):
+        """The window is refilled for the offset at this position."""
+        self.start = position
+
+    def best(self, i):
+        """Metric, form, lane and the source position of the training segments at position i."""
+        metric, form, lane, source = int(self.metric0[i]), 0, int(self.lane[i]), i
+        for candidate_form in range(1, ais_signal.FORMS):
+            newer = i - corr_metric.FORM_DELAY * candidate_form
+            if newer < self.start:
+                break
+            candidate_lane = int(self.lane[newer])
+            if candidate_form & 2:
+                size = int(self.conjugate_size[i, corr_metric.mirror(candidate_lane, self.lanes)])
+            else:
+                size = int(self.flag[i, candidate_lane])
+            candidate = int(self.training[newer, candidate_lane]) + size
+            if candidate > metric:
+                metric, form, lane, source = candidate, candidate_form, candidate_lane, newer
+        return metric, form, lane, source
+
+    def metric(self, i):
+        return self.best(i)[0]
+
+    def hit(self, channel, i, newer, older):
+        metric, form, lane, source = self.best(i)
+        count = SEGMENTS if form == 0 else corr_metric.ESTIMATED_SEGMENTS
+        sums = [(int(self.real[source, lane, s]), int(self.imag[source, lane, s])) for s in range(count)]
+        sums += [(0, 0)] * (SEGMENTS - count)
+        return Hit(channel, int(self.offsets[i]), lane, [re for re, _ in sums], [im for _, im in sums], newer,
+                   metric, older, form)
 
 
 @dataclass
@@ -115,6 +174,7 @@ class Hit:
     metric_newer: int
     metric: int
     metric_older: int
+    form: int = 0       # preamble form, as ais_signal.FORMS
 
 
 # DEMODULATOR
@@ -177,22 +237,16 @@ class Demodulator:
         values = self.samples[channel][index]
         window_i = quantize_window(values.real.astype(np.int64), self.config.shift)
         window_q = quantize_window(values.imag.astype(np.int64), self.config.shift)
-        real, imag, metrics = correlate(window_i, window_q, self.reference)
-        lanes = np.argmax(metrics, axis=1)
-        best = metrics[np.arange(count), lanes]
-        return offsets, real, imag, lanes, best
+        return Sweep(offsets, *correlate(window_i, window_q, self.reference), self.config.lanes)
 
     def hit_at(self, channel, offset):
-        """Hit record of one offset from the buffer as it is, for tests."""
+        """Hit record of one offset from the buffer as it is, in a sweep from the write position, for tests."""
         wpos = self.wpos[channel]
         distance = (wpos - offset) % BUFFER
-        offsets, real, imag, lanes, best = self._metrics(channel, (offset + distance) % BUFFER, distance + 1)
+        sweep = self._metrics(channel, (offset + distance) % BUFFER, distance + 2)
         i = distance - WINDOW
-        lane = int(lanes[i])
-        newer = int(best[i - 1]) if i > 0 else 0
-        older = int(best[i + 1]) if i + 1 < len(best) else 0
-        return Hit(channel, offset, lane, [int(v) for v in real[i, lane]], [int(v) for v in imag[i, lane]],
-                   newer, int(best[i]), older)
+        newer = sweep.metric(i - 1) if i > 0 else 0
+        return sweep.hit(channel, i, newer, sweep.metric(i + 1))
 
     def run_pass(self):
         config = self.config
@@ -207,32 +261,31 @@ class Demodulator:
             if span < WINDOW:
                 continue
             report.cycles += CHANNEL_SETUP_CYCLES + FILL_CYCLES + CORR_PIPELINE_CYCLES
-            offsets, real, imag, lanes, best = self._metrics(channel, wpos, span)
-            last = len(offsets) - 1
+            sweep = self._metrics(channel, wpos, span)
+            last = len(sweep.offsets) - 1
             i = 0
             newer = 0
             repeats = {}
             retry = None
             while i <= last:
                 report.cycles += STEP_CYCLES
-                older = int(best[i + 1]) if i < last else 0
-                metric = int(best[i])
+                older = sweep.metric(i + 1) if i < last else 0
+                metric = sweep.metric(i)
                 distance = WINDOW + i
                 if is_hit(metric, newer, older, config.threshold) and WHOLE_DISTANCE <= distance <= GUARD_DISTANCE:
-                    lane = int(lanes[i])
-                    hit = Hit(channel, int(offsets[i]), lane, [int(v) for v in real[i, lane]],
-                              [int(v) for v in imag[i, lane]], newer, metric, older)
+                    hit = sweep.hit(channel, i, newer, older)
                     start = (time - distance) & 0xFFFFFFFF
                     if self.burst(hit, start, report):
                         repeats[i] = repeats.get(i, 0) + 1
                         if repeats[i] > REPEAT_LIMIT:
                             raise RuntimeError("burst at offset %d subtracted %d times" % (hit.offset, repeats[i]))
                         report.cycles += STEP_CYCLES + FILL_CYCLES + CORR_PIPELINE_CYCLES
-                        offsets, real, imag, lanes, best = self._metrics(channel, wpos, span)
+                        sweep = self._metrics(channel, wpos, span)
                         if retry is not None and i - retry < RETRY_SPAN:
                             i = max(retry - REVISIT, 0)
                         else:
                             i = max(i - REVISIT, 0)
+                        sweep.restart(i)
                         retry = None
                         newer = 0
                         continue

@@ -6,6 +6,7 @@ package corr_reference_pkg;
 
   // ROWS BY FREQUENCY STEP
   // Row i holds the lane at (i - 23) x 250 Hz, point n in bits 8n+7:8n as {re[3:0], im[3:0]}.
+  // The rows are the preamble with training from a 0 and level +1 before it, and the lanes derive the other forms.
   localparam logic [1023:0] ROWS [STEPS] = '{
     1024'h36f7b590ca5b63f790e96d55c69e197f37a4bb3a720792da5c64d69ff97e45d7939ebbf93a6c7045e790e96d55c69ee94a7d715527e7a49ee96c64d69ff96d6417c6a39face9296d64e790e96d55d690bbf93a6c706427d690d96c54d69ff95c715517e7a491acf95c64e790f96d55e7a39fbbe9295b7f55e791da6c55d69e09,
     1024'h706336e791ca4b63f791da5b64e790e96c55d69ff97e46c69d197f36b5ac196d734607d6a490ace95b63f791da5b6317c6929fbbe9195b7046c69e097e36c69fcb093a6c7f6336e792ca4a720792ca396d715527f7b592ac096d55c69e096d6417d6a490adca095b7217a3bb4a7217b49fbbe9195b7e7236d69ff96d55c69e09,

@@ -87,14 +87,19 @@ def test_vectorized_correlator_matches_bit_exact_one():
     buffer_q = rng.integers(-2048, 2048, demodulator.BUFFER)
     words = [corr_metric.join_word(int(i), int(q)) for i, q in zip(buffer_i, buffer_q)]
     reference = demodulator.reference_arrays(LANES)
-    for offset in (0, 700, 1500):
-        index = (offset + np.arange(demodulator.WINDOW)) % demodulator.BUFFER
-        window_i = demodulator.quantize_window(buffer_i[index], 4)
-        window_q = demodulator.quantize_window(buffer_q[index], 4)
-        real, imag, metrics = demodulator.correlate(window_i[None, :], window_q[None, :], reference)
-        exact = corr_metric.evaluate(words, offset, 4, LANES)
-        assert list(metrics[0]) == exact.metrics
-        assert [tuple(pair) for pair in zip(real[0, exact.lane], imag[0, exact.lane])] == exact.best_sums
+    offsets = [(700 - n) % demodulator.BUFFER for n in range(32)]
+    index = (np.array(offsets)[:, None] + np.arange(demodulator.WINDOW)[None, :]) % demodulator.BUFFER
+    window_i = demodulator.quantize_window(buffer_i[index], 4)
+    window_q = demodulator.quantize_window(buffer_q[index], 4)
+    sweep = demodulator.Sweep(np.array(offsets), *demodulator.correlate(window_i, window_q, reference), LANES)
+    exact = corr_metric.link_forms([corr_metric.evaluate(words, offset, 4, LANES) for offset in offsets])
+    for i, result in enumerate(exact):
+        assert list(sweep.lane_metric[i]) == result.metrics
+        assert sweep.metric(i) == result.metric
+        hit = sweep.hit(0, i, 0, 0)
+        assert (hit.lane, hit.form) == (result.best_lane, result.form)
+        assert list(zip(hit.seg_re, hit.seg_im)) == [tuple(pair) for pair in result.best_sums]
+    assert {result.form for result in exact} == set(range(ais_signal.FORMS))
 
 
 @pytest.mark.parametrize("lanes, lane", [(8, 0), (8, 7), (16, 10), (24, 23)])
@@ -106,10 +111,44 @@ def test_correlator_finds_lane_and_offset(lanes, lane):
     model = demodulator.Demodulator(demodulator.Config(shift=4, lanes=lanes))
     for chan, real, imag in channel.port_samples(signals):
         model.write(chan, real, imag)
-    offsets, _, _, found_lanes, best = model._metrics(0, model.wpos[0], demodulator.BUFFER)
-    peak = int(np.argmax(best))
-    assert abs(int(offsets[peak]) - start) <= 1
-    assert int(found_lanes[peak]) == lane
+    sweep = model._metrics(0, model.wpos[0], demodulator.BUFFER)
+    peak = int(np.argmax([sweep.metric(i) for i in range(len(sweep.offsets))]))
+    assert abs(int(sweep.offsets[peak]) - start) <= 1
+    hit = sweep.hit(0, peak, 0, 0)
+    assert hit.lane == lane and hit.form == 0
+
+
+# PREAMBLE FORMS
+
+def form_burst_messages(form, lanes, lane, seed):
+    """One clean burst of the given form alone in the processing window, near a lane centre, two passes."""
+    rng = np.random.default_rng(seed)
+    payload = generate_cases.payload(rng, int(rng.integers(1, 22)))
+    doppler = ais_signal.lane_frequency(lane, lanes) + float(rng.uniform(-100.0, 100.0))
+    start = generate_cases.start_at(1200) + float(rng.random())
+    burst = channel.Burst(0, payload, start, 28.0, doppler, float(rng.uniform(0.0, 2.0 * math.pi)),
+                           training_first=form & 1, level_before=-1 if form & 2 else 1)
+    signals = channel.render([burst], generate_cases.FILL, generate_cases.NOISE_RMS, seed)
+    model = demodulator.run_stream(channel.port_samples(signals), demodulator.Config(lanes=lanes),
+                                   [generate_cases.FILL, 2 * generate_cases.FILL])
+    return payload, [m for report in model.reports for m in report.messages]
+
+
+@pytest.mark.parametrize("form", range(ais_signal.FORMS))
+@pytest.mark.parametrize("lanes, lane", [(8, 0), (8, 3), (8, 4), (8, 7), (24, 0), (24, 12), (24, 23)])
+def test_every_preamble_form_is_decoded(form, lanes, lane):
+    payload, messages = form_burst_messages(form, lanes, lane, 31 * form + lane + lanes)
+    assert [message_payload(m) for m in messages] == [payload]
+    lane_field = (messages[0].words[0] >> 24) & 31
+    assert lane_field == lane
+
+
+def test_preamble_forms_levels():
+    assert [ais_signal.first_level(form) for form in range(ais_signal.FORMS)] == [-1, 1, 1, -1]
+    for form in range(ais_signal.FORMS):
+        levels = ais_signal.frame_levels(b"\x00", form)
+        assert levels[0] == ais_signal.first_level(form)
+        assert backend.decode_frame(levels)["good"]
 
 
 # PASSES
