@@ -10,7 +10,8 @@ module burst_estimator
   input  logic [2:0]         corr_shift,        // window shift of the pass, for the gain
   input  logic [10:0]        hit_offset,        // kept by the scheduler, not needed here
   input  logic [4:0]         hit_lane,
-  input  logic signed [14:0] hit_seg_re [4],    // C[lane][0..3]
+  input  logic [1:0]         hit_form,          // preamble form f: bit 0 training from a 1, bit 1 level -1 before
+  input  logic signed [14:0] hit_seg_re [4],    // C[lane][0..3], or C[lane][0..1] of o + 4 f
   input  logic signed [14:0] hit_seg_im [4],
   input  logic [17:0]        hit_metric_newer,  // M(o+1)
   input  logic [17:0]        hit_metric,        // M(o)
@@ -19,13 +20,15 @@ module burst_estimator
   output logic [15:0]        phase0,            // carrier phase at o, 65536 = 2 pi
   output logic signed [15:0] freq,              // phase step per sample, lane plus fine
   output logic signed [2:0]  frac,              // start fraction in quarter samples, -2..2
-  output logic [3:0]         gain_shift         // right shift of the samples before derotation
+  output logic [3:0]         gain_shift,        // right shift of the samples before derotation
+  output logic               first_level        // level of the first training symbol, 1 = +1
 );
 
   localparam int WIDTH = 20;
   localparam int RUNS = 5;
   localparam int GAIN_OFFSET = 16;
   localparam int GAIN_MAX = 7;
+  localparam logic [15:0] QUARTER_TURN = 16'h4000;
 
   // LANE STEP
   // Lane k sits at (2k - LANES + 1) * 250 Hz, which is (2k - LANES + 1) * 1280 / 3 phase units per sample.
@@ -36,6 +39,17 @@ module burst_estimator
       return 16'((numerator + 1) / 3);
     end
     return -16'((-numerator + 1) / 3);
+  endfunction
+
+  // FORM TURNS
+  // Quarter turns between the shifted training and the start flag of each form.
+  function automatic logic [15:0] form_turn(input logic [1:0] form_index);
+    case (form_index)
+      2'd1: return -QUARTER_TURN;
+      2'd2: return QUARTER_TURN <<< 1;
+      2'd3: return -QUARTER_TURN;
+      default: return 16'd0;
+    endcase
   endfunction
 
   // METRIC MSB
@@ -51,11 +65,18 @@ module burst_estimator
   endfunction
 
   // HIT RECORD
+  // Forms 1 to 3 carry training segments 0 and 1 of offset o + 4 f and zeros in segments 2 and 3, so their total
+  // is those two. Their angles start from the form's quarter turns less 4 f samples of the lane's frequency.
   logic signed [14:0] segment_re [4];
   logic signed [14:0] segment_im [4];
   logic signed [16:0] total_re;
   logic signed [16:0] total_im;
   logic signed [15:0] lane_base;
+  logic signed [15:0] hit_lane_step;
+  logic [1:0]         form;
+  logic [15:0]        training_turn;
+
+  assign hit_lane_step = lane_step(hit_lane);
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -63,7 +84,10 @@ module burst_estimator
       segment_im <= hit_seg_im;
       total_re <= 17'(hit_seg_re[0]) + 17'(hit_seg_re[1]) + 17'(hit_seg_re[2]) + 17'(hit_seg_re[3]);
       total_im <= 17'(hit_seg_im[0]) + 17'(hit_seg_im[1]) + 17'(hit_seg_im[2]) + 17'(hit_seg_im[3]);
-      lane_base <= lane_step(hit_lane);
+      lane_base <= hit_lane_step;
+      form <= hit_form;
+      training_turn <= form_turn(hit_form) - (hit_form[0] ? hit_lane_step <<< 2 : 16'sd0)
+                     - (hit_form[1] ? hit_lane_step <<< 3 : 16'sd0);
     end
   end
 
@@ -166,9 +190,11 @@ module burst_estimator
   logic signed [WIDTH-1:0] y_shifted;
   logic signed [WIDTH-1:0] load_x;
   logic signed [WIDTH-1:0] load_y;
+  logic [15:0]             load_angle;
 
   assign load_x = WIDTH'(source_re) <<< 1;
   assign load_y = WIDTH'(source_im) <<< 1;
+  assign load_angle = (run == 3'(RUNS - 1)) ? 16'd0 : training_turn;
   assign x_shifted = x >>> step;
   assign y_shifted = y >>> step;
 
@@ -182,11 +208,11 @@ module burst_estimator
       if (load_x < 0) begin
         x <= -load_x;
         y <= -load_y;
-        angle <= 16'h8000;
+        angle <= load_angle + 16'h8000;
       end else begin
         x <= load_x;
         y <= load_y;
-        angle <= 16'h0000;
+        angle <= load_angle;
       end
     end else if (busy) begin
       if (!y[WIDTH-1]) begin
@@ -202,8 +228,8 @@ module burst_estimator
   end
 
   // ANGLE RESULTS
-  // The slope sums the segment-to-segment angle steps with weights 1, 2 and 1, which is 128 times the
-  // fine frequency in phase units per sample.
+  // The slope sums the segment-to-segment angle steps with weights 1, 2 and 1, or 4, 0 and 0 in forms 1 to 3,
+  // which is 128 times the fine frequency in phase units per sample.
   logic [15:0]        total_angle;
   logic [15:0]        last_angle;
   logic signed [18:0] slope;
@@ -217,7 +243,13 @@ module burst_estimator
 
   assign final_angle = angle;
   assign angle_step = final_angle - last_angle;
-  assign weighted_step = (finished_run == 3'd3) ? 19'(angle_step) <<< 1 : 19'(angle_step);
+  always_comb begin
+    if (form != 2'd0) begin
+      weighted_step = (finished_run == 3'd2) ? 19'(angle_step) <<< 2 : 19'sd0;
+    end else begin
+      weighted_step = (finished_run == 3'd3) ? 19'(angle_step) <<< 1 : 19'(angle_step);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,32 +275,48 @@ module burst_estimator
   end
 
   // OUTPUTS
+  // The phase is taken back from the centre of its segments: 127 half samples after the start, or 63 + 8 f in
+  // forms 1 to 3. That shift is registered a cycle before the outputs load.
   logic signed [15:0] fine;
+  logic signed [26:0] slope_base;
+  logic signed [26:0] slope_form_part;
   logic signed [26:0] slope_scaled;
   logic signed [15:0] phase_shift;
   logic               finishing_last;
+  logic               shifting;
 
   assign fine = 16'((slope + 19'sd64) >>> 7);
-  assign slope_scaled = (27'(slope) <<< 7) - 27'(slope) + 27'sd128;
-  assign phase_shift = 16'(slope_scaled >>> 8);
+  assign slope_base = (form == 2'd0) ? 27'(slope) <<< 7 : 27'(slope) <<< 6;
+  assign slope_form_part = (form[0] ? 27'(slope) <<< 3 : 27'sd0) + (form[1] ? 27'(slope) <<< 4 : 27'sd0);
+  assign slope_scaled = slope_base + slope_form_part - 27'(slope) + 27'sd128;
+
+  always_ff @(posedge clk) begin
+    if (finishing_last) begin
+      phase_shift <= 16'(slope_scaled >>> 8);
+    end
+  end
 
   // The slope is complete one cycle after the last run finishes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finishing_last <= 1'b0;
+      shifting <= 1'b0;
       done <= 1'b0;
       phase0 <= '0;
       freq <= '0;
       frac <= '0;
       gain_shift <= '0;
+      first_level <= 1'b0;
     end else begin
       finishing_last <= finishing && (finished_run == 3'(RUNS - 1));
-      done <= finishing_last;
+      shifting <= finishing_last;
+      done <= shifting;
       if (start) begin
         frac <= fraction;
         gain_shift <= gain;
+        first_level <= hit_form[0] ^ hit_form[1];
       end
-      if (finishing_last) begin
+      if (shifting) begin
         phase0 <= total_angle - phase_shift;
         freq <= lane_base + fine;
       end

@@ -1,4 +1,4 @@
-// Correlator bank: window, Doppler lanes, best lane per offset and the hit decision.
+// Correlator bank: window, Doppler lanes, best lane and preamble form per offset and the hit decision.
 module corr_bank #(
   parameter int LANES = 16
 ) (
@@ -18,7 +18,8 @@ module corr_bank #(
   output logic               hit_valid,             // one-cycle pulse
   output logic [10:0]        hit_offset,
   output logic [4:0]         hit_lane,
-  output logic signed [14:0] hit_seg_re [4],        // C[lane][0..3]
+  output logic [1:0]         hit_form,              // bit 0: training from a 1, bit 1: level -1 before it
+  output logic signed [14:0] hit_seg_re [4],        // C[lane][0..3], or C[lane][0..1] of o + 4 form
   output logic signed [14:0] hit_seg_im [4],
   output logic [17:0]        hit_metric_newer,
   output logic [17:0]        hit_metric,
@@ -35,13 +36,24 @@ module corr_bank #(
   localparam int LANE_BITS = $clog2(LANES);
 
   // Cycles from the window's last tap of an offset: a lane at group distance d has its metric final 10 + d cycles
-  // later and keeps it for 12 more, and its segment sums for 8 more. The metrics are read once every group's is
-  // final, and the winner's sums are taken LEVELS + 1 cycles after, which stays inside the 8 up to 24 lanes.
+  // later and keeps it for 12 more, its segment sums for 8 more, and its conjugate start flag magnitude from
+  // 11 + d on. The metrics are read once every group's is final, and the winner's sums are taken LEVELS + 2 cycles
+  // after, which stays inside the 8 up to 24 lanes.
   localparam int SAMPLE_DELAY = 10 + FARTHEST;
-  localparam int DECIDE_DELAY = SAMPLE_DELAY + 1 + LEVELS;
+  localparam int DECIDE_DELAY = SAMPLE_DELAY + 2 + LEVELS;
+
+  // Form f's training segments are those of o + 4 f, so each offset's best training waits in a line of twelve.
+  localparam int FORMS = 4;
+  localparam int FORM_DELAY = 4;
+  localparam int DEPTH = FORM_DELAY * (FORMS - 1);
+  localparam int KEPT_BITS = 60;
 
   function automatic int distance(input int group);
     return (group < NEAR_GROUPS) ? NEAR_GROUPS - 1 - group : group - NEAR_GROUPS;
+  endfunction
+
+  function automatic logic [4:0] mirror(input logic [4:0] lane);
+    return 5'(LANES - 1) - lane;
   endfunction
 
   // WINDOW
@@ -88,6 +100,9 @@ module corr_bank #(
 
   logic [119:0] lane_segments [LANES];
   logic [17:0]  lane_metric [LANES];
+  logic [17:0]  lane_training [LANES];
+  logic [15:0]  lane_flag_size [LANES];
+  logic [15:0]  lane_conjugate_size [LANES];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic        source_valid;
@@ -140,8 +155,11 @@ module corr_bank #(
         .tap_last  (group_last[g]),
         .tap_index (group_index[g]),
         .taps      (group_taps[g]),
-        .segments  (lane_segments[k]),
-        .metric    (lane_metric[k])
+        .segments       (lane_segments[k]),
+        .metric         (lane_metric[k]),
+        .training       (lane_training[k]),
+        .flag_size      (lane_flag_size[k]),
+        .conjugate_size (lane_conjugate_size[k])
       );
     end
   end
@@ -166,11 +184,11 @@ module corr_bank #(
   end
 
   // PEAK CLOCK GATE
-  // The offset and peak registers load a few times an offset, at the token's taps.
+  // The offset, peak and training registers load a few times an offset, at the token's taps.
   logic peak_clock_en;
   logic peak_clk;
 
-  assign peak_clock_en = token[0] || token[SAMPLE_DELAY] || token[DECIDE_DELAY];
+  assign peak_clock_en = token[0] || token[SAMPLE_DELAY] || token[SAMPLE_DELAY+1] || token[DECIDE_DELAY];
 
   clock_gate u_cg_peak (
     .clk         (clk),
@@ -251,11 +269,98 @@ module corr_bank #(
     end
   end
 
+  // SHIFTED TRAINING
+  // Form f's metric at o is the training of o + 4 f's best lane plus that lane's start flag magnitude at o, or
+  // with level -1 before the training (form bit 1) the mirror lane's against the conjugate. It counts only when
+  // o + 4 f was evaluated since the last clear.
+  logic [DEPTH-1:0]     kept_valid;
+  logic [17:0]          kept_training [DEPTH];
+  logic [4:0]           kept_lane [DEPTH];
+  logic [KEPT_BITS-1:0] kept_segments [DEPTH];
+  logic [17:0]          shifted_metric [1:FORMS-1];
+  logic [17:0]          form_metric [FORMS];
+  logic [4:0]           winner_lane;
+  logic [119:0]         winner_segments;
+
+  assign winner_lane = node_lane[LEVELS][0];
+  assign winner_segments = lane_segments[winner_lane[LANE_BITS-1:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_valid <= '0;
+    end else if (clear) begin
+      kept_valid <= '0;
+    end else if (token[DECIDE_DELAY]) begin
+      kept_valid <= {kept_valid[DEPTH-2:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge peak_clk) begin
+    if (token[DECIDE_DELAY]) begin
+      kept_training[0] <= lane_training[winner_lane[LANE_BITS-1:0]];
+      kept_lane[0] <= winner_lane;
+      kept_segments[0] <= winner_segments[KEPT_BITS-1:0];
+      for (int i = 1; i < DEPTH; i++) begin
+        kept_training[i] <= kept_training[i-1];
+        kept_lane[i] <= kept_lane[i-1];
+        kept_segments[i] <= kept_segments[i-1];
+      end
+    end
+  end
+
+  for (genvar f = 1; f < FORMS; f++) begin : g_form
+    localparam int AGE = FORM_DELAY * f - 1;
+
+    logic [4:0]  flag_lane;
+    logic [15:0] flag_size;
+
+    if (f >= 2) begin : g_conjugate
+      assign flag_lane = mirror(kept_lane[AGE]);
+      assign flag_size = lane_conjugate_size[flag_lane[LANE_BITS-1:0]];
+    end else begin : g_reference
+      assign flag_lane = kept_lane[AGE];
+      assign flag_size = lane_flag_size[flag_lane[LANE_BITS-1:0]];
+    end
+
+    always_ff @(posedge peak_clk) begin
+      if (token[SAMPLE_DELAY+1]) begin
+        shifted_metric[f] <= kept_valid[AGE] ? kept_training[AGE] + 18'(flag_size) : 18'd0;
+      end
+    end
+
+    assign form_metric[f] = shifted_metric[f];
+  end
+
+  // BEST FORM
+  // The lowest form wins a tie.
+  logic [17:0] pair_form_metric [2];
+  logic [1:0]  pair_form [2];
+  logic [17:0] best_metric;
+  logic [1:0]  best_form;
+
+  assign form_metric[0] = node_metric[LEVELS][0];
+
+  for (genvar p = 0; p < 2; p++) begin : g_form_pair
+    assign pair_form[p] = (form_metric[2*p+1] > form_metric[2*p]) ? 2'(2 * p + 1) : 2'(2 * p);
+    assign pair_form_metric[p] = (form_metric[2*p+1] > form_metric[2*p]) ? form_metric[2*p+1] : form_metric[2*p];
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_form_metric[1] > pair_form_metric[0]) begin
+      best_metric <= pair_form_metric[1];
+      best_form <= pair_form[1];
+    end else begin
+      best_metric <= pair_form_metric[0];
+      best_form <= pair_form[0];
+    end
+  end
+
   // PEAK DECISION
   // An offset's hit needs the metric of the offset evaluated after it, so the previous offset waits in these
   // registers. At the sweep's last offset both it and its predecessor are decided; the two cannot both hit.
   logic [17:0]  current_metric;
   logic [4:0]   current_lane;
+  logic [1:0]   current_form;
   logic [119:0] current_segments;
   logic         decide;
 
@@ -263,6 +368,7 @@ module corr_bank #(
   logic [17:0]  previous_metric;
   logic [17:0]  previous_newer;
   logic [4:0]   previous_lane;
+  logic [1:0]   previous_form;
   logic [10:0]  previous_offset;
   logic [119:0] previous_segments;
 
@@ -271,9 +377,18 @@ module corr_bank #(
   logic         current_hit;
 
   assign decide = token[DECIDE_DELAY];
-  assign current_metric = node_metric[LEVELS][0];
-  assign current_lane = node_lane[LEVELS][0];
-  assign current_segments = lane_segments[current_lane[LANE_BITS-1:0]];
+  assign current_metric = best_metric;
+  assign current_form = best_form;
+
+  always_comb begin
+    if (best_form == 2'd0) begin
+      current_lane = winner_lane;
+      current_segments = winner_segments;
+    end else begin
+      current_lane = kept_lane[FORM_DELAY*int'(best_form)-1];
+      current_segments = {60'd0, kept_segments[FORM_DELAY*int'(best_form)-1]};
+    end
+  end
   assign current_newer = previous_valid ? previous_metric : 18'd0;
 
   assign previous_hit = previous_valid && (previous_metric >= threshold) && (previous_metric > previous_newer)
@@ -301,12 +416,14 @@ module corr_bank #(
       previous_metric <= current_metric;
       previous_newer <= current_newer;
       previous_lane <= current_lane;
+      previous_form <= current_form;
       previous_offset <= offset_late;
       previous_segments <= current_segments;
     end
     if (decide && previous_hit) begin
       hit_offset <= previous_offset;
       hit_lane <= previous_lane;
+      hit_form <= previous_form;
       hit_metric_newer <= previous_newer;
       hit_metric <= previous_metric;
       hit_metric_older <= current_metric;
@@ -317,6 +434,7 @@ module corr_bank #(
     end else if (decide && current_hit) begin
       hit_offset <= offset_late;
       hit_lane <= current_lane;
+      hit_form <= current_form;
       hit_metric_newer <= current_newer;
       hit_metric <= current_metric;
       hit_metric_older <= 18'd0;

@@ -14,7 +14,10 @@ module corr_lane
   input  logic [3:0]   tap_index,
   input  logic [95:0]  taps,          // tap t: I in bits 12t+11:12t+6, Q in 12t+5:12t
   output logic [119:0] segments,      // segment s: re in bits 30s+29:30s+15, im in 30s+14:30s
-  output logic [17:0]  metric         // stable from its last update until the next offset's first
+  output logic [17:0]  metric,        // stable from its last update until the next offset's first
+  output logic [17:0]  training,      // magnitude sum of segments 0 to 2
+  output logic [15:0]  flag_size,     // magnitude of segment 3, the start flag
+  output logic [15:0]  conjugate_size // start flag magnitude against the reference's conjugate
 );
 
   localparam int TAPS = 8;
@@ -45,6 +48,10 @@ module corr_lane
   logic signed [10:0] part_im_next [SEGMENTS];
   logic signed [10:0] part_re [SEGMENTS];
   logic signed [10:0] part_im [SEGMENTS];
+  logic signed [9:0]  part_flag_rr_next;
+  logic signed [9:0]  part_flag_ir_next;
+  logic signed [9:0]  part_flag_rr;
+  logic signed [9:0]  part_flag_ir;
   logic               part_valid;
   logic               part_first;
   logic               part_last;
@@ -57,6 +64,11 @@ module corr_lane
                       + window_im[2*s+1] * reference_re[2*s+1] - window_re[2*s+1] * reference_im[2*s+1];
     end
   end
+
+  // The start flag segment also keeps its products with the reference's real part apart: against the conjugate,
+  // negated, it gives re - 2 wr rr and im - 2 wi rr, the start flag with level -1 before it at the mirror lane.
+  assign part_flag_rr_next = window_re[TAPS-2] * reference_re[TAPS-2] + window_re[TAPS-1] * reference_re[TAPS-1];
+  assign part_flag_ir_next = window_im[TAPS-2] * reference_re[TAPS-2] + window_im[TAPS-1] * reference_re[TAPS-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,6 +83,8 @@ module corr_lane
     part_last <= tap_last;
     part_re <= part_re_next;
     part_im <= part_im_next;
+    part_flag_rr <= part_flag_rr_next;
+    part_flag_ir <= part_flag_ir_next;
   end
 
   // SEGMENT SUMS
@@ -80,6 +94,12 @@ module corr_lane
   logic signed [14:0] total_im [SEGMENTS];
   logic signed [14:0] hold_re [SEGMENTS];
   logic signed [14:0] hold_im [SEGMENTS];
+  logic signed [13:0] sum_flag_rr;
+  logic signed [13:0] sum_flag_ir;
+  logic signed [13:0] total_flag_rr;
+  logic signed [13:0] total_flag_ir;
+  logic signed [13:0] hold_flag_rr;
+  logic signed [13:0] hold_flag_ir;
   logic               hold_new;
 
   always_comb begin
@@ -88,6 +108,9 @@ module corr_lane
       total_im[s] = (part_first ? 15'sd0 : sum_im[s]) + 15'(part_im[s]);
     end
   end
+
+  assign total_flag_rr = (part_first ? 14'sd0 : sum_flag_rr) + 14'(part_flag_rr);
+  assign total_flag_ir = (part_first ? 14'sd0 : sum_flag_ir) + 14'(part_flag_ir);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,6 +124,8 @@ module corr_lane
   always_ff @(posedge clk) begin
     sum_re <= total_re;
     sum_im <= total_im;
+    sum_flag_rr <= total_flag_rr;
+    sum_flag_ir <= total_flag_ir;
   end
 
   // HELD SUMS AND METRIC CLOCK GATE
@@ -119,6 +144,8 @@ module corr_lane
     if (part_valid && part_last) begin
       hold_re <= total_re;
       hold_im <= total_im;
+      hold_flag_rr <= total_flag_rr;
+      hold_flag_ir <= total_flag_ir;
     end
   end
 
@@ -130,37 +157,46 @@ module corr_lane
   end
 
   // MAGNITUDE
-  // The four held segments go through one magnitude stage on consecutive cycles.
-  logic [1:0]         select;
+  // The four held segments and then the conjugate start flag go through one magnitude stage on consecutive cycles.
+  localparam int MAGNITUDE_STEPS = SEGMENTS + 1;
+
+  logic [2:0]         select;
   logic               select_valid;
   logic signed [14:0] chosen_re;
   logic signed [14:0] chosen_im;
   logic [14:0]        absolute_re;
   logic [14:0]        absolute_im;
   logic               absolute_valid;
-  logic               absolute_first;
+  logic [2:0]         absolute_step;
   logic [15:0]        magnitude;
   logic               magnitude_valid;
-  logic               magnitude_first;
+  logic [2:0]         magnitude_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select <= 2'd0;
+      select <= 3'd0;
       select_valid <= 1'b0;
     end else begin
       if (hold_new) begin
         select_valid <= 1'b1;
-      end else if (select == 2'(SEGMENTS - 1)) begin
+      end else if (select == 3'(MAGNITUDE_STEPS - 1)) begin
         select_valid <= 1'b0;
       end
       if (select_valid) begin
-        select <= select + 2'd1;
+        select <= (select == 3'(MAGNITUDE_STEPS - 1)) ? 3'd0 : select + 3'd1;
       end
     end
   end
 
-  assign chosen_re = hold_re[select];
-  assign chosen_im = hold_im[select];
+  always_comb begin
+    if (select == 3'(SEGMENTS)) begin
+      chosen_re = hold_re[SEGMENTS-1] - {hold_flag_rr, 1'b0};
+      chosen_im = hold_im[SEGMENTS-1] - {hold_flag_ir, 1'b0};
+    end else begin
+      chosen_re = hold_re[select[1:0]];
+      chosen_im = hold_im[select[1:0]];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,10 +209,10 @@ module corr_lane
   end
 
   always_ff @(posedge clk) begin
-    absolute_first <= (select == 2'd0);
+    absolute_step <= select;
     absolute_re <= chosen_re[14] ? 15'(-chosen_re) : 15'(chosen_re);
     absolute_im <= chosen_im[14] ? 15'(-chosen_im) : 15'(chosen_im);
-    magnitude_first <= absolute_first;
+    magnitude_step <= absolute_step;
     if (absolute_re >= absolute_im) begin
       magnitude <= {1'b0, absolute_re} + {2'b00, absolute_im[14:1]};
     end else begin
@@ -185,11 +221,29 @@ module corr_lane
   end
 
   // METRIC
+  logic [17:0] metric_next;
+
   assign lanes_clock_en = (part_valid && part_last) || magnitude_valid;
+  assign metric_next = ((magnitude_step == 3'd0) ? 18'd0 : metric) + {2'b00, magnitude};
 
   always_ff @(posedge lanes_clk) begin
     if (magnitude_valid) begin
-      metric <= (magnitude_first ? 18'd0 : metric) + {2'b00, magnitude};
+      case (magnitude_step)
+        3'(SEGMENTS - 2): begin
+          metric <= metric_next;
+          training <= metric_next;
+        end
+        3'(SEGMENTS - 1): begin
+          metric <= metric_next;
+          flag_size <= magnitude;
+        end
+        3'(SEGMENTS): begin
+          conjugate_size <= magnitude;
+        end
+        default: begin
+          metric <= metric_next;
+        end
+      endcase
     end
   end
 

@@ -267,6 +267,7 @@ module dronne_ais
   logic               hit_valid;
   logic [10:0]        hit_offset;
   logic [4:0]         hit_lane;
+  logic [1:0]         hit_form;
   logic signed [14:0] hit_seg_re [4];
   logic signed [14:0] hit_seg_im [4];
   logic [17:0]        hit_metric_newer;
@@ -293,6 +294,7 @@ module dronne_ais
     .hit_valid        (hit_valid),
     .hit_offset       (hit_offset),
     .hit_lane         (hit_lane),
+    .hit_form         (hit_form),
     .hit_seg_re       (hit_seg_re),
     .hit_seg_im       (hit_seg_im),
     .hit_metric_newer (hit_metric_newer),
@@ -308,6 +310,7 @@ module dronne_ais
   logic signed [15:0] est_freq;
   logic signed [2:0]  est_frac;
   logic [3:0]         est_gain_shift;
+  logic               est_first_level;
   logic               derot_start;
   logic               derot_in_valid;
   logic               derot_out_valid;
@@ -353,6 +356,7 @@ module dronne_ais
     .corr_shift       (corr_shift),
     .hit_offset       (hit_offset),
     .hit_lane         (hit_lane),
+    .hit_form         (hit_form),
     .hit_seg_re       (hit_seg_re),
     .hit_seg_im       (hit_seg_im),
     .hit_metric_newer (hit_metric_newer),
@@ -362,7 +366,8 @@ module dronne_ais
     .phase0           (est_phase0),
     .freq             (est_freq),
     .frac             (est_frac),
-    .gain_shift       (est_gain_shift)
+    .gain_shift       (est_gain_shift),
+    .first_level      (est_first_level)
   );
 
   derotator u_derotator (
@@ -391,6 +396,7 @@ module dronne_ais
     .rst_n        (dsp_rst_region_n[2]),
     .start        (vit_start),
     .frac         (est_frac),
+    .first_level  (est_first_level),
     .in_valid     (derot_out_valid),
     .in_i0        (derot_i0),
     .in_q0        (derot_q0),

@@ -7,6 +7,7 @@ module viterbi
   input  logic               test_mode,      // opens the clock gate
   input  logic               start,          // pulse: new burst
   input  logic signed [2:0]  frac,           // start fraction in quarter samples
+  input  logic               first_level,    // level of the first training symbol, 1 = +1
   input  logic               in_valid,       // derotated samples n and n + 1, from o - 8 on
   input  logic signed [9:0]  in_i0,
   input  logic signed [9:0]  in_q0,
@@ -347,6 +348,12 @@ module viterbi
     end
   end
 
+  // The path starts in the state of the first training symbol's level taken twice, whose sign follows from the
+  // estimator's phase for every preamble form.
+  logic [2:0] start_state;
+
+  assign start_state = first_level ? 3'd7 : 3'd0;
+
   always_ff @(posedge demodulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int state = 0; state < 8; state++) begin
@@ -354,7 +361,7 @@ module viterbi
       end
     end else if (start) begin
       for (int state = 0; state < 8; state++) begin
-        metric[state] <= (state == 0) ? '0 : METRIC_BITS'(-START_PENALTY);
+        metric[state] <= (3'(state) == start_state) ? '0 : METRIC_BITS'(-START_PENALTY);
       end
     end else if (window_valid) begin
       metric <= metric_next;
