@@ -24,10 +24,21 @@ older sample. Lane k correlates against the preamble rotated to (2k - LANES + 1)
 of 32 samples whose magnitudes it adds. The bank keeps the best lane at each offset and declares a hit at a local
 maximum over offsets above the threshold.
 
+The preamble reaches the receiver in four forms: training that begins with a 0 or a 1, with NRZI level +1 or -1
+before it. The lanes' reference is the form with training from a 0 and level +1 (form 0). Because the training
+repeats every four symbols and negated levels shift it by two, form f (1 for training from a 1, plus 2 for level -1)
+has the training of form 0 at the offset 4f samples newer. The bank keeps the best lane's training magnitude of each
+of the last twelve offsets and adds, for form f, that lane's start flag magnitude at the offset, taken for level -1
+against the conjugate of the mirror lane's reference. The offset's metric is the largest of the four, the lowest form
+winning a tie, and a form counts only when the offset 4f samples newer was evaluated since the window was last
+filled. Every form is decoded, sent and subtracted alike, and the message does not show the form.
+
 A hit goes to burst processing if its burst is whole and clear of the write position. The estimator takes the carrier
-phase and the fine Doppler from the four segment sums, and the start to a quarter sample from the three metrics around
-the peak. The derotator removes phase and Doppler from the burst's samples, two per cycle, and the Viterbi detector
-recovers the symbol levels, one add-compare-select step per symbol in one cycle, while it tracks the remaining phase.
+phase and the fine Doppler from the four segment sums, or for forms 1 to 3 from training segments 0 and 1 of the
+newer offset, and the start to a quarter sample from the three metrics around the peak. The derotator removes phase
+and Doppler from the burst's samples, two per cycle, and the Viterbi detector, which starts from the level of the
+form's first training symbol, recovers the symbol levels, one add-compare-select step per symbol in one cycle, while
+it tracks the remaining phase.
 The frame decoder undoes NRZI, checks the start flag, removes stuffing, finds the end flag and checks the CRC-16. A good
 message is written into the message buffer unless the burst table holds a burst of the same channel, an equal CRC and
 a start within four samples of the new one, in which case it is a residual and is dropped. Starts are compared as
