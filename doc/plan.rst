@@ -492,11 +492,12 @@ open in shift.
      - the 1,536 ring registers
      - a move of the rings (a shift or a rotation)
    * - ``lanes`` in each ``corr_lane`` (8)
-     - held segment sums and metric, 138 registers
+     - held segment sums and metrics, 216 registers
      - ``part_valid && part_last`` or ``magnitude_valid``
    * - ``peak`` in ``corr_bank``
-     - offset, previous-offset and hit registers, 386
-     - token taps 0, ``SAMPLE_DELAY`` and ``DECIDE_DELAY``
+     - offset, previous-offset and hit registers, the twelve offsets of kept training and the metrics of forms 1
+       to 3, 1,440
+     - token taps 0, ``SAMPLE_DELAY``, ``SAMPLE_DELAY + 1`` and ``DECIDE_DELAY``
    * - ``demodulator`` in ``viterbi``
      - every detector register with a load condition, 1,512
      - ``start``, ``in_valid`` and the valid bits of the detector's pipeline
