@@ -109,7 +109,8 @@
     end
   endtask
 
-  task automatic wait_message(input int expected, input int first, input real timeout, input string where);
+  // Waits for a message to reach the receiver, and then long enough for any second copy to follow.
+  task automatic wait_message(input int expected, input int first, input real timeout);
     realtime start;
     start = $realtime;
     while (copies_of(expected, first) == 0 && $realtime - start < timeout) begin
@@ -153,7 +154,7 @@
     end
     dronne_ais_tb.u_sequencer.reset_pulse(STREAM, random_real(BUS_RESET_MIN, BUS_RESET_MIN + 100.0));
     set_ready(READY_ALWAYS, 100);
-    wait_message(cut, first, 20_000.0, "abort payload");
+    wait_message(cut, first, 20_000.0);
 
     if (copies_of(whole, first) != 1 || copies_of(cut, first) != 1) begin
       fail($sformatf("abort payload: the receiver took the 12-byte message %0d times and the 16-byte one %0d times",
@@ -211,7 +212,7 @@
     if (!ready) begin
       return;
     end
-    wait_message(fresh, first, 20_000.0, "presetn overlap");
+    wait_message(fresh, first, 20_000.0);
     if (copies_of(fresh, first) != 1) begin
       fail($sformatf("presetn overlap: the message decoded after the resets reached the receiver %0d times",
                      copies_of(fresh, first)));
@@ -259,7 +260,7 @@
     if (!ready) begin
       return;
     end
-    wait_message(fresh, first, 20_000.0, "power-on in mid-packet");
+    wait_message(fresh, first, 20_000.0);
     if (dronne_ais_tb.u_stream.packets - first != 1 || copies_of(fresh, first) != 1) begin
       fail($sformatf("power-on in mid-packet: %0d packets taken by the receiver, the new message %0d times",
                      dronne_ais_tb.u_stream.packets - first, copies_of(fresh, first)));
