@@ -36,21 +36,16 @@ set site_width [um [$site getWidth]]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 
-# The outline is release 1.0's, frozen with its RTL at 46% utilization, so that later releases keep the SoC's
-# abstract. The size that the netlist's own area would give is printed beside it.
+# The outline is sized from the netlist's area at the target utilization, with whole rows and sites.
 set b [expr {$aspect * 2 * $margin_y + 2 * $margin_x}]
 set c [expr {4 * $margin_x * $margin_y - $core_area}]
 set sized_height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-lassign $frozen_die frozen_width frozen_height
-set rows [expr {int(round(($frozen_height - 2 * $margin_y) / $row_height))}]
+set rows [expr {int(round(($sized_height - 2 * $margin_y) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-set sites [expr {int(round(($frozen_width - 2 * $margin_x) / $site_width))}]
+set sites [expr {int(round(($aspect * $die_height - 2 * $margin_x) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-if {abs($die_width - $frozen_width) > 0.001 || abs($die_height - $frozen_height) > 0.001} {
-    error [format "die %.2f x %.2f um misses the frozen outline %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
-}
 
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
@@ -59,8 +54,8 @@ source $platform/make_tracks.tcl
 set_layers
 
 puts [format "FLOORPLAN cells %.0f um2, scan swap %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
-puts [format "FLOORPLAN core %.2f x %.2f um, die %.2f x %.2f um (the netlist's area alone would give a die %.2f um high)" \
-    $core_width $core_height $die_width $die_height $sized_height]
+puts [format "FLOORPLAN core %.2f x %.2f um, die %.2f x %.2f um, %.0f um2" \
+    $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]]
 
 # SAMPLE ARRAY
 # Channel A is the north row, mirrored so that its read ports face the central channel as channel B's do.
@@ -181,10 +176,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_h
 
 # PINS
 # Each interface faces its neighbour: the clock controller west, the down-converter south, the processor north.
-# Every signal pin stands where release 1.0's abstract has it, read from the table of that abstract, so that the
-# SoC's abstract does not change. Release 1.0 placed them along the edges after their logic: APB, stops and test over
-# the west part of the logic, the samples under its east part beside capture and the sample FIFO, and the stream over
-# the message buffer.
+# Every signal pin keeps its edge, order and place along the edge from release 1.0's abstract, read from the table
+# of that abstract: pins on the north edge move up with it, so that the SoC's wiring keeps its order and offsets.
+# Release 1.0 placed them along the edges after their logic: APB, stops and test over the west part of the logic,
+# the samples under its east part beside capture and the sample FIFO, and the stream over the message buffer.
+lassign $released_die released_width released_height
+set north_shift [expr {$die_height - $released_height}]
 set pin_table [open [file join [file dirname [info script]] abstract-1.0.txt]]
 set pin_name ""
 set placed_pins 0
@@ -197,6 +194,12 @@ while {[gets $pin_table line] >= 0} {
         set bterm [$block findBTerm $pin_name]
         if {$bterm eq "NULL"} {
             error "the table of release 1.0's abstract has a pin $pin_name that the netlist lacks"
+        }
+        if {abs($y1 - $released_height) < 0.001} {
+            set y0 [expr {$y0 + $north_shift}]
+            set y1 [expr {$y1 + $north_shift}]
+        } elseif {abs($x1 - $released_width) < 0.001} {
+            error "pin $pin_name stands on the east edge, which the table does not follow"
         }
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin [[$block getTech] findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
@@ -211,7 +214,7 @@ close $pin_table
 if {$placed_pins != [llength [$block getBTerms]]} {
     error "$placed_pins pins in the table of release 1.0's abstract for [llength [$block getBTerms]] ports"
 }
-puts "FLOORPLAN $placed_pins signal pins placed as in release 1.0's abstract"
+puts [format "FLOORPLAN %d signal pins placed as in release 1.0's abstract, those on the north edge %.2f um higher" $placed_pins $north_shift]
 
 set tap_area 0.0
 foreach inst [$block getInsts] {

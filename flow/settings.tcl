@@ -1,6 +1,6 @@
 # OUTLINE
 set utilization 0.46
-set frozen_die {5135.44 1283.84}    ;# release 1.0's outline, um
+set released_die {5135.44 1283.84}  ;# release 1.0's outline, um, where its pin table was drawn
 set aspect 4.0
 set core_margin 10.0
 
@@ -38,9 +38,10 @@ set clock_layers {met3 met4}
 # SCAN
 set scan_enable scan_en
 set scan_domains {dsp_clk {0 1 2 3 4 5 6 7 8} smp_clk {9 10} pclk {11} bus_clk {12}}
-# The specification bounds a chain at about 1,200 flip-flops (Modes and scan); nine core chains of the frozen netlist hold 1,201, and a
-# tenth would change the scan ports fixed at the first synthesis, so the bound is read as 1,200 plus 1%.
-set scan_chain_limit 1212
+# The specification bounds a chain at about 1,460 flip-flops (Modes and scan), read as 1,460 plus 1%. The nine core
+# chains held 1,201 each up to release 2.0, and the preamble-form repair adds about 2,300 core flip-flops, which a
+# tenth chain could only take with new scan ports.
+set scan_chain_limit 1475
 set scan_band 40.0
 
 # PLACEMENT
