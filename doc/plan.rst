@@ -108,7 +108,7 @@ Units
      - GMSK rebuild, amplitude and phase, in-place subtraction
    * - ``burst_table``
      - dsp_clk
-     - 256 x 32 SRAM of decoded bursts by channel, start, lane and CRC
+     - 256 x 32 SRAM of decoded bursts by channel, each entry the low 16 bits of the absolute start and the CRC
    * - ``pass_scheduler``
      - dsp_clk
      - pass timing, sweep, burst sequencing, port arbitration, stop boundary, pass counters
@@ -117,7 +117,7 @@ Units
      - 256 x 32 SRAM as a dual-clock FIFO of whole messages, 32 slots of 8 words
    * - ``axis_out``
      - bus_clk
-     - packet framing, output registers, abort after a cut message
+     - packet framing, output registers, packet-open flag, nine-word abort packet
    * - ``apb_regs``
      - pclk
      - registers, counter snapshots, interrupt, crossings to the core
