@@ -343,6 +343,12 @@ clear, and so changes only on an edge of its clock:
      - the framing's ``rd_done`` and ``abort_done``
      - records of the last beat's acceptance, applied on the next edge, with the records and the clear handshake on
        ``bus_rst_clocked_n``
+   * - ``bus_rst_n``
+     - the packet-open flag
+     - ``rd_done``, ``abort_done``, the record of a beat without ``m_axis_tlast``, and the message buffer's
+       pointer clear
+     - records of each accepted beat, applied on the next edge that the stream gate passes, on the ungated
+       ``bus_clk`` and with no reset
    * - ``presetn``
      - the scheduler's pass-start copies and state
      - the core's configuration copies and the pass start pulse
@@ -361,10 +367,16 @@ after a clear of the pointers.
 The clocked copies of the resets (``reset_sync_clocked``) have no clear on any stage, so they change only after an
 edge of the ungated clock, and a copy needs that clock running to follow its reset.
 
+The own reset-domain check (``make check-reset-domains``) holds the synthesized netlist to this table. For each group
+of kept registers it traces the fan-in of every data and enable pin, and of any clock gate enable ahead of the
+group's clock, with ``test_mode`` and ``scan_en`` low. A group fails where that fan-in reaches its reset pin, or a
+register that this reset clears or sets asynchronously, or where its patterns match no register.
+
 Reset rules, minimum lengths and first transfers are in the interface note. In short, a reset of one domain alone
 keeps the FIFO pointers and entries between domains, a core reset flushes the sample buffer, the burst table and the
-message being assembled, and a stream reset rewinds to the start of the message in flight, which follows an abort
-packet if part of it had been sent. The core leaves reset on the third ``dsp_clk`` edge after its pin rises: two
+message being assembled, and a stream reset rewinds to the start of the message in flight. The stream sends one
+nine-word abort packet when it leaves reset with a packet open, that is after a stream reset that cut a packet and
+after every core and stream reset asserted together, power-on included. The core leaves reset on the third ``dsp_clk`` edge after its pin rises: two
 synchronizer stages and one register stage for each of four regions of the strip, on an ungated branch balanced to the
 gated tree.
 
