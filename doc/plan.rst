@@ -391,11 +391,11 @@ In ``func`` the clocks run at their own periods and ``test_mode`` and ``scan_en`
 carries the 20 MHz shift clock, ``test_mode`` and ``scan_en`` are 1, the root gates are open and every reset pin
 drives its domain's registers directly, through a bypass after the last reset register stage. Reset pins are timed in
 both modes. Scan flip-flops are swapped in after the floorplan and the chains are stitched by location after global
-placement, one clock domain per chain, balanced at about 1,200 flip-flops at most, never ending on a synchronizer's
-first stage. The first placed netlist held 10,215 flip-flops on ``dsp_clk``, so that domain got nine chains of
-at most 1,135, and the block has 13 chains: nine on ``dsp_clk``, two on ``smp_clk`` and one each on ``pclk`` and
-``bus_clk``. The frozen netlist holds 10,809 on ``dsp_clk``, 1,201 a chain. We keep the 13 chains, since a tenth
-core chain would change the scan ports, and hold chains to 1,212 (about 1,200, within 1%).
+placement, one clock domain per chain, balanced at about 1,460 flip-flops at most, never ending on a synchronizer's
+first stage. The block has 13 chains: nine on ``dsp_clk``, two on ``smp_clk`` and one each on ``pclk`` and
+``bus_clk``. The scan ports are fixed, so a tenth core chain is not an option, and the flow holds every chain to
+1,475 flip-flops (about 1,460, within 1%). The placed netlist of commit e7a5581 holds 15,877 scan flip-flops: eight
+core chains of 1,460 and one of 1,452, 952 and 951 on ``smp_clk``, 591 on ``pclk`` and 251 on ``bus_clk``.
 
 Floorplan
 ---------
