@@ -400,24 +400,30 @@ core chains of 1,460 and one of 1,452, 952 and 951 on ``smp_clk``, 591 on ``pclk
 Floorplan
 ---------
 
-The outline is 4:1 with the long edges north and south, sized at 46% utilization of cells, taps and macros over the
-core.
+The outline is 4:1 with the long edges north and south, in whole rows and sites, sized from the netlist that the
+floorplan reads at 46% utilization of cells, taps and macros over the core. For the repaired sources the die is
+5,222.38 x 1,305.60 um (6,818,339 um2) and the core 5,202.14 x 1,283.84 um, at 45.99% (floorplan of commit
+e7a5581).
 
-- The logic fills the core from the west edge, at a density of 0.45 of its cells after the scan swap, which at
-  the frozen size gives a region 1,425 um wide. The correlator window sits in the middle of the lanes.
+- The logic fills the core from the west edge in a region of release 1.0's width, 1,415 um, so that the SRAMs, their
+  column channels and the supply straps over them keep their places along the strip. Its density follows from the
+  netlist, 0.499 of the cells after the scan swap for the repaired sources (0.45 in release 1.0). The correlator
+  window sits in the middle of the lanes.
 - The message buffer (north) and the burst table (south) stand at the east edge of the logic, the message buffer
   under the stream pins and the burst table near the scheduler.
 - The six sample SRAMs follow one column channel east of them, in two rows of three. Channel A is the north row
   (MX) and channel B the south row (R0), so both read ports face the 120 um central channel and the write ports
   face the outer channels along the north and south edges. Columns are at least 60 um apart (63 um where the rings
-  clear the core straps). The array ends at 4,144 um, and the core's last 981 um to the east hold taps, the power
+  clear the core straps). The array ends at 4,144 um, and the core's last 1,068 um to the east hold taps, the power
   grid and a few repair buffers.
 - The channels between macros, and the outer and central channels along the array but for a 25 um band beside
   each SRAM edge, carry soft placement blockages. The bands hold the registers at the SRAM ports, and the rest of
   the logic stays west of the array, so that few nets pass its west column.
 - Pins face their neighbours and follow their logic: the core clock and reset on the west edge, the sample port on
   the south edge under the east part of the logic, APB, stops and test on the north edge over its west part, and
-  the stream over the message buffer.
+  the stream over the message buffer. Every signal pin keeps release 1.0's edge, order and offset along the edge,
+  read from a table of that release's abstract, and the pins on the north edge move up with it, 21.76 um for the
+  repaired sources.
 - Signal routing uses met1 to met4. The power grid uses met1 rails and met4 straps, with the supply pins on met4 for
   the SoC's met5. The SRAM rings are joined by straps that end on them.
 - The dsp_clk tree starts at the root gate beside the clock pin. A spine of clkinv_16 stages, at most 2 mm apart,
