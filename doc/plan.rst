@@ -405,8 +405,8 @@ floorplan reads at 46% utilization of cells, taps and macros over the core. For 
 5,222.38 x 1,305.60 um (6,818,339 um2) and the core 5,202.14 x 1,283.84 um, at 45.99% (floorplan of commit
 e7a5581).
 
-- The logic fills the core from the west edge in a region of release 1.0's width, 1,415 um, so that the SRAMs, their
-  column channels and the supply straps over them keep their places along the strip. Its density follows from the
+- The logic fills the core from the west edge in a region of release 1.0's width, 1,415 um, so that the SRAMs and their
+  column channels keep their places along the strip. Its density follows from the
   netlist, 0.499 of the cells after the scan swap for the repaired sources (0.45 in release 1.0). The correlator
   window sits in the middle of the lanes.
 - The message buffer (north) and the burst table (south) stand at the east edge of the logic, the message buffer
