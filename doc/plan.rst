@@ -450,10 +450,11 @@ the test inputs into ``tests/cases/`` and gives the expected messages. The corre
 so are the burst processing model's decisions and subtracted samples, so the bench compares the decoded messages and,
 for each pass, the counts of processed, failed and residual hits. The model's cycle counts are estimates, within about
 2% of the RTL's. The top-level testbench ``tb/dronne_ais_tb.sv`` was written from this note and the interface
-note, not from the RTL. Its runs are listed with the review findings in the design review note. Since release
-2.0 the bench is held equal to release 1.1's, and the clock gates are covered by a proof of the gated RTL against
-release 1.1's RTL (``make check-gating``), in which every register is compared with its namesake and a clock gate is
-read as an enable of the registers behind it.
+note, not from the RTL. Its runs are listed with the review findings in the design review note. The clock gates
+are covered by a proof of the RTL against the same sources with release 2.0's clock gating reversed by
+``checks/gating/ungate.patch`` (``make check-gating``), in which every register is compared with its namesake and a
+clock gate is read as an enable of the registers behind it. A later change that meets a hunk of that patch edits the
+hunk alike.
 
 RTL freeze
 ----------
@@ -535,9 +536,10 @@ Rules:
 - An SRAM port's gate is legal because the macro ignores an edge with its select high. The macro's view charges the
   same energy for every edge, selected or not, so these gates give most of the saving.
 
-The gated RTL is proved equal to release 1.1's RTL register by register, with each gate read as an enable of the
-registers behind it and each SRAM port's gate as a deselect of that port, with the test inputs low (``make check-gating``,
-Verification).
+The gated RTL is proved equal register by register to the same sources with release 2.0's gating reversed by
+``checks/gating/ungate.patch`` (release 1.1's RTL when release 2.0 was signed off), with each gate read as an enable
+of the registers behind it and each SRAM port's gate as a deselect of that port, with the test inputs low
+(``make check-gating``, Verification).
 
 Clock tree
 ~~~~~~~~~~
