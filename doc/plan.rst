@@ -473,6 +473,21 @@ Changes after the freeze:
   same cycle counts and mutant survivors, and the comparison passes in run signoff-packed. Synthesis then gives
   60,196 cells, and the 46% outline becomes 5,135.44 x 1,283.84 um, a die of 6,593,083 um2, with a core of
   5,115.20 x 1,262.08 um.
+- Commit 1144711 loads every register that a reset of one domain alone must keep (the sample FIFO's and message
+  buffer's pointers and entries, the counters, the core's configuration copies) from records that no reset clears,
+  and commit ac2ea62 clears the records on gated clocks with the clocked copy of their reset. Reason: asserting one
+  domain's reset could tear the pointers that this reset must keep, since their enables came from registers that the
+  same reset clears at once. The own reset-domain check fails 8 of its 9 groups of that time on release 2.0's
+  netlist.
+- Commit 16e0f46 keys each burst table entry by the burst's absolute start. Reason: an identical message a whole
+  number of buffer laps later was dropped as a residual (bench test ``residual_laps``).
+- Commit d146049 makes the abort packet nine words and keeps one packet-open flag that every clear of the message
+  buffer's pointers sets. Reasons: a message whose last word is 0x8000_0000 could not be told from a cut packet;
+  ``presetn`` overlapping a joint core and stream reset lost the abort, and the next message with it; a power-on in
+  mid-packet left the cut words open, and the next message was lost (bench tests ``abort_payload``,
+  ``presetn_overlap`` and ``power_on_cut``).
+- Commit 82676b7 lets the correlator bank find all four preamble forms, and the estimator and detector take each.
+  Reason: three of the four on-air forms of the AIS preamble were never found (bench test ``preamble_forms``).
 
 Release 1.1 ECO
 ---------------
