@@ -477,8 +477,8 @@ Changes after the freeze:
   buffer's pointers and entries, the counters, the core's configuration copies) from records that no reset clears,
   and commit ac2ea62 clears the records on gated clocks with the clocked copy of their reset. Reason: asserting one
   domain's reset could tear the pointers that this reset must keep, since their enables came from registers that the
-  same reset clears at once. The own reset-domain check fails 8 of its 9 groups of that time on release 2.0's
-  netlist.
+  same reset clears at once. On release 2.0's netlist the own reset-domain check fails 8 of its first 9
+  groups.
 - Commit 16e0f46 keys each burst table entry by the burst's absolute start. Reason: an identical message a whole
   number of buffer laps later was dropped as a residual (bench test ``residual_laps``).
 - Commit d146049 makes the abort packet nine words and keeps one packet-open flag that every clear of the message
