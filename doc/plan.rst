@@ -631,6 +631,40 @@ release 2.1 waits for the next base-layer release. That release should carry the
 metal-only changes, its spares should have 2x outputs (buf_2, inv_2, nand2_2, mux2_2 and dfrtp_2, about 0.5 ns into
 one grid pitch at ss, with NOR2 kept inside a group), or a group of twice the content inside the APB logic.
 
+Release 2.2: release 2.0 repaired
+---------------------------------
+
+Release 2.2 is a base-layer build of release 2.0 with seven repairs and no new function, so ``ID`` still reads
+0x4149_5301 and none of release 2.1's function is built. The repairs:
+
+- The correlator bank finds the preamble in all four on-air forms (Data flow).
+- A clean burst near an edge between two lanes' bins is decoded, and a decoded one there is cancelled about as well
+  as one at a lane centre (Data flow).
+- A message is dropped as a residual only against a burst whose absolute start lies within four samples of its own
+  and whose samples are still in the buffer, so an identical message a whole number of buffer laps later is sent
+  (Data flow).
+- The abort packet is nine words, longer than any message, so a message that ends in 0x8000_0000 is told from a cut
+  packet (interface note, Stream messages).
+- ``presetn`` plays no part in the stream's framing, so its overlap with a joint core and stream reset no longer
+  loses the abort packet and the next message.
+- A power-on, like every joint core and stream reset, sends one abort packet before the first message, which closes
+  the words that it cut.
+- Every register that a reset of one domain alone must keep loads from records that no reset clears (Clocks, resets
+  and stops).
+
+The repairs add about 2,300 core flip-flops, and the netlist no longer fits release 1.0's outline at 46% (47.53% at
+the floorplan). The outline is therefore sized again at 46% and 4:1 (Floorplan), 5,222.38 x 1,305.60 um or
+6,818,339 um2, so the specification's die-area goal of 6,593,100 um2 is missed, and this miss stands in
+``signoff/pending``. The signal pins keep release 1.0's edges, order and offsets along the edge, and those on the
+north edge move up by 21.76 um. Core scan chains hold up to 1,460 flip-flops (Modes and scan).
+
+Release 2.1's metal-only trial (``eco/``, ``flow/eco.mk``, ``flow/masks.mk`` and ``signoff/dronne_ais_eco.toml``)
+applies only to release 2.0's sources. It stays in the tree outside the build and CI, and runs from a checkout of
+commit a8d3c26.
+
+The layout and sign-off of release 2.2 are not yet run. The floorplan and global placement of commit e7a5581 pass the
+floorplan check at 45.99%.
+
 Mask list of a metal-only change
 --------------------------------
 
