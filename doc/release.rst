@@ -6,15 +6,32 @@ release 1.1 commit d735996 and release 2.0 commit 0fd1b69. Each builds from a cl
 layout and runs the sign-off and the own checks, and for release 1.1 it builds the 1.0 layout first and the ECO on
 it (about 100 minutes at 8 threads). ``make views`` then writes that release's hand-off views.
 
+Release 2.2 (not yet laid out)
+------------------------------
+
+Release 2.2 is a base-layer build of release 2.0 with seven repairs and no new function, so ``ID`` still reads
+0x4149_5301. The repairs are listed in the plan (*Dronne-AIS plan*, section Release 2.2): all four preamble forms
+found, bursts near a lane's bin edge decoded and cancelled, the residual rule on absolute starts, the nine-word abort
+packet with one that follows every power-on, and reset-domain crossings that no reset can tear.
+
+The repaired netlist no longer fits release 1.0's outline at 46%, so the outline is sized again at 46% and 4:1:
+5,222.38 x 1,305.60 um, 6,818,339 um2. The specification's die-area goal of 6,593,100 um2 is therefore missed, and
+the miss stands in ``signoff/pending``. The signal pins keep release 1.0's edges, order and offsets along the edge,
+and those on the north edge move up by 21.76 um, so the SoC's abstract changes (*Dronne-AIS integration*, section
+Changes in release 2.2).
+
+The layout and sign-off of release 2.2 are not yet run, and it has no release commit, release run or hand-off views.
+The views of release 2.0 stand until then.
+
 Release 2.1 (not made)
 ----------------------
 
 Release 2.1 was to be the block's first metal-only change on release 2.0: interrupt bit 4 (pass started), a gap of
 four ``dsp_clk`` cycles between passes, and ``ID`` 0x4149_5321 (interface note, Release 2.1).
-The spare cells of release 2.0 cannot carry it, so no 2.1 layout is released and no cell was added. The change
-waits for the next base-layer release, which should carry the function in its sources.
+The spare cells of release 2.0 cannot carry it, so no 2.1 layout is released and no cell was added. Release 2.2,
+the next base-layer build, carries none of its function.
 
-What was tried, from this checkout (``runs/eco-2.1-pin-access.rst``, ``runs/eco-2.1-first.rst``,
+What was tried, from a checkout of commit a8d3c26 (``runs/eco-2.1-pin-access.rst``, ``runs/eco-2.1-first.rst``,
 ``runs/eco-2.1-frozen.rst``):
 
 - Pin access of the four spare groups near the change: 8 of 144 pins are covered by routing, and every pin of the
@@ -34,8 +51,9 @@ of twice the content inside the APB logic.
 
 The bench work of release 2.1 landed in both configurations. The bench takes the release's identity from its
 package, the change's patch ``eco/tb.patch`` sets it and adds the change's own runs (``eco/tests.txt``), and the
-new runs of existing function run on release 2.0 and on the patched sources alike. ``make eco`` rebuilds the
-trial layout on the 2.0 database and ``make eco-signoff`` judges it with the change's configuration, which stays
+new runs of existing function run on release 2.0 and on the patched sources alike. The trial applies only to
+release 2.0's sources, so it is outside the build and CI. From a checkout of commit a8d3c26, ``make eco`` rebuilds
+the trial layout on the 2.0 database and ``make eco-signoff`` judges it with the change's configuration, which stays
 open on the slew miss (``signoff/pending``).
 
 Release 2.0
