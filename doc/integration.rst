@@ -5,9 +5,12 @@ Dronne-AIS integration
 digital down-converter on its south edge and the payload processor on its north edge, with the clock controller at
 its west end. This note gives the chip's top-level owner what the block needs and offers at its boundary.
 
-Release 2.0 is commit 0fd1b69. Its figures are those of its whole run, signoff-2.0, which its release run
-release-2.0 repeats to the last digit, and stand in the section Changes in release 2.0. The sections after it keep the figures of run signoff-west (flow commit a0ae9ef), release 1.0's whole run,
-unless a row says otherwise, since outline, pins, supplies, port budgets and constraints are unchanged. Port
+The sources hold release 2.2, which is not yet laid out. What changes for the chip with it stands in the section
+Changes in release 2.2, with its outline and pins from the floorplan of commit e7a5581. Release 2.0 is commit
+0fd1b69. Its figures are those of its whole run, signoff-2.0, which its release run release-2.0 repeats to the last
+digit, and stand in the section Changes in release 2.0. The sections after it keep the figures of run signoff-west
+(flow commit a0ae9ef), release 1.0's whole run, unless a row says otherwise, since release 2.0 kept its outline, pins,
+supplies, port budgets and constraints. Port
 behaviour, registers, resets and stops are specified in the interface note (*Dronne-AIS interface*), and the
 floorplan and clocking in the plan (*Dronne-AIS plan*).
 
@@ -29,6 +32,69 @@ marked as not built. Software that is written now can serve a later block that h
   ``PASS_COUNT``.
 - A pass that follows straight on another (``PASS_START`` written during a pass, or ``PASS_INTERVAL`` shorter than a
   pass) starts three ``dsp_clk`` cycles later than in release 2.0. No other timing at the ports changes.
+
+Changes in release 2.2
+----------------------
+
+Release 2.2 is release 2.0 with seven repairs and no new function, and ``ID`` still reads 0x4149_5301. Its layout
+and sign-off are not yet run, so its timing, clock, power, IR drop and supply figures are not known, and the sections
+below give those of release 2.0 and 1.0.
+
+The repaired netlist no longer fits release 1.0's outline at 46%, so the outline is sized again at 46% and 4:1. The
+die-area goal of the specification, 6,593,100 um2, is missed. Every signal pin keeps its edge, its order and its
+offset along the edge. The west and south pins stand where they stood, and every pin on the north edge (APB, stops,
+scan and stream) is 21.76 um higher.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2, floorplan
+     - Release 2.0 and 1.0
+   * - Die
+     - 5,222.38 x 1,305.60 um (6,818,339 um2)
+     - 5,135.44 x 1,283.84 um (6,593,083 um2)
+   * - Core
+     - 5,202.14 x 1,283.84 um, from (10.12, 10.88)
+     - 5,115.20 x 1,262.08 um, from (10.12, 10.88)
+   * - North pin shapes
+     - y 1,305.115 to 1,305.600
+     - y 1,283.355 to 1,283.840
+   * - Message buffer and burst table SRAMs
+     - x 1,425.54, y 734.90 and 176.00
+     - x 1,425.54, y 721.10 and 162.20
+   * - Sample SRAM rows
+     - y 177.66 and 715.86, columns unchanged
+     - y 163.86 and 702.06
+   * - Core scan chains (0 to 8)
+     - eight of 1,460 flip-flops and one of 1,452
+     - 1,201 each, chain 8 1,199
+
+The other chains hold 952 and 951 (``smp_clk``), 591 (``pclk``) and 251 (``bus_clk``) flip-flops, on the placed
+netlist of the same commit. The scan ports do not change.
+
+At the stream port (interface note, Stream messages):
+
+- An abort packet is nine words of ``32'h8000_0000`` with ``m_axis_tlast`` on the ninth, in place of one word. The
+  receiver discards every packet of more than eight words, in place of a packet that ends in the abort word. A
+  message keeps its 3 to 8 words, and one that ends in 0x8000_0000 is now kept.
+- A power-on, and every core and stream reset asserted together, sends one abort packet before the first message,
+  which closes any words that were cut at the receiver. ``MSG_ABORTED`` counts it once its last word is accepted.
+  ``presetn`` no longer affects the framing.
+- A stream reset alone that cut a message is still followed by the abort packet and the whole message again.
+- An identical message a whole number of buffer laps after another on the same channel is sent. A message is dropped
+  as a residual only when an earlier burst of its channel with an equal CRC starts within four samples of it and its
+  samples are still in the buffer.
+- Bursts are found in all four on-air forms of the preamble, and a burst near an edge between two lanes' bins is
+  decoded. The wider search also processes more false hits, which count in ``BURSTS_FAILED``.
+
+Resets (interface note, Resets) keep their minimum lengths and first transfers, but a few effects move by a cycle:
+
+- A counter moves one cycle of its domain's clock after its event.
+- ``presetn`` clears the counters and the core's configuration copies on the second edge of each domain's own clock
+  after it falls, not at once.
+- A message whose commit was registered on the edge before a core reset may still be committed, and is then counted
+  and sent.
 
 Changes in release 2.0
 ----------------------
@@ -500,12 +566,12 @@ from the pin's rising edge (interface note, section Resets), and the measured re
    * - ``bus_rst_n``
      - stream
      - 200 ns
-     - drops ``m_axis_tvalid`` and rewinds to the first word of the message in flight, sent again whole after an abort
-       packet if part of it had left
+     - drops ``m_axis_tvalid`` and rewinds to the first word of the message in flight, sent again whole after the
+       nine-word abort packet if a word of it had been accepted
      - ``m_axis_tvalid`` may rise from the 4th ``bus_clk`` edge
 
 Power-on holds all four pins low together for at least 1 us, with all four clocks running and the stop requests low.
-A block that has lost its state later, for example after a supply droop, needs the same power-on reset. The pointers
+After it the stream sends one abort packet before the first message. A block that has lost its state later, for example after a supply droop, needs the same power-on reset. The pointers
 of the two FIFOs between domains clear only when both of their domains are in reset together, so a reset of one
 domain alone never loses committed samples or messages.
 
