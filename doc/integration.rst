@@ -96,6 +96,9 @@ Resets (interface note, Resets) keep their minimum lengths and first transfers, 
 - A message whose commit was registered on the edge before a core reset may still be committed, and is then counted
   and sent.
 
+Outside resets, a sample reaches the core one ``smp_clk`` cycle later than in release 2.0, and the stream starts the
+next packet one ``bus_clk`` cycle later.
+
 Changes in release 2.0
 ----------------------
 
