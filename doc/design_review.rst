@@ -142,9 +142,10 @@ Second round
      - After a stream reset the receiver joins the cut words to the repeated message, since the port has no start
        marker.
      - major
-     - A flag records that a message was partly sent; after the reset an abort packet goes first, then the whole
-       message.
-     - bench ``l1_l2``, passing
+     - A flag records that a packet is open at the receiver; after the reset a nine-word abort packet goes first,
+       then the whole message. The receiver discards every packet of more than eight words, so the cut words and
+       the abort packet are discarded whatever the payload (interface note, Stream messages).
+     - bench ``l1_l2``, with the tests ``abort_payload``, ``presetn_overlap`` and ``power_on_cut``
    * - S4
      - Four bursts 20 samples apart, each 10 dB weaker, need a fourth pass, but a burst is whole for only about three.
      - major
@@ -183,9 +184,10 @@ through limits, errors, mode changes and budgets.
      - critical
      - Each enable is the OR of its group's load conditions and its start request, and no register that computes an
        enable stands behind the gate that it controls.
-     - the gating proof (``make check-gating``: all 13,611 register bits paired with release 1.1's and proved,
-       ``runs/gating-proof.rst``), and the locked bench's ``workload``, ``stops``, ``resets`` and ``reset_alone`` runs on
-       the gated RTL, passing
+     - the gating proof (``make check-gating``, against the same sources with release 2.0's gating reversed by
+       ``checks/gating/ungate.patch``; on release 2.0 against release 1.1's RTL, all 13,611 register bits paired and
+       proved, ``runs/gating-proof.rst``), and the bench's ``workload``, ``stops``, ``resets`` and ``reset_alone``
+       runs on the gated RTL, passing in release 2.0
    * - G2
      - An enable on writes alone froze the burst-table search: the residual check reads and compares without writing,
        so the search never ends or returns a stale miss, and a message is sent twice.
