@@ -13,6 +13,12 @@ release figures come from the project's own reset-release check, and the recover
 sign-off's timing of the routed layout. The bench checks every rule as it runs and prints the figures below; a run
 passes only with no error.
 
+The sources now hold release 2.2's repairs, which change the abort packet to nine words, send one after every power-on
+and every core and stream reset asserted together, and move some reset effects by a cycle (interface note, Stream
+messages and Resets). The bench checks the new rules, and each of the reset runs below holds one more test. The
+figures stay those of the run named above until a run of the repaired sources is recorded. Where a repair changes
+what a figure shows, the text says so.
+
 Reset and restart run
 ---------------------
 
@@ -42,7 +48,7 @@ crosses the core resets that follow.
    * - messages
      - 1 received, exactly once, after crossing the core resets that followed the stretch
    * - abort packets
-     - 0
+     - 0 (with the repairs, the power-on at the start sends one)
    * - beats stalled by ``tready``, APB accesses
      - 744, 302
    * - result
@@ -59,7 +65,8 @@ What each reset flushed in this run:
   such sample and ``SMP_FLUSHED`` must match exactly.
 - Core resets flushed the sample buffer, the burst table and any message being assembled. The run prints no count of
   these, so the amount flushed is not measured. It checks only that the message decoded in the stretch arrives once.
-- Stream resets cut no message in this run, since it gave no abort packet.
+- Stream resets cut no message in this run, since it gave no abort packet. With the repairs the run also waits
+  eight core cycles after each core reset of its list, which changes its core cycle count.
 - APB resets cleared the counters, as specified, and the bench starts its own accounting again at each one.
 
 The run checks only one message across its resets. The cut and repeated messages of stream resets are checked in runs
@@ -90,7 +97,8 @@ interface note allows after it, then twelve capture resets at the full sample ra
    * - ``bus_rst_n``
      - 3
      - 1 abort packet, then the cut message sent again whole and received once; ``tready`` high from the first cycle
-       after the reset, and no ``m_axis_tvalid`` before the 4th ``bus_clk`` edge
+       after the reset, and no ``m_axis_tvalid`` before the 4th ``bus_clk`` edge. With the repairs the abort packet
+       is nine words, and the run also holds the test ``presetn_overlap``
 
 The run took 25,853 core cycles and made 8 accounting checks, and passed.
 
@@ -109,7 +117,8 @@ minimum length (200 ns, capture 260 ns), except the APB reset alone, which is up
    * - power-on reset from the random state
      - 1
      - registers, counters, ``WRITE_POS`` and ``STATUS`` at reset values, acknowledges low, no beat, each stop
-       handshake once, samples taken and written once
+       handshake once, samples taken and written once. With the repairs the stream sends one abort packet and
+       ``MSG_ABORTED`` reads 1
    * - each reset alone
      - 4
      - no sample lost or repeated
@@ -140,17 +149,19 @@ minimum length (200 ns, capture 260 ns), except the APB reset alone, which is up
      - no acknowledge lost, and no stop started or ended by a reset
    * - stream reset at each beat of a message
      - up to 10
-     - 7 abort packets in the run, ``MSG_SENT`` and ``MSG_ABORTED`` match the stream
+     - 7 abort packets in the run, ``MSG_SENT`` and ``MSG_ABORTED`` match the stream. With the repairs each is nine
+       words, and the count also takes those after power-on and joint resets
    * - core and stream resets overlapping by a runt
      - 16, in steps of 7 ns from 0.5 ns
-     - no beat from an empty message buffer
+     - no beat from an empty message buffer. With the repairs an overlap of at least both minimum lengths sends one
+       abort packet, and a shorter one one or none
 
 After each case with an APB reset the run waits four ``smp_clk`` and four ``bus_clk`` edges before it offers samples
 again, since capture counts samples only from the third ``smp_clk`` edge after ``presetn`` rises. Without this wait a
 sample offered earlier could count as written but not taken, and about one seed in three failed.
 
 The run gave 89 core, 62 capture, 21 APB and 51 stream resets and 25 core, 9 capture and 9 stream stops in 62,927
-core cycles, made 96 accounting checks, and passed. Both outcomes of a runt overlap were seen and neither FIFO side
+core cycles, made 96 accounting checks, and passed. With the repairs it also holds the test ``power_on_cut``. Both outcomes of a runt overlap were seen and neither FIFO side
 cleared alone, which covers finding S1 (*Design review*, section Second round).
 
 Stops
