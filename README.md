@@ -6,9 +6,19 @@ each, searches them with a bank of eight Doppler lanes, demodulates each hit wit
 the CRC, sends good messages on AXI4-Stream, and subtracts every decoded burst from its sample buffer so that weaker
 bursts under it can be found in the same pass, in the model two levels 10 dB apart in most cases, but not under the
 power ramps that a transmitter sends outside its frame. The core runs at 82 MHz; capture, APB and stream have clocks
-of their own, and the core, capture and stream domains can be stopped and reset on their own.
+of their own, and the core, capture and stream domains can be stopped and reset on their own. The sources hold
+release 2.2, release 2.0 with seven repairs, which is not yet laid out.
 
 ![Routed layout of release 2.0, run signoff-2.0](runs/layout.png)
+
+Release 2.2 is a base-layer build of release 2.0 with seven repairs and no new function (`ID` still reads
+0x4149_5301): all four on-air forms of the preamble are found, bursts near an edge between two lanes' bins are
+decoded and cancelled, the residual rule compares absolute starts, the abort packet is nine words and follows every
+power-on, and no reset of one domain can tear the pointers and counters that it must keep (plan, section Release
+2.2). The repaired netlist no longer fits release 1.0's outline at 46%, so the outline is sized again at 46% and
+4:1, 5,222.38 x 1,305.60 um (6,818,339 um2), with release 1.0's pin edges, order and offsets and the north pins
+21.76 um higher. That outline will miss the specification's die-area goal of 6,593,100 um2. Its layout and sign-off
+are not yet run.
 
 Release 2.0 is a new base-layer build with the outline, pins and pin order of release 1.0. It carries release
 1.1's pass-completed interrupt in the main sources, gates the core's clocks (every SRAM port, the correlation
@@ -22,18 +32,20 @@ the target of 136.5 mW. Releases 1.0 and 1.1 are commits 660ad61 and d735996, an
 checkouts (`doc/release.rst`). The repository holds no tags.
 
 Release 2.1 was planned as the first metal-only change on release 2.0's spare cells: interrupt bit 4 (pass
-started), a gap of four core cycles between passes and `ID` 0x4149_5321 (`doc/interface.rst`). It was not made.
+started), a gap of four core cycles between passes and `ID` 0x4149_5321 (interface note, Release 2.1). It was not
+made, and release 2.2 carries none of it.
 The wiring of 27 spares routes with no cell changed and passes equivalence, timing and the frozen check, but five
 nets between spare groups exceed the 0.75 ns slew limit, worst 1.11 ns, because every spare has a 1x output and the
-groups stand a grid pitch apart (`runs/eco-2.1-first.rst`). The change waits for a base-layer release, and its
-sign-off configuration stays open on that miss. Its bench work landed: the bench holds the release's identity in its
-package, and four new tests of existing function run on release 2.0 and on the patched sources alike.
+groups stand a grid pitch apart (`runs/eco-2.1-first.rst`). Its sign-off configuration stays open on that miss, and
+the trial, which applies only to release 2.0's sources, stays outside the build and CI and runs from commit a8d3c26.
+Its bench work landed: the bench holds the release's identity in its package, and four new tests of existing
+function run on release 2.0 and on the patched sources alike.
 
 ## Targets and results
 
-Figures of run release-2.0 (commit 0fd1b69), which equal run signoff-2.0's to the last digit, unless a row names
-another run; the runs, their commits and their
-records are in `runs/`. SRAM timing and power rest on the kit's typical-only SRAM views and are estimates.
+The figures are release 2.0's layout, not the repaired sources': run release-2.0 (commit 0fd1b69), which equals run
+signoff-2.0 to the last digit, unless a row names another run. The runs, their commits and their records are in
+`runs/`. SRAM timing and power rest on the kit's typical-only SRAM views and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -47,7 +59,7 @@ records are in `runs/`. SRAM timing and power rest on the kit's typical-only SRA
 | other clocks skew and insertion | 0.8 ns and 4 ns | at most 0.074 ns and 2.791 ns (pclk 0.046 and 1.692 ns, 593 sinks with 2 spare flip-flops) | own clock-tree check |
 | power on the sign-off workload | at most 136.5 mW, 80% of release 1.0's 170.694 mW | 118.43 mW | sign-off goal |
 | outline and utilization | 4:1, 46% | 4.000, 45.79% at the floorplan with the spare cells (47.78% routed) | own outline check |
-| die area | at most 6,593,100 um2 | 6,593,083 um2, release 1.0's outline | sign-off goals |
+| die area | at most 6,593,100 um2 | 6,593,083 um2, release 1.0's outline; release 2.2's outline, 6,818,339 um2 (floorplan of commit e7a5581), will miss it | sign-off goals |
 | abstract against release 1.0 | equal outline, pins and pin order | outline and 187 pins with their shapes and order equal | own abstract comparison |
 | static IR drop | 3% per rail | 0.21% (3.82 mV), at 118.43 mW | sign-off |
 | routing, DRC, LVS, antennas | clean | 0 router violations, DRC 3 of 3 and LVS 11 of 11 items pass, 0 antenna violations | sign-off |
