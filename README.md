@@ -27,7 +27,7 @@ later metal-only changes (`doc/release.rst`, plan section Release 2.0). Release 
 release run release-2.0 (`runs/release-2.0.rst`), `make signoff` from a clean checkout of that commit with an empty
 build folder and then the sign-off command's release run on that build, gives **SIGNOFF PASS** both times (29 checks
 and 30 checks), and every own check of `make signoff` passes, the proof of the clock gates against release
-1.1's RTL among them. Nothing is pending. Power on the sign-off workload falls from 170.69 mW to 118.43 mW, against
+1.1's RTL among them, with nothing pending for it. Power on the sign-off workload falls from 170.69 mW to 118.43 mW, against
 the target of 136.5 mW. Releases 1.0 and 1.1 are commits 660ad61 and d735996, and build from their own
 checkouts (`doc/release.rst`). The repository holds no tags.
 
@@ -84,18 +84,24 @@ signoff-2.0 to the last digit, unless a row names another run. The runs, their c
   top-level testbench (`tb/`) written from the specification. The bench takes the release's identity from its
   package, runs lists of tests in each of its twelve runs, and holds tests of a 0.8 ms core stop inside a pass, a
   core reset across a pass end, `presetn` during a core stop and `presetn` cutting a pass start
-  (`runs/bench-2.1.rst`). The collision cases of the design review decode on the RTL as in the model.
+  (`runs/bench-2.1.rst`), and a test of each repair of release 2.2 that fails on release 2.0: `preamble_forms`,
+  `bin_edge`, `residual_laps`, `abort_payload`, `presetn_overlap` and `power_on_cut`, and for the reset-domain
+  crossings the own check below. The collision cases of the design review decode on the RTL as in the model.
 - Clock gates inside the core, 26 in the RTL, each an instance of the `clock_gate` wrapper (plan, Release 2.0), and
-  their proof against release 1.1's RTL (`make check-gating`), which `make signoff` runs with the other own
-  checks.
+  their proof against the same sources with release 2.0's gating reversed by `checks/gating/ungate.patch`
+  (`make check-gating`), which `make signoff` runs with the other own checks.
 - The flow from synthesis to a routed GDS (`Makefile`, `flow/`), with constraints for both modes (`constraints/`).
-  The outline, the logic region and every signal pin are release 1.0's, the core clock has a designed trunk that
-  carries the gates, and spare cells are placed after global placement (`flow/spares.tcl`, `make spare-report`).
+  The outline is sized from the netlist at 46% and 4:1, the logic region keeps release 1.0's width, and every signal
+  pin keeps release 1.0's edge, order and offset, those on the north edge moving up with it. The core clock has a
+  designed trunk that carries the gates, and spare cells are placed after global placement (`flow/spares.tcl`, `make spare-report`).
   The placed netlist is proved equal to the RTL.
-- Own checks in `checks/`: scan shift through every chain, four-state reset check, core reset release, outline and
-  utilization, clock skew and insertion, the clock gating proof, and a report of every clock's arrivals at ss, tt and
+- Own checks in `checks/`: scan shift through every chain, four-state reset check, core reset release, the
+  reset-domain crossings on the synthesized netlist (`make check-reset-domains`, all 10 groups passing on the
+  repaired sources and 8 of 9 failing on release 2.0's), outline and utilization, clock skew and insertion, the
+  clock gating proof, and a report of every clock's arrivals at ss, tt and
   ff (`make report-clocks`).
-- The metal-only change of release 2.1 on the 2.0 layout: its patches and spare wiring in `eco/`, the pin access
+- Outside the build and CI, run from a checkout of commit a8d3c26: the metal-only change of release 2.1 on the 2.0
+  layout, with its patches and spare wiring in `eco/`, the pin access
   analysis (`make eco-pin-access`), the metal-only stage (`make eco`, `flow/eco_metal.tcl`), its configuration
   (`signoff/dronne_ais_eco.toml`, `make eco-signoff`) and the mask list of two GDS files (`make mask-list`).
 - Hand-off views: `make views` builds the GDS, a LEF abstract, timing models at ss, tt and ff, the netlist with and
@@ -104,8 +110,14 @@ signoff-2.0 to the last digit, unless a row names another run. The runs, their c
   `doc/integration.rst` is the note for the chip's owner, and `doc/reset_results.rst` gives the reset and restart
   results.
 
-Open: `signoff/pending` holds one row, the slew miss of release 2.1's configuration. Release 2.0 has nothing
-pending.
+Open:
+
+- Release 2.2 is not laid out or signed off. Only its floorplan and global placement have run (commit e7a5581,
+  45.99% at the floorplan), so every figure of the table is release 2.0's.
+- `signoff/pending` holds two rows: the die-area goal, which release 2.2's outline misses at 6,818,339 um2, and the
+  slew miss of release 2.1's configuration.
+- `make views` compares the abstract with the table of release 1.0's, which release 2.2's grown outline and raised
+  north pins will not match.
 
 Weaknesses that no limit fails:
 
@@ -121,13 +133,20 @@ Weaknesses that no limit fails:
 - The spare cells are 0.37% of the cell area, not the plan's 1%, and have 1x outputs on a 230 um grid, which cannot
   drive a net from one group to the next within the slew limit (release 2.1 above).
 - The bench times the interrupt from STATUS bit 4, which it reads only every second pclk cycle, so within one pass
-  the fall is known to two edges (`runs/eco-bench.rst`). Its twelve runs take close to the 40 s that the sign-off
-  allows in all.
+  the fall is known to two edges (`runs/eco-bench.rst`).
+- The bench's twelve runs take about 46 to 57 s on the repaired sources, against the 40 s that the sign-off advises.
+- The preamble forms raise the false hits that burst processing takes 3 to 4 times (case `single`: 29 hits for 1
+  message, against 8).
+- Form 3 (training from a 1, level -1 before it) needs about 1.5 dB more signal than the other forms to be found.
+- Forms 2 and 3 of a weaker burst at the start of a subtracted burst may wait for a later pass.
+- Cancellation near a bin edge is about 3.6 dB worse than at a lane centre. The model test of it is kept as an
+  expected failure.
+- The record registers of the reset-domain repair are single stages, and no MTBF was computed for them.
 - The design is 60,664 cells after synthesis against the customer's estimate of 37,000, because a correlator lane
   costs about 3,260 cells against the planned 1,100 (`runs/first-synthesis.rst`). The locked limits give
   cells = 74000.
-- The core's nine scan chains hold 1,201 flip-flops each, against "about 1,200" in the specification's Modes and
-  scan section; the flow holds them to 1,212.
+- The core's nine scan chains hold up to 1,460 flip-flops each (1,201 up to release 2.0), so a shift takes about
+  73 us at 20 MHz; the flow holds them to 1,475.
 - The IR drop was judged against the whole 3% budget; the share between the block and the chip is for the chip's
   owner to set (`doc/integration.rst`). Only static drop was analysed.
 - The balance of the core clock's taps swings between two states from round to round, so its last step takes late
