@@ -17,8 +17,7 @@ decoded and cancelled, the residual rule compares absolute starts, the abort pac
 power-on, and no reset of one domain can tear the pointers and counters that it must keep (plan, section Release
 2.2). The repaired netlist no longer fits release 1.0's outline at 46%, so the outline is sized again at 46% and
 4:1, 5,222.38 x 1,305.60 um (6,818,339 um2), with release 1.0's pin edges, order and offsets and the north pins
-21.76 um higher. That outline will miss the specification's die-area goal of 6,593,100 um2. Its layout and sign-off
-are not yet run.
+21.76 um higher. That outline will miss the specification's die-area goal of 6,593,100 um2.
 
 Release 2.0 is a new base-layer build with the outline, pins and pin order of release 1.0. It carries release
 1.1's pass-completed interrupt in the main sources, gates the core's clocks (every SRAM port, the correlation
