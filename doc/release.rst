@@ -12,7 +12,7 @@ Release 2.2 (not yet laid out)
 Release 2.2 is a base-layer build of release 2.0 with seven repairs and no new function, so ``ID`` still reads
 0x4149_5301. The repairs are listed in the plan (*Dronne-AIS plan*, section Release 2.2): all four preamble forms
 found, bursts near a lane's bin edge decoded and cancelled, the residual rule on absolute starts, the nine-word abort
-packet with one that follows every power-on, and reset-domain crossings that no reset can tear.
+packet with one that follows every power-on, and pointers and counters that a reset of one domain cannot tear.
 
 The repaired netlist no longer fits release 1.0's outline at 46%, so the outline is sized again at 46% and 4:1:
 5,222.38 x 1,305.60 um, 6,818,339 um2. The specification's die-area goal of 6,593,100 um2 is therefore missed, and
