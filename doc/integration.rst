@@ -574,9 +574,10 @@ from the pin's rising edge (interface note, section Resets), and the measured re
      - ``m_axis_tvalid`` may rise from the 4th ``bus_clk`` edge
 
 Power-on holds all four pins low together for at least 1 us, with all four clocks running and the stop requests low.
-After it the stream sends one abort packet before the first message. A block that has lost its state later, for example after a supply droop, needs the same power-on reset. The pointers
-of the two FIFOs between domains clear only when both of their domains are in reset together, so a reset of one
-domain alone never loses committed samples or messages.
+After it the stream sends one abort packet before the first message. A block that has lost its state later, for
+example after a supply droop, needs the same power-on reset. The pointers of the two FIFOs between domains clear only
+when both of their domains are in reset together, so a reset of one domain alone never loses committed samples or
+messages.
 
 In mode ``func`` the release may come asynchronously, since every pin passes a synchronizer. The sign-off times each
 pin's release against its domain's clock with 40% of the period (see Port budgets). Recovery and removal are met at
