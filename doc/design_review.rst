@@ -146,7 +146,7 @@ Second round
        then the whole message. The receiver discards every packet of more than eight words, so the cut words and
        the abort packet are discarded whatever the payload (interface note, Stream messages).
      - bench ``l1_l2`` and the tests ``abort_payload`` (in run ``l1_l2``), ``presetn_overlap`` (``reset_alone``)
-       and ``power_on_cut`` (``reset_min``)
+       and ``power_on_cut`` (``reset_min``), passing on the repaired sources
    * - S4
      - Four bursts 20 samples apart, each 10 dB weaker, need a fourth pass, but a burst is whole for only about three.
      - major
