@@ -33,12 +33,14 @@ against the conjugate of the mirror lane's reference. The offset's metric is the
 winning a tie, and a form counts only when the offset 4f samples newer was evaluated since the window was last
 filled. Every form is decoded, sent and subtracted alike, and the message does not show the form.
 
-A hit goes to burst processing if its burst is whole and clear of the write position. The estimator takes the carrier
-phase and the fine Doppler from the four segment sums, or for forms 1 to 3 from training segments 0 and 1 of the
-newer offset, and the start to a quarter sample from the three metrics around the peak. The derotator removes phase
-and Doppler from the burst's samples, two per cycle, and the Viterbi detector, which starts from the level of the
-form's first training symbol, recovers the symbol levels, one add-compare-select step per symbol in one cycle, while
-it tracks the remaining phase.
+A hit goes to burst processing if its burst is whole and clear of the write position. The estimator measures the angle
+of each of the four segment sums, or for forms 1 to 3 of training segments 0 and 1 of the newer offset. The fine
+Doppler comes from the steps between them, and the carrier phase from the training segments' angles (segments 0 to 2
+weighted 1, 2 and 1, or the two of forms 1 to 3), not from the angle of their sum, which nearly cancels when the hit
+is taken in the lane across a bin edge. The start comes to a quarter sample from the three metrics around the peak.
+The derotator removes phase and Doppler from the burst's samples, two per cycle, and the Viterbi detector, which
+starts from the level of the form's first training symbol, recovers the symbol levels, one add-compare-select step per
+symbol in one cycle, while it tracks the remaining phase.
 The frame decoder undoes NRZI, checks the start flag, removes stuffing, finds the end flag and checks the CRC-16. A good
 message is written into the message buffer unless the burst table holds a burst of the same channel, an equal CRC and
 a start within four samples of the new one, in which case it is a residual and is dropped. Starts are compared as

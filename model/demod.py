@@ -20,10 +20,11 @@ SEGMENTS = 4
 QUARTER_TURN = 16384
 FORM_DELAY = 4
 FORM_TURNS = [0, -QUARTER_TURN, 2 * QUARTER_TURN, -QUARTER_TURN]
-# Twice the distance in samples from the start to the centre of the segments that give the phase: all four, or
-# training segments 0 and 1, which lie 4 form samples later.
-WINDOW_CENTRE = 127
-TRAINING_CENTRE = 63
+# Twice the distance in samples from the start to where the phase is taken: the middle of segment 1 (angles of
+# segments 0 to 2 weighted 1, 2 and 1), or for forms 1 to 3 the boundary of training segments 0 and 1 (the mean of
+# their angles), which lie 4 form samples later.
+PHASE_CENTRE = 95
+TRAINING_PHASE_CENTRE = 63
 
 # DEROTATOR FORMATS
 DEROTATED_BITS = 10
@@ -132,17 +133,25 @@ def estimate(seg_re, seg_im, lane, lanes, metric_newer, metric, metric_older, co
     into the start flag and their start flag segment comes from another offset.
     """
     turn = training_turn(form, lane, lanes)
-    count = SEGMENTS if form == 0 else 2
-    total_angle = cordic_angle(sum(seg_re[:count]), sum(seg_im[:count]), turn)
     angles = [cordic_angle(re, im, turn if s < SEGMENTS - 1 else 0)
               for s, (re, im) in enumerate(zip(seg_re, seg_im))]
-    slope = 0
-    for s, weight in enumerate((1, 2, 1) if form == 0 else (4, 0, 0)):
-        slope += weight * _wrap(angles[s + 1] - angles[s])
+    steps = [_wrap(angles[s + 1] - angles[s]) for s in range(SEGMENTS - 1)]
+    if form == 0:
+        slope = steps[0] + 2 * steps[1] + steps[2]
+        bend = steps[1] - steps[0]
+        centre = PHASE_CENTRE
+    else:
+        slope = 4 * steps[0]
+        bend = -2 * steps[0]
+        centre = TRAINING_PHASE_CENTRE + 2 * FORM_DELAY * form
     fine = (slope + 64) >> 7
     freq = _wrap(lane_step(lane, lanes) + fine)
-    centre = WINDOW_CENTRE if form == 0 else TRAINING_CENTRE + 2 * FORM_DELAY * form
-    phase0 = (total_angle - ((slope * centre + 128) >> 8)) & 0xFFFF
+
+    # CARRIER PHASE
+    # Taken from the segments' angles, not from the angle of their sum, which nearly cancels in the lane across a
+    # bin edge where the segments stand about 85 degrees apart.
+    phase = angles[1] + (bend >> 2)
+    phase0 = (phase - ((slope * centre + 128) >> 8)) & 0xFFFF
     return Estimate(phase0, freq, quarter_fraction(metric_newer, metric, metric_older),
                     gain_shift(metric, corr_shift), ais_signal.first_level(form))
 

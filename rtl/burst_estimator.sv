@@ -25,7 +25,7 @@ module burst_estimator
 );
 
   localparam int WIDTH = 20;
-  localparam int RUNS = 5;
+  localparam int RUNS = 4;
   localparam int GAIN_OFFSET = 16;
   localparam int GAIN_MAX = 7;
   localparam logic [15:0] QUARTER_TURN = 16'h4000;
@@ -65,12 +65,10 @@ module burst_estimator
   endfunction
 
   // HIT RECORD
-  // Forms 1 to 3 carry training segments 0 and 1 of offset o + 4 f and zeros in segments 2 and 3, so their total
-  // is those two. Their angles start from the form's quarter turns less 4 f samples of the lane's frequency.
+  // Forms 1 to 3 carry training segments 0 and 1 of offset o + 4 f and zeros in segments 2 and 3. Their angles
+  // start from the form's quarter turns less 4 f samples of the lane's frequency.
   logic signed [14:0] segment_re [4];
   logic signed [14:0] segment_im [4];
-  logic signed [16:0] total_re;
-  logic signed [16:0] total_im;
   logic signed [15:0] lane_base;
   logic signed [15:0] hit_lane_step;
   logic [1:0]         form;
@@ -82,8 +80,6 @@ module burst_estimator
     if (start) begin
       segment_re <= hit_seg_re;
       segment_im <= hit_seg_im;
-      total_re <= 17'(hit_seg_re[0]) + 17'(hit_seg_re[1]) + 17'(hit_seg_re[2]) + 17'(hit_seg_re[3]);
-      total_im <= 17'(hit_seg_im[0]) + 17'(hit_seg_im[1]) + 17'(hit_seg_im[2]) + 17'(hit_seg_im[3]);
       lane_base <= hit_lane_step;
       form <= hit_form;
       training_turn <= form_turn(hit_form) - (hit_form[0] ? hit_lane_step <<< 2 : 16'sd0)
@@ -131,16 +127,16 @@ module burst_estimator
   end
 
   // SEQUENCE
-  // Run 0 measures the angle of the sum of the segments, runs 1 to 4 the angle of each segment.
+  // Run r measures the angle of segment r.
   logic       busy;
   logic       loading;
-  logic [2:0] run;
+  logic [1:0] run;
   logic [3:0] step;
   logic       run_end;
   logic       last_run;
 
   assign run_end = busy && !loading && (step == 4'(CORDIC_STEPS - 1));
-  assign last_run = (run == 3'(RUNS - 1));
+  assign last_run = (run == 2'(RUNS - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,24 +159,17 @@ module burst_estimator
         busy <= 1'b0;
       end else begin
         loading <= 1'b1;
-        run <= run + 3'd1;
+        run <= run + 2'd1;
       end
     end
   end
 
   // CORDIC INPUT
-  logic signed [16:0] source_re;
-  logic signed [16:0] source_im;
+  logic signed [14:0] source_re;
+  logic signed [14:0] source_im;
 
-  always_comb begin
-    if (run == 3'd0) begin
-      source_re = total_re;
-      source_im = total_im;
-    end else begin
-      source_re = 17'(segment_re[run[1:0] - 2'd1]);
-      source_im = 17'(segment_im[run[1:0] - 2'd1]);
-    end
-  end
+  assign source_re = segment_re[run];
+  assign source_im = segment_im[run];
 
   // CORDIC VECTORING
   logic signed [WIDTH-1:0] x;
@@ -194,7 +183,7 @@ module burst_estimator
 
   assign load_x = WIDTH'(source_re) <<< 1;
   assign load_y = WIDTH'(source_im) <<< 1;
-  assign load_angle = (run == 3'(RUNS - 1)) ? 16'd0 : training_turn;
+  assign load_angle = (run == 2'(RUNS - 1)) ? 16'd0 : training_turn;
   assign x_shifted = x >>> step;
   assign y_shifted = y >>> step;
 
@@ -229,9 +218,13 @@ module burst_estimator
 
   // ANGLE RESULTS
   // The slope sums the segment-to-segment angle steps with weights 1, 2 and 1, or 4, 0 and 0 in forms 1 to 3,
-  // which is 128 times the fine frequency in phase units per sample.
-  logic [15:0]        total_angle;
+  // which is 128 times the fine frequency in phase units per sample. The carrier phase is taken from the angles
+  // and not from the angle of the segments' sum, which nearly cancels in the lane across a bin edge, where the
+  // segments stand about 85 degrees apart. It is the mean of the angles of segments 0 to 2 weighted 1, 2 and 1
+  // at the middle of segment 1, or in forms 1 to 3 the mean of training segments 0 and 1 at their boundary.
   logic [15:0]        last_angle;
+  logic [15:0]        centre_angle;
+  logic signed [17:0] bend;
   logic signed [18:0] slope;
   logic [15:0]        final_angle;
   logic signed [15:0] angle_step;
@@ -239,15 +232,15 @@ module burst_estimator
 
   // The last iteration's result is the register value after run_end, so take it one cycle later.
   logic finishing;
-  logic [2:0] finished_run;
+  logic [1:0] finished_run;
 
   assign final_angle = angle;
   assign angle_step = final_angle - last_angle;
   always_comb begin
     if (form != 2'd0) begin
-      weighted_step = (finished_run == 3'd2) ? 19'(angle_step) <<< 2 : 19'sd0;
+      weighted_step = (finished_run == 2'd1) ? 19'(angle_step) <<< 2 : 19'sd0;
     end else begin
-      weighted_step = (finished_run == 3'd3) ? 19'(angle_step) <<< 1 : 19'(angle_step);
+      weighted_step = (finished_run == 2'd2) ? 19'(angle_step) <<< 1 : 19'(angle_step);
     end
   end
 
@@ -266,17 +259,25 @@ module burst_estimator
       slope <= '0;
     end else if (finishing) begin
       last_angle <= final_angle;
-      if (finished_run == 3'd0) begin
-        total_angle <= final_angle;
-      end else if (finished_run != 3'd1) begin
+      if (finished_run != 2'd0) begin
         slope <= slope + weighted_step;
+      end
+      if (finished_run == 2'd1) begin
+        centre_angle <= final_angle;
+        bend <= -18'(angle_step);
+      end
+      if (finished_run == 2'd2) begin
+        bend <= (form == 2'd0) ? bend + 18'(angle_step) : bend <<< 1;
+      end
+      if (finished_run == 2'd3) begin
+        centre_angle <= centre_angle + 16'(bend >>> 2);
       end
     end
   end
 
   // OUTPUTS
-  // The phase is taken back from the centre of its segments: 127 half samples after the start, or 63 + 8 f in
-  // forms 1 to 3. That shift is registered a cycle before the outputs load.
+  // The phase is taken back to the start from 95 half samples after it, or 63 + 8 f in forms 1 to 3. That shift
+  // is registered a cycle before the outputs load.
   logic signed [15:0] fine;
   logic signed [26:0] slope_base;
   logic signed [26:0] slope_form_part;
@@ -286,7 +287,7 @@ module burst_estimator
   logic               shifting;
 
   assign fine = 16'((slope + 19'sd64) >>> 7);
-  assign slope_base = (form == 2'd0) ? 27'(slope) <<< 7 : 27'(slope) <<< 6;
+  assign slope_base = (form == 2'd0) ? (27'(slope) <<< 6) + (27'(slope) <<< 5) : 27'(slope) <<< 6;
   assign slope_form_part = (form[0] ? 27'(slope) <<< 3 : 27'sd0) + (form[1] ? 27'(slope) <<< 4 : 27'sd0);
   assign slope_scaled = slope_base + slope_form_part - 27'(slope) + 27'sd128;
 
@@ -308,7 +309,7 @@ module burst_estimator
       gain_shift <= '0;
       first_level <= 1'b0;
     end else begin
-      finishing_last <= finishing && (finished_run == 3'(RUNS - 1));
+      finishing_last <= finishing && (finished_run == 2'(RUNS - 1));
       shifting <= finishing_last;
       done <= shifting;
       if (start) begin
@@ -317,7 +318,7 @@ module burst_estimator
         first_level <= hit_form[0] ^ hit_form[1];
       end
       if (shifting) begin
-        phase0 <= total_angle - phase_shift;
+        phase0 <= centre_angle - phase_shift;
         freq <= lane_base + fine;
       end
     end
