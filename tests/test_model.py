@@ -151,6 +151,51 @@ def test_preamble_forms_levels():
         assert backend.decode_frame(levels)["good"]
 
 
+# BIN EDGES
+
+BIN_EDGES = [(2 * lane - LANES) * 250.0 for lane in range(1, LANES)]
+
+
+def edge_model(bursts, samples=1208):
+    signals = channel.render(bursts, samples, 2.0, 1)
+    model = demodulator.Demodulator(demodulator.Config(threshold=6000, shift=5, lanes=LANES))
+    for chan, real, imag in channel.port_samples(signals, order=(0,)):
+        model.write(chan, real, imag)
+    return model
+
+
+@pytest.mark.parametrize("doppler, lane", [(-36.0, LANES // 2 - 1), (1464.0, LANES - 2)])
+def test_lane_across_edge_estimates_like_own_lane(doppler, lane):
+    # A burst 36 Hz below a bin edge, taken one sample after its start as the bank takes it in the lane across the
+    # edge. That lane's segment sums stand about 85 degrees apart, and its estimate must still match the one in the
+    # burst's lane.
+    for phase in np.arange(0.0, 2.0 * math.pi, 0.7):
+        model = edge_model([channel.Burst(0, bytes(21), 200.0, 50.0, doppler, float(phase))])
+        sweep = model._metrics(0, model.wpos[0], demodulator.BUFFER)
+        i = list(sweep.offsets).index(201)
+        estimates = [demod.estimate([int(v) for v in sweep.real[i, k]], [int(v) for v in sweep.imag[i, k]], k, LANES,
+                                    sweep.metric(i - 1), sweep.metric(i), sweep.metric(i + 1), 5)
+                     for k in (lane, lane + 1)]
+        phase_error = demod._wrap(estimates[1].phase0 - estimates[0].phase0) * 360.0 / 65536
+        frequency_error = (estimates[1].freq - estimates[0].freq) * ais_signal.SAMPLE_RATE / 65536
+        assert abs(phase_error) <= 3.0 and abs(frequency_error) <= 3.0, (phase, phase_error, frequency_error)
+
+
+def test_bursts_below_bin_edges_decode():
+    # Clean bursts 30 to 42 Hz below every bin edge, whole-sample starts, where the bank often takes the lane across
+    # the edge.
+    missed = []
+    for seed in range(28):
+        rng = np.random.default_rng(seed)
+        edge = BIN_EDGES[seed % len(BIN_EDGES)]
+        burst = channel.Burst(0, generate_cases.payload(rng, 21), 200.0, 50.0, edge - float(rng.uniform(30.0, 42.0)),
+                              float(rng.uniform(0.0, 2.0 * math.pi)))
+        report = edge_model([burst]).run_pass()
+        if burst.payload not in [message_payload(m) for m in report.messages]:
+            missed.append((seed, round(burst.doppler, 1)))
+    assert not missed
+
+
 # PASSES
 
 def test_collision_stack_decodes_all():
