@@ -196,6 +196,37 @@ def test_bursts_below_bin_edges_decode():
     assert not missed
 
 
+def edge_depth(doppler, seed):
+    """Residual of a 30 dB burst that one pass decodes and subtracts, in dB relative to its power, as
+    generate_cases.cancellation_depth measures it, but with the hit that the sweep takes."""
+    rng = np.random.default_rng(seed)
+    burst = channel.Burst(0, generate_cases.payload(rng, 21), 300.0 + rng.random(), 30.0, doppler,
+                          float(rng.uniform(0.0, 2.0 * math.pi)))
+    signals = channel.render([burst], demodulator.BUFFER, generate_cases.NOISE_RMS, seed)
+    model = demodulator.Demodulator(demodulator.Config(threshold=0x0A00, shift=4, lanes=LANES))
+    for chan, real, imag in channel.port_samples(signals):
+        model.write(chan, real, imag)
+    before = model.samples[0].copy()
+    model.run_pass()
+    removed = before - model.samples[0]
+    sent = generate_cases.NOISE_RMS * channel.burst_waveform(burst, 0, demodulator.BUFFER)
+    on_air = np.abs(sent) > 0
+    error = np.mean(np.abs(removed[on_air] - sent[on_air]) ** 2)
+    return 10.0 * math.log10(error / np.mean(np.abs(sent[on_air]) ** 2))
+
+
+@pytest.mark.xfail(strict=True, reason="near a bin edge the correlation peak moves up to 1.3 samples from the start, "
+                   "beyond the half sample that the start fraction covers, so the detector's timing and the rebuilt "
+                   "span are off: 30 dB bursts 35 Hz from an edge cancel to -30.1 dB on average, against -33.7 dB at "
+                   "the lane centres")
+def test_cancellation_near_edges_as_at_centres():
+    centres = [ais_signal.lane_frequency(1 + seed % (LANES - 2), LANES) for seed in range(12)]
+    edges = [BIN_EDGES[seed % len(BIN_EDGES)] + (35.0 if seed % 2 else -35.0) for seed in range(12)]
+    centre_depths = [edge_depth(doppler, seed) for seed, doppler in enumerate(centres)]
+    edge_depths = [edge_depth(doppler, seed) for seed, doppler in enumerate(edges)]
+    assert np.mean(edge_depths) <= np.mean(centre_depths) + 1.0, (np.mean(centre_depths), np.mean(edge_depths))
+
+
 # PASSES
 
 def test_collision_stack_decodes_all():
