@@ -268,7 +268,7 @@ def write(case, stream, model, clipped, folder):
             "message_exact": [False] * len(messages),
             "passes": [],
         },
-        "release_2_0_model_copies": model_outcome(case, model),
+        "model_copies": model_outcome(case, model),
     }
     with open(folder / (case.name + ".json"), "w") as handle:
         json.dump(record, handle, indent=2)
