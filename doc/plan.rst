@@ -200,7 +200,7 @@ under it. Three estimates limit this, and the first two were found too coarse in
 
 The detector saves its sums after windows 64, 128 and 192, and the remodulator spends 76 cycles on the fit with one
 shift-and-add multiplier before it rebuilds. In the model a 30 dB burst then cancels to -30.2 dB on average (-24.7 dB
-at worst over 16 bursts), and to -26.5 dB under a burst 10 dB weaker (-15.4 dB at worst), against -20.9 dB and
+at worst over 16 bursts), and to -26.8 dB under a burst 10 dB weaker (-15.4 dB at worst), against -20.9 dB and
 -16.3 dB with the peak's fraction and the sampled track. A Doppler rate over the burst is not modelled; at about
 50 Hz/s it would leave about 0.03 rad at the burst's ends.
 
