@@ -51,9 +51,11 @@ check-clock-tree: $(CLOCK_TREE_DEF) $(SRAM_VIEWS) checks/clock_tree.tcl
 
 # CLOCK GATING PROOF
 # The gated RTL against the same sources with release 2.0's clock gating taken out, register by register, with every
-# clock gate read as an enable and the test inputs low. checks/gating/ungate.patch is the difference from release
-# 2.0's sources (commit 0fd1b69) back to release 1.1's (commit 6c46601) in rtl/, written by git diff; a repair that
-# meets one of its hunks edits that hunk alike. It takes about six minutes and 15 GB.
+# clock gate read as an enable and the test inputs low. checks/gating/ungate.patch takes release 2.0's gating out:
+# it began as the difference from release 2.0's sources (commit 0fd1b69) back to release 1.1's (commit 6c46601) in
+# rtl/, and where a later change met a hunk, that hunk was written again on the new code with the same effect (the
+# lanes' and the peak registers' gates replaced by the ungated clock, since every register behind them keeps its own
+# load condition). It takes about six minutes and 15 GB.
 GATING_REFERENCE_PATCH := checks/gating/ungate.patch
 
 check-gating: $(CHECK_RTL) checks/gating/gating_proof.py $(GATING_REFERENCE_PATCH)
