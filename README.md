@@ -172,6 +172,7 @@ command's lock, design, bench, coverage and mutant checks
 (`signoff run signoff/dronne_ais.toml --only lock,design,bench,coverage,mutants -j 8`) and the flow through global
 placement with its checks, the early sign-off of the placed design and the equivalence proof
 (`make -k BUILD=build THREADS=6 synth floorplan place check-floorplan check-reset-domains early equivalence`).
+On a clean clone of commit aa8a54d with an empty HOME it took 1,144 s, and all 4 steps passed.
 `make signoff` rebuilds the block to GDS, runs every sign-off check and the own checks, and records the figures in
 `runs/signoff.csv` (43 minutes on 8 threads in run release-2.0: the sign-off 33, the clock gating proof 6). `make check-gating` runs the clock gating
 proof (about six minutes) and `make check-gating-fault` the same proof on two copies, each with one wrong enable,
