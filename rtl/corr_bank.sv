@@ -274,7 +274,7 @@ module corr_bank #(
   // with level -1 before the training (form bit 1) the mirror lane's against the conjugate. It counts only when
   // o + 4 f was evaluated since the last clear.
   logic [DEPTH-1:0]     kept_valid;
-  logic [17:0]          kept_training [DEPTH];
+  logic [DEPTH-1:0][17:0] kept_training;   // packed, so that its bits keep their row in the netlist's names
   logic [4:0]           kept_lane [DEPTH];
   logic [KEPT_BITS-1:0] kept_segments [DEPTH];
   logic [17:0]          shifted_metric [1:FORMS-1];
