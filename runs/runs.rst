@@ -433,3 +433,38 @@ DRC with the results of the sign-off's DRC decks.
      - not run
      - not run
      - bench-signal.rst
+   * - bench-2.2
+     - 9eebb35
+     - design and bench on the repaired sources (18 of 18 items pass); each repair's test fails on release 2.0's RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - bench-2.2.rst
+   * - place-2.2-first
+     - e7a5581 (and its parent)
+     - global placement with the floorplan check: on release 1.0's outline 47.53% and core chains of 1,460 (fail),
+       sized again at 46% 45.99% (pass)
+     - 68,283 (synthesis)
+     - -0.645 (placement estimate)
+     - -1.213
+     - not run
+     - not run
+     - not run
+     - not run
+     - signoff-2.2-first.rst
+   * - signoff-2.2-first
+     - 9eebb35
+     - make signoff without recording: SIGNOFF FAIL, 27 passed, rtl and record failed, die area open; dsp_clk
+       insertion 3.589 ns in the own check
+     - 67,478 (synthesis)
+     - +0.243
+     - 0.000
+     - +0.132
+     - 3,373
+     - 0 router, 3 of 3 decks
+     - 1,055,500
+     - signoff-2.2-first.rst
