@@ -640,8 +640,9 @@ Release 2.2 is a base-layer build of release 2.0 with seven repairs and no new f
 0x4149_5301 and none of release 2.1's function is built. The repairs:
 
 - The correlator bank finds the preamble in all four on-air forms (Data flow).
-- A clean burst near an edge between two lanes' bins is decoded, and a decoded one there is cancelled about as well
-  as one at a lane centre (Data flow).
+- A clean burst near an edge between two lanes' bins is decoded whatever its carrier phase (Data flow). A decoded
+  burst there is still cancelled about 3.6 dB less deeply than one at a lane centre, because the correlation peak
+  can lie up to 1.3 samples from its start.
 - A message is dropped as a residual only against a burst whose absolute start lies within four samples of its own
   and whose samples are still in the buffer, so an identical message a whole number of buffer laps later is sent
   (Data flow).

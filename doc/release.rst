@@ -11,7 +11,7 @@ Release 2.2 (not yet laid out)
 
 Release 2.2 is a base-layer build of release 2.0 with seven repairs and no new function, so ``ID`` still reads
 0x4149_5301. The repairs are listed in the plan (*Dronne-AIS plan*, section Release 2.2): all four preamble forms
-found, bursts near a lane's bin edge decoded and cancelled, the residual rule on absolute starts, the nine-word abort
+found, bursts near a lane's bin edge decoded, the residual rule on absolute starts, the nine-word abort
 packet with one that follows every power-on, and pointers and counters that a reset of one domain cannot tear.
 
 The repaired netlist no longer fits release 1.0's outline at 46%, so the outline is sized again at 46% and 4:1:

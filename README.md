@@ -13,7 +13,7 @@ release 2.2, release 2.0 with seven repairs, which is not yet laid out.
 
 Release 2.2 is a base-layer build of release 2.0 with seven repairs and no new function (`ID` still reads
 0x4149_5301): all four on-air forms of the preamble are found, bursts near an edge between two lanes' bins are
-decoded and cancelled, the residual rule compares absolute starts, the abort packet is nine words and follows every
+decoded, the residual rule compares absolute starts, the abort packet is nine words and follows every
 power-on, and no reset of one domain can tear the pointers and counters that it must keep (plan, section Release
 2.2). The repaired netlist no longer fits release 1.0's outline at 46%, so the outline is sized again at 46% and
 4:1, 5,222.38 x 1,305.60 um (6,818,339 um2), with release 1.0's pin edges, order and offsets and the north pins
