@@ -209,8 +209,8 @@ This depth bounds how deep a stack can go. The residual of the strongest burst l
 holds in most runs over random phases and payloads is two levels 10 dB apart. In the model, stacks of four bursts 20
 samples apart and 10 dB apart (38, 28, 18 and 8 dB over the noise, Dopplers -400, 1,400, -1,600 and 600 Hz, starts 0.3
 samples apart, random payloads of 21 bytes and phases, no ramps, 20 LSB rms of noise, ``CORR_SHIFT`` 4 and a threshold
-of 0x0A00) decode the first three in one pass in 9 of 64 runs and at least the first two in 57. The fourth never
-decodes, and in 4 runs the strongest burst fails its CRC and nothing decodes. The worst residual under a burst 10 dB
+of 0x0A00) decode the first three in one pass in 13 of 64 runs and at least the first two in 57. The fourth never
+decodes, and in 2 runs the strongest burst fails its CRC and nothing decodes. The worst residual under a burst 10 dB
 weaker, -15.4 dB above, leaves room for these misses. The retry of failed hits decodes such levels in one pass, where
 the sweep alone needed a pass per level.
 
@@ -221,7 +221,8 @@ frame lies under it is not recovered. In the model, a burst at 20 dB over the no
 at 30 dB decodes in one pass in 64 of 64 runs without ramps, in 37 with a ramp-up of 2 bits and in 6 with ramp-up and
 ramp-down of 8 bits, and with 8-bit ramps in 7 when it starts 380 samples before and in 12 at 420. Each figure takes
 64 runs with random payloads of 21 bytes, start fractions and phases, both bursts within 50 Hz of a lane centre, and
-ramps of unmodulated carrier whose amplitude rises or falls linearly, with noise and registers as above.
+ramps of unmodulated carrier whose amplitude rises or falls linearly, with noise and registers as above. These
+figures are the model's of release 2.2, written by ``python3 model/collision_figures.py``.
 
 Memories
 --------
