@@ -41,6 +41,8 @@ module axis_out
   logic [5:0] rounded_bytes;
   logic [3:0] payload_words;
   logic       packet_open;
+  logic       abort_done;
+  logic       open_record;
 
   assign accept = m_axis_tvalid & m_axis_tready;
 
@@ -136,9 +138,6 @@ module axis_out
   // The slot is freed, the packet counted and the open flag moved one edge after the one that takes a beat, from
   // records that the stream reset clears only on a clock edge, because it clears the framing registers at once. One
   // record decides each beat, so a reset in a setup window cannot free a slot and leave the packet open.
-  logic abort_done;
-  logic open_record;
-
   always_ff @(posedge clk or negedge rst_clocked_n) begin
     if (!rst_clocked_n) begin
       rd_done <= 1'b0;
