@@ -464,7 +464,19 @@ DRC with the results of the sign-off's DRC decks.
      - +0.243
      - 0.000
      - +0.132
-     - 3,373
+     - 3,359
      - 0 router, 3 of 3 decks
      - 1,055,500
      - signoff-2.2-first.rst
+   * - signoff-2.2
+     - bc9ff38
+     - make signoff from a clean checkout: SIGNOFF OPEN (28 passed, die area pending); own checks pass but dsp_clk
+       insertion (3.505 ns)
+     - 68,217 (synthesis)
+     - +0.282
+     - 0.000
+     - +0.144
+     - 1,572
+     - 0 router, 3 of 3 decks
+     - 1,061,850
+     - signoff-2.2.rst

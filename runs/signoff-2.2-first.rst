@@ -66,7 +66,7 @@ sign-off before this one, to leave the memory to it. ::
      - 3.589, 0.420 ns
    * - global route overflow, router and antenna violations
      - 297, 0, 0
-     - 3,373, 0, 0
+     - 3,359, 0, 0
    * - mutants, coverage of lines and branches
      - 26 of 30 and 17 of 20, 99.0% and 96.8%
      - 27 of 30 and 16 of 20, 99.2% and 97.3%
