@@ -5,8 +5,8 @@ Dronne-AIS integration
 digital down-converter on its south edge and the payload processor on its north edge, with the clock controller at
 its west end. This note gives the chip's top-level owner what the block needs and offers at its boundary.
 
-The sources hold release 2.2, which is not yet laid out. What changes for the chip with it stands in the section
-Changes in release 2.2, with its outline and pins from the floorplan of commit e7a5581. Release 2.0 is commit
+The sources hold release 2.2, laid out in run signoff-2.2 and not signed off. What changes for the chip with it
+stands in the section Changes in release 2.2. Release 2.0 is commit
 0fd1b69. Its figures are those of its whole run, signoff-2.0, which its release run release-2.0 repeats to the last
 digit, and stand in the section Changes in release 2.0. The sections after it keep the figures of run signoff-west
 (flow commit a0ae9ef), release 1.0's whole run, unless a row says otherwise, since release 2.0 kept its outline, pins,
@@ -36,9 +36,11 @@ marked as not built. Software that is written now can serve a later block that h
 Changes in release 2.2
 ----------------------
 
-Release 2.2 is release 2.0 with seven repairs and no new function, and ``ID`` still reads 0x4149_5301. Its layout
-and sign-off are not yet run, so its timing, clock, power, IR drop and supply figures are not known, and the sections
-below give those of release 2.0 and 1.0.
+Release 2.2 is release 2.0 with seven repairs and no new function, and ``ID`` still reads 0x4149_5301. Run
+signoff-2.2 (commit bc9ff38) gives SIGNOFF OPEN: every check passes but the die-area goal. Power on the workload is
+128.95 mW and the static IR drop 0.22%. The core clock's insertion delay is 3.505 ns, 5 ps over the 3.5 ns target,
+with a skew of 0.386 ns, and the other clocks reach at most 2.691 ns. No hand-off views of release 2.2 exist yet, so
+the sections below give the figures of release 2.0 and 1.0.
 
 The repaired netlist no longer fits release 1.0's outline at 46%, so the outline is sized again at 46% and 4:1. The
 die-area goal of the specification, 6,593,100 um2, is missed. Every signal pin keeps its edge, its order and its

@@ -666,8 +666,8 @@ Release 2.1's metal-only trial (``eco/``, ``flow/eco.mk``, ``flow/masks.mk`` and
 applies only to release 2.0's sources. It stays in the tree outside the build and CI, and runs from a checkout of
 commit a8d3c26.
 
-The layout and sign-off of release 2.2 are not yet run. The floorplan and global placement of commit e7a5581 pass the
-floorplan check at 45.99%.
+Run signoff-2.2 (commit bc9ff38) gives SIGNOFF OPEN, every check passing but the die-area goal, and of the own checks
+only the core clock's insertion delay misses its target, at 3.505 ns against 3.5 ns.
 
 Mask list of a metal-only change
 --------------------------------

@@ -6,8 +6,8 @@ release 1.1 commit d735996 and release 2.0 commit 0fd1b69. Each builds from a cl
 layout and runs the sign-off and the own checks, and for release 1.1 it builds the 1.0 layout first and the ECO on
 it (about 100 minutes at 8 threads). ``make views`` then writes that release's hand-off views.
 
-Release 2.2 (not yet laid out)
-------------------------------
+Release 2.2 (laid out, not signed off)
+--------------------------------------
 
 Release 2.2 is a base-layer build of release 2.0 with seven repairs and no new function, so ``ID`` still reads
 0x4149_5301. The repairs are listed in the plan (*Dronne-AIS plan*, section Release 2.2): all four preamble forms
@@ -20,8 +20,10 @@ the miss stands in ``signoff/pending``. The signal pins keep release 1.0's edges
 and those on the north edge move up by 21.76 um, so the SoC's abstract changes (*Dronne-AIS integration*, section
 Changes in release 2.2).
 
-The layout and sign-off of release 2.2 are not yet run, and it has no release commit, release run or hand-off views.
-The views of release 2.0 stand until then.
+Run signoff-2.2, ``make signoff`` from a clean checkout of commit bc9ff38, gives SIGNOFF OPEN with 28 checks
+passing and the die-area goal pending, and the own checks pass but the core clock's insertion delay, 3.505 ns
+against 3.5 ns (``runs/signoff-2.2.rst``). Release 2.2 has no release commit, release run or hand-off views, and the
+views of release 2.0 stand until then.
 
 Release 2.1 (not made)
 ----------------------

@@ -7,9 +7,11 @@ the CRC, sends good messages on AXI4-Stream, and subtracts every decoded burst f
 bursts under it can be found in the same pass, in the model two levels 10 dB apart in most cases, but not under the
 power ramps that a transmitter sends outside its frame. The core runs at 82 MHz; capture, APB and stream have clocks
 of their own, and the core, capture and stream domains can be stopped and reset on their own. The sources hold
-release 2.2, release 2.0 with seven repairs, which is not yet laid out.
+release 2.2, release 2.0 with seven repairs. It is laid out and not signed off: run signoff-2.2 gives **SIGNOFF
+OPEN** with 28 checks passing and the die-area goal pending, and of the own checks the core clock's insertion delay
+misses 3.5 ns by 5 ps.
 
-![Routed layout of release 2.0, run signoff-2.0](runs/layout.png)
+![Routed layout of release 2.2, run signoff-2.2](runs/layout.png)
 
 Release 2.2 is a base-layer build of release 2.0 with seven repairs and no new function (`ID` still reads
 0x4149_5301): all four on-air forms of the preamble are found, bursts near an edge between two lanes' bins are
@@ -17,7 +19,8 @@ decoded, the residual rule compares absolute starts, the abort packet is nine wo
 power-on, and no reset of one domain can tear the pointers and counters that it must keep (plan, section Release
 2.2). The repaired netlist no longer fits release 1.0's outline at 46%, so the outline is sized again at 46% and
 4:1, 5,222.38 x 1,305.60 um (6,818,339 um2), with release 1.0's pin edges, order and offsets and the north pins
-21.76 um higher. That outline will miss the specification's die-area goal of 6,593,100 um2.
+21.76 um higher. That outline misses the specification's die-area goal of 6,593,100 um2. Release 2.2 has no
+release run and no hand-off views yet.
 
 Release 2.0 is a new base-layer build with the outline, pins and pin order of release 1.0. It carries release
 1.1's pass-completed interrupt in the main sources, gates the core's clocks (every SRAM port, the correlation
@@ -42,40 +45,42 @@ function run on release 2.0 and on the patched sources alike.
 
 ## Targets and results
 
-The figures are release 2.0's layout, not the repaired sources': run release-2.0 (commit 0fd1b69), which equals run
-signoff-2.0 to the last digit, unless a row names another run. The runs, their commits and their records are in
-`runs/`. SRAM timing and power rest on the kit's typical-only SRAM views and are estimates.
+Figures of run signoff-2.2, `make signoff` from a clean checkout of commit bc9ff38 (`runs/signoff-2.2.rst`), with
+release 2.0's (run release-2.0, commit 0fd1b69) in parentheses, unless a row names another run. The runs, their
+commits and their records are in `runs/`. SRAM timing and power rest on the kit's typical-only SRAM views and are
+estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| dsp_clk setup at ss_100C_1v60, func | 12.195 ns, 3% uncertainty, 5% OCV | +0.432 ns (+0.488 ns in release 1.0) | sign-off |
-| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.128 ns in func, +0.128 ns in shift | sign-off |
-| smp_clk, pclk, bus_clk, shift mode at 20 MHz | met | all met (48 of 48 slack items; shift setup +6.526 ns) | sign-off |
+| dsp_clk setup at ss_100C_1v60, func | 12.195 ns, 3% uncertainty, 5% OCV | +0.282 ns (+0.432 ns) | sign-off |
+| hold at ff_n40C_1v95 | 50 ps uncertainty | +0.144 ns in func and in shift (+0.128 ns) | sign-off |
+| smp_clk, pclk, bus_clk, shift mode at 20 MHz | met | all met (48 of 48 slack items; shift setup +19.816 ns) | sign-off |
 | recovery and removal on every reset pin, both modes | met | met (included in the slack items above) | sign-off |
 | clock gating setup and hold, both modes, both corners | met | met (included in the slack items above) | sign-off |
-| dsp_clk skew | 0.6 ns | 0.368 ns, gated sinks included (0.293 ns in release 1.0) | own clock-tree check |
-| dsp_clk insertion delay | 3.5 ns | 3.413 ns, gated sinks included (3.243 ns in release 1.0) | own clock-tree check |
-| other clocks skew and insertion | 0.8 ns and 4 ns | at most 0.074 ns and 2.791 ns (pclk 0.046 and 1.692 ns, 593 sinks with 2 spare flip-flops) | own clock-tree check |
-| power on the sign-off workload | at most 136.5 mW, 80% of release 1.0's 170.694 mW | 118.43 mW | sign-off goal |
-| outline and utilization | 4:1, 46% | 4.000, 45.79% at the floorplan with the spare cells (47.78% routed) | own outline check |
-| die area | at most 6,593,100 um2 | 6,593,083 um2, release 1.0's outline; release 2.2's outline, 6,818,339 um2 (floorplan of commit e7a5581), will miss it | sign-off goals |
-| abstract against release 1.0 | equal outline, pins and pin order | outline and 187 pins with their shapes and order equal | own abstract comparison |
-| static IR drop | 3% per rail | 0.21% (3.82 mV), at 118.43 mW | sign-off |
+| dsp_clk skew | 0.6 ns | 0.386 ns, gated sinks included (0.368 ns) | own clock-tree check |
+| dsp_clk insertion delay | 3.5 ns | **not met**: 3.505 ns at a gated lane register (3.413 ns); pending | own clock-tree check |
+| other clocks skew and insertion | 0.8 ns and 4 ns | at most 0.160 ns and 2.691 ns | own clock-tree check |
+| power on the sign-off workload | at most 136.5 mW, 80% of release 1.0's 170.694 mW | 128.95 mW (118.43 mW) | sign-off goal |
+| outline and utilization | 4:1, 46% | 4.000, 46.08% at the floorplan with the spare cells (48.32% routed) | own outline check |
+| die area | at most 6,593,100 um2 | **not met**: 6,818,339 um2, the outline sized again at 46% for the repairs (6,593,083 um2); pending | sign-off goals |
+| abstract against release 1.0 | equal outline, pins and pin order | not run for release 2.2, whose outline is larger and whose north pins stand 21.76 um higher; release 2.0: equal | own abstract comparison |
+| static IR drop | 3% per rail | 0.22% (3.89 mV), at 128.95 mW | sign-off |
 | routing, DRC, LVS, antennas | clean | 0 router violations, DRC 3 of 3 and LVS 11 of 11 items pass, 0 antenna violations | sign-off |
-| clock-domain crossings | every crossing listed with its structure | 12 of 12 items pass | sign-off |
-| clock gates proved against release 1.1's RTL | register by register, gates as enables | proved: 13,611 register bits paired, 13,694 comparisons equal; fails on both wrong enables of `tests/faults/` | own gating proof (`runs/gating-proof.rst`) |
-| spare cells | a grid of about 230 um, about 1% of the cell area | 30 groups, 390 cells, 0.37% (the plan's 1% took a larger logic region) | spare report, own outline check |
+| clock-domain crossings | every crossing listed with its structure | 13 of 13 items pass | sign-off |
+| reset-domain crossings | no reset of one domain alone tears what it must keep | 10 of 10 register groups (2,145 registers) pass; 8 of 9 fail on release 2.0 | own reset-domain check |
+| clock gates proved against the same sources with release 2.0's gating taken out | register by register, gates as enables | proved: 16,226 register bits paired, 16,309 comparisons equal (13,611 and 13,694); on release 2.0 it failed on both wrong enables of `tests/faults/` (`runs/gating-proof.rst`) | own gating proof |
+| spare cells | a grid of about 230 um, about 1% of the cell area | 36 groups, 468 cells, 0.36% | spare report, own outline check |
 | pass interrupt latency | bit 3 within 9, irq within 10 pclk cycles of STATUS bit 4 falling | at most 3 to 4 cycles to bit 3 and 4 to 5 to irq, each known to two edges, in both read phases (run eco-bench, commit d533c79) | bench apb, stops and reset_alone runs |
-| size | about 37,000 cells (estimate) | 60,664 synthesized at 8 lanes, the fewest that the specification allows (Sizes and margins) | sign-off |
-| pass time | pass_cycles at most 1.10 x (49,152 + 1,500 x bursts) | 65,383 cycles for 40 bursts, ratio 0.60 | bench workload run |
-| reset and restart run | under 50,000 core cycles, nothing lost or repeated | 45,539 core cycles, 200 resets of each domain, passing | bench resets run |
+| size | about 37,000 cells (estimate) | 68,217 synthesized at 8 lanes, the fewest that the specification allows (60,664) | sign-off |
+| pass time | pass_cycles at most 1.10 x (49,152 + 1,500 x bursts) | 74,124 cycles for 90 hits, ratio 0.40 (65,383 for 40, 0.60) | bench workload run |
+| reset and restart run | under 50,000 core cycles, nothing lost or repeated | 47,251 core cycles, 200 resets of each domain, passing (45,539) | bench resets run |
 | core leaves reset | within 4 dsp_clk cycles | on the 3rd edge, running or stopped | own reset-release check |
-| scan shift | every chain | 13 chains, 13,517 flip-flops, each at its length (pclk chain 591); 60 spare flip-flops outside | own scan shift check |
+| scan shift | every chain | 13 chains, 15,859 flip-flops, each at its length (longest 1,458); 72 spare flip-flops outside | own scan shift check |
 | no unknown control output after reset | none | none of 8 in 1,516 checks | own four-state check |
 | sign-off register comparison with the RTL (`rtl`) | every register and macro input matches | passes, 7 of 7 items | sign-off |
-| mutants | 85% over all modules, 70% in the control set | 90% and 90% with the bench of release 2.1's work (run signoff-2.1; 87% and 85% in release-2.0) | sign-off |
-| coverage | 90% of lines and branches | 99.0% and 96.8% | sign-off |
-| release 2.1 as a metal-only change on the spares | every release 2.0 target, no cell changed | not met: 17 pins over the 0.75 ns slew limit, worst 1.11 ns; 29 other checks pass, 0 cells added, removed, resized or moved, 70 nets rerouted, masks mcon to met4 (run signoff-2.1, commit 03db463) | change's sign-off, mask list |
+| mutants | 85% over all modules, 70% in the control set | 90% and 80% (27 of 30, 16 of 20) | sign-off |
+| coverage | 90% of lines and branches | 99.2% and 97.3% | sign-off |
+| release 2.1 as a metal-only change on the spares | every release 2.0 target, no cell changed | not met: 17 pins over the 0.75 ns slew limit, worst 1.11 ns (run signoff-2.1, commit 03db463); not built | change's sign-off, mask list |
 
 ## State
 
@@ -111,10 +116,10 @@ signoff-2.0 to the last digit, unless a row names another run. The runs, their c
 
 Open:
 
-- Release 2.2 is not laid out or signed off. Only its floorplan and global placement have run (commit e7a5581,
-  45.99% at the floorplan), so every figure of the table is release 2.0's.
-- `signoff/pending` holds two rows: the die-area goal, which release 2.2's outline misses at 6,818,339 um2, and the
-  slew miss of release 2.1's configuration.
+- Release 2.2 is not signed off. `signoff/pending` holds three rows: the die-area goal, which release 2.2's outline
+  misses at 6,818,339 um2; the core clock's insertion delay, 3.505 ns against 3.5 ns in the own clock-tree check,
+  whose cause is not found (`runs/signoff-2.2-first.rst`); and the slew miss of release 2.1's configuration.
+- No release run or hand-off views of release 2.2 were made.
 - `make views` compares the abstract with the table of release 1.0's, which release 2.2's grown outline and raised
   north pins will not match.
 
