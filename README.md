@@ -130,11 +130,16 @@ Weaknesses that no limit fails:
   without a reset as starting equal, and sets the RTL's unknown constants to zero in both designs
   (`runs/gating-proof.rst`). It needs about 15 GB, so it runs after the sign-off, never beside it.
 
-- Five mutants survive. `~write` stuck at 0 in `sram_512x32` is masked by the port's gate, which opens only on a
-  write; a proof shows it equal at the block's ports in the functional mode (`runs/mutants-2.1.rst`), but the
-  sign-off's own analysis leaves it undecided. The other four are release 1.0's (`runs/signoff-west.rst`). Mutant 29
-  is caught only through a Doppler ramp far beyond a real channel's.
-- The spare cells are 0.37% of the cell area, not the plan's 1%, and have 1x outputs on a 230 um grid, which cannot
+- Seven mutants survive in run signoff-2.2 (27 of 30 and 16 of 20 caught). `~write` stuck at 0 in `sram_512x32`
+  (19) is masked by the port's gate; a proof shows it equal at the block's ports in the functional mode
+  (`runs/mutants-2.1.rst`). Mutants 27 and 97 (scheduler counters without reset) and 101 (the message buffer's clear
+  result inverted while idle) change no port by the reasoning of commit 565e28e, but no proof was run. Mutant 21
+  (bit 5 of the message buffer's read Gray pointer) would need 48 messages between pointer clears, which no run
+  reaches. Mutant 91 (the abort packet's tlast taken without tready) still survives, although the bench's abort
+  packet under alternating tready fails on it when it is applied by hand; the cause is not found. Mutant 110 (a
+  reset synchronizer's scan bypass inverted) acts only in shift. Mutant 29 is caught only through a Doppler ramp far
+  beyond a real channel's.
+- The spare cells are 0.36% of the cell area, not the plan's 1%, and have 1x outputs on a 230 um grid, which cannot
   drive a net from one group to the next within the slew limit (release 2.1 above).
 - The bench times the interrupt from STATUS bit 4, which it reads only every second pclk cycle, so within one pass
   the fall is known to two edges (`runs/eco-bench.rst`).
