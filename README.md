@@ -151,9 +151,9 @@ Weaknesses that no limit fails:
 - Cancellation near a bin edge is about 3.6 dB worse than at a lane centre. The model test of it is kept as an
   expected failure.
 - The record registers of the reset-domain repair are single stages, and no MTBF was computed for them.
-- The design is 60,664 cells after synthesis against the customer's estimate of 37,000, because a correlator lane
-  costs about 3,260 cells against the planned 1,100 (`runs/first-synthesis.rst`). The locked limits give
-  cells = 74000.
+- The design is 68,217 cells after synthesis against the customer's estimate of 37,000, because a correlator lane
+  costs about 3,260 cells against the planned 1,100 (`runs/first-synthesis.rst`) and the preamble forms added about
+  6,000 (60,664 in release 2.0). The locked limits give cells = 74000.
 - The core's nine scan chains hold up to 1,460 flip-flops each (1,201 up to release 2.0), so a shift takes about
   73 us at 20 MHz; the flow holds them to 1,475.
 - The IR drop was judged against the whole 3% budget; the share between the block and the chip is for the chip's
