@@ -21,6 +21,8 @@ declarations). ::
 and on commit 1c80049, the same build::
 
     GATING PROOF PASS 16226 register bits paired, 16309 comparisons of next states, SRAM inputs and outputs equal in every state in which the pairs are equal, reset values included
+    wrong_clock_enable: GATING PROOF FAIL 1536 comparisons differ from the reference, such as next:u_corr_bank.u_window.ring[1463], ...
+    wrong_memory_enable: GATING PROOF FAIL 2 comparisons differ from the reference, such as u_msg_buffer.msg_ram.u_macro.csb1, ...
 
 Every sign-off check passes but the die-area goal, which ``signoff/pending`` lists: the repairs no longer fit
 release 1.0's outline at 46%. The register comparison with the RTL passes 7 of 7 items since the kept training is a
