@@ -36,11 +36,15 @@ set north_top $core_bottom
 set south_bottom $core_top
 set south_top $core_bottom
 set array_west $core_right
+set sample_west $core_right
 set columns {}
 foreach inst [concat [find_macros $sample_macro] [find_macros $table_macro]] {
     set box [$inst getBBox]
     set array_west [expr {min($array_west, [microns [$box xMin]])}]
     dict set columns [microns [$box xMin]] [microns [$box xMax]]
+}
+foreach inst [find_macros $sample_macro] {
+    set sample_west [expr {min($sample_west, [microns [[$inst getBBox] xMin]])}]
 }
 
 # Rows are those of the sample array; the message buffer and burst table stand within them.
@@ -214,6 +218,10 @@ foreach iterm [$gated_net getITerms] {
 }
 set tap_gate [dict create]
 set small_taps {}
+# A gated tap west of the sample array hangs on a logic branch, even where its registers stand in the channel
+# between the burst table and the message buffer, because the spine's second stage reaches that channel about
+# 0.4 ns after the branches and the gate copy already adds 0.5 ns. A Viterbi detector tap there set the balance
+# target and the insertion delay to 3.505 ns (run signoff-2.2).
 dict for {gate sinks} $gate_sinks {
     set points [lmap iterm $sinks { concat [iterm_xy $iterm] [list $iterm] }]
     if {[llength $sinks] < $leaf_size} {
@@ -221,9 +229,13 @@ dict for {gate sinks} $gate_sinks {
     }
     foreach group [leaf_groups $points $tap_size] {
         lassign [group_centre $group] x y
+        set class [sink_class $x $y]
+        if {$x < $sample_west && [llength $sinks] >= $leaf_size} {
+            set class logic
+        }
         dict set tap_gate [llength $taps] $gate
         dict set tap_sinks [llength $taps] [lmap point $group { lindex $point 2 }]
-        lappend taps [list $x $y [sink_class $x $y]]
+        lappend taps [list $x $y $class]
     }
 }
 
