@@ -110,10 +110,11 @@ check_view = env CHECK_STEP=$(1) CHECK_TOP=$(TOP) CHECK_HANDOFF=$(HANDOFF) CHECK
 	test $$result -eq 0 && grep -q '^VIEWS $(1)[ A-Za-z0-9_]* PASS$$' $(3) || { status=1; echo "VIEWS $(1) FAIL: exit $$result, see $(3)"; }
 
 # RELEASED BOUNDARY
-# Every release keeps the outline, pins and pin order of release 1.0, so the abstract is compared with a table of
-# that release's abstract. The table is written by lef_compare.py --write from the abstract of the final layout
-# of release 1.0, which the present sources no longer build.
-RELEASED_ABSTRACT := flow/abstract-1.0.txt
+# The abstract is compared with the table of release 2.2's boundary, which lef_compare.py --derive writes from the
+# table of release 1.0's abstract and the grown outline: every signal pin keeps its edge, order and place along the
+# edge, and those on the north edge move up with it. The supply straps follow the grid of the grown core, so only
+# their pins' names, direction and order are compared.
+RELEASED_ABSTRACT := flow/abstract-2.2.txt
 
 views: $(HANDOFF_VIEWS) $(RELEASED_ABSTRACT) flow/views_check.tcl flow/views_check.py flow/lef_compare.py
 	@status=0; \

@@ -127,3 +127,42 @@ def test_broken_table_fails():
     table = lef_compare.write_reference(lef_compare.read_lef(BLOCK), "1.0", "0000000", "test")
     with pytest.raises(lef_compare.AbstractError):
         lef_compare.read_reference(table.replace("    met2 6.6 0 6.74 0.485", "    met2 6.6 0 6.74"))
+
+
+# DERIVED TABLE
+
+def derived_differences(text):
+    table = lef_compare.write_reference(lef_compare.read_lef(BLOCK), "1.0", "0000000", "test")
+    source = lef_compare.read_reference(table)
+    derived = lef_compare.derive_reference(source, "2.2", lef_compare.number("41"), lef_compare.number("12"))
+    reference = lef_compare.read_reference(lef_compare.write_reference(derived, "2.2", "0000000", "test", "test"))
+    return lef_compare.compare(reference, lef_compare.read_lef(text))
+
+
+GROWN = (BLOCK.replace("SIZE 40 BY 10 ;", "SIZE 41 BY 12 ;")
+         .replace("RECT  4.76 9.515 4.9 10 ;", "RECT  4.76 11.515 4.9 12 ;")
+         .replace("RECT  2 1 3.6 9 ;\n        RECT  22 1 23.6 9 ;", "RECT  2 1 3.6 11 ;\n        RECT  30 1 31.6 11 ;")
+         .replace("RECT  0 0 40 10 ;", "RECT  0 0 41 12 ;"))
+
+
+def test_grown_outline_with_north_pins_raised_passes():
+    assert derived_differences(GROWN) == []
+
+
+@pytest.mark.parametrize("old, new", [
+    ("RECT  4.76 11.515 4.9 12 ;", "RECT  4.76 9.515 4.9 10 ;"),
+    ("RECT  6.6 0 6.74 0.485 ;", "RECT  7.06 0 7.2 0.485 ;"),
+    ("SIZE 41 BY 12 ;", "SIZE 41 BY 12.46 ;"),
+    ("RECT  0 0 41 12 ;", "RECT  0 0 40 10 ;"),
+    ("vccd1", "vccd2"),
+])
+def test_grown_outline_with_a_changed_boundary_fails(old, new):
+    assert old in GROWN
+    assert derived_differences(GROWN.replace(old, new)) != []
+
+
+def test_table_of_an_east_pin_is_not_derived():
+    east = BLOCK.replace("RECT  7.52 0 7.66 0.485 ;", "RECT  39.515 5 40 5.14 ;")
+    source = lef_compare.read_reference(lef_compare.write_reference(lef_compare.read_lef(east), "1.0", "0", "test"))
+    with pytest.raises(lef_compare.AbstractError):
+        lef_compare.derive_reference(source, "2.2", lef_compare.number("41"), lef_compare.number("12"))
