@@ -238,7 +238,8 @@ APB registers
 -------------
 
 Byte addresses, 32-bit registers. Bits 1:0 of ``paddr`` are ignored. An access outside the map sets ``pslverr``, a
-read of it returns 0 and a write is ignored. WO registers read 0, a write to an RO register is ignored without
+read of it returns 0 and a write is ignored. So does every access that ends while ``presetn`` is low or at the first
+or second ``pclk`` rising edge after it rises, since the registers are still in reset. WO registers read 0, a write to an RO register is ignored without
 ``pslverr``, and bits not listed read 0 and are ignored when written. Every register is in the ``pclk`` domain.
 Counters of the other domains are copies taken through one snapshot handshake per domain, renewed about every 10
 ``pclk`` cycles while that domain runs, and left at their last value while it is stopped or in reset.
@@ -521,7 +522,7 @@ Resets around a pass:
   completion counted. Between the two, either outcome is allowed, and the pass is counted at most once.
 - ``presetn`` does not touch a running pass. The pass keeps the configuration that it copied at its start and ends
   as it would have, and ``STATUS`` bit 4 reads 1 after the release while it runs, the core stopped or not.
-- A ``PASS_START`` write whose access ends under ``presetn`` starts nothing. A write completed at least 2 ``pclk``
+- A ``PASS_START`` write whose access ends under ``presetn`` sets ``pslverr`` and starts nothing. A write completed at least 2 ``pclk``
   cycles before ``presetn`` falls starts its pass; within those 2 cycles either outcome is allowed. A write starts at
   most one pass, and ``presetn`` alone starts none.
 - A ``PASS_START`` write completed while the core is in reset starts nothing if ``dsp_rst_n`` rises at least 2
@@ -535,7 +536,8 @@ Resets around a pass:
 First transfer after each reset, counted from the reset pin's rising edge:
 
 - Capture takes ``smp_valid`` from the fourth ``smp_clk`` rising edge. Earlier samples are neither taken nor counted.
-- An APB access whose setup phase starts at the third ``pclk`` rising edge or later completes normally.
+- An APB access that ends at the first or second ``pclk`` rising edge sets ``pslverr`` and has no effect. One that
+  ends at the third may do either, and one whose setup phase starts at the third edge or later completes normally.
 - ``m_axis_tvalid`` may rise from the fourth ``bus_clk`` rising edge.
 - The core leaves reset on the third ``dsp_clk`` rising edge, and reads the FIFO from then on.
 

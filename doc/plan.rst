@@ -50,14 +50,16 @@ matches nothing, so an identical frame a whole number of buffer laps later is se
 each start with its CRC, and drops a channel's entries at the second 1,024-sample step of that channel's sample
 number after their insert, when they can no longer match, so that no kept start has wrapped. Either way the
 remodulator rebuilds the burst from its levels and subtracts it from the sample buffer in place, two samples per
-cycle. The sweep then goes back to the offset four samples newer than the hit, fills the window again and continues,
-so a weaker burst with the same or an earlier start can be found in the same pass, unless power that the rebuild
-leaves lies over its frame (Rebuild accuracy).
+cycle. The sweep then fills the window again and continues from four samples newer than the hit, so a weaker burst
+with the same or an earlier start can be found in the same pass, unless power that the rebuild leaves lies over its
+frame (Rebuild accuracy). Forms 1 to 3 take their training from up to 12 samples newer, so every fill starts 12
+offsets newer than the first offset at which a hit may be declared, and those 12 offsets only rebuild the kept
+training. A fill therefore costs 12 x 16 = 192 cycles more than the offsets that it searches.
 
 A weaker burst that starts later than a stronger one is reached first, while the stronger one still covers it, and its
 hit fails. The scheduler keeps the offset of the newest hit that failed since the last subtraction of the channel's
 sweep. When the hit of a subtraction lies less than 1,024 samples (a burst's read span less the 8 samples read ahead)
-older than that offset, the sweep goes back to four samples newer than the failed hit, not than the removed one, and
+older than that offset, the sweep goes on from four samples newer than the failed hit, not than the removed one, and
 the kept offset is cleared. Every failed hit between the two is then evaluated again on the cleaned samples, newest
 first, and a stack of bursts at starts a few samples apart resolves in one pass, to the depth given under Rebuild
 accuracy. The re-sweep costs 16 cycles per offset between the two hits. After four subtractions within four samples of
