@@ -203,7 +203,7 @@ through limits, errors, mode changes and budgets.
      - major
      - A pitch of about 230 um. The spares are added after global placement, counted apart from the synthesized
        cells, and stated as the provision for metal-only changes. On this floorplan the grid gives 30 groups and
-       0.37% of the cell area (plan, Spare cells).
+       0.35% of the cell area of the routed layout (plan, Spare cells).
      - the spare cell report (``runs/spare-cells.rst``) and the own outline check with the spares in, run signoff-2.0, passing
    * - G4
      - A lane gate on "sweep step in progress" cut the last step short: the broadcast and segment sums lag the window,

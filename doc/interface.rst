@@ -208,7 +208,9 @@ high and ``m_axis_tready`` low.
    * - 1
      - 15:0
      - low 16 bits of the sample number of the hit on its channel, counted from 0 at the core's reset, which lies
-       within 1.2 samples of the first sample of the burst's first training symbol
+       within 2 samples of the first sample of the burst's first training symbol for every preamble form, Doppler
+       in the lanes' coverage and start fraction, and for a burst decoded under another's residual (at most 1.57
+       in the model, run interface-figures)
    * - 2 to 7
      - 31:0
      - payload bytes, byte 0 in bits 7:0, the last word padded with zeros
@@ -231,8 +233,8 @@ in this.
 
 - A stream reset alone that cuts a message after one of its words was accepted is followed by the abort packet and
   then by that whole message again.
-- After a power-on, or any core and stream reset asserted together, one abort packet comes before the first message,
-  whatever the port carried before.
+- After a power-on, or a core and stream reset that clear the message buffer's pointers together (Resets), one abort
+  packet comes before the first message, whatever the port carried before.
 
 APB registers
 -------------
@@ -272,8 +274,10 @@ Counters of the other domains are copies taken through one snapshot handshake pe
      - ``CORR_THRESHOLD``
      - RW
      - 0x0000_2000
-     - [17:0] hit threshold on the correlation metric. A clean burst of amplitude A (LSB at the sample port) peaks
-       at 28 A to 32 A at ``CORR_SHIFT`` 5 for A up to 900, above which the window saturates. Each step less of
+     - [17:0] hit threshold on the correlation metric. A clean burst of amplitude A (LSB at the sample port, 300 to
+       900) peaks at 23 A to 32 A at ``CORR_SHIFT`` 5, above which the window saturates. Training from a 1 after
+       NRZI level -1 lies lowest, at 23 A to 27.5 A, and the other preamble forms at 26 A to 32 A (model, run
+       interface-figures). Each step less of
        ``CORR_SHIFT`` doubles the metric and halves that limit
    * - 0x010
      - ``CORR_SHIFT``
@@ -452,7 +456,8 @@ request is high.
   follows within about 8 ``pclk`` cycles.
 - The stream is idle with ``m_axis_tvalid`` low between packets. The acknowledge rises within 8 ``pclk`` cycles of
   the request's rise or of the acceptance of the last word of the packet under way, whichever is later. A packet
-  that starts within 3 ``pclk`` cycles of the request counts as under way.
+  counts as under way if its first word is offered (``m_axis_tvalid`` rises) within 180 ns (4.5 ``pclk`` cycles) of
+  the request's rise, and no packet is offered later until the request falls.
 
 Resets
 ------
@@ -497,8 +502,9 @@ stream domains on the second edge of their own clock after it falls.
        the message in flight
      - message buffer pointers, committed messages, the flag that a packet is open
 
-Each minimum covers two synchronizer stages and at least four cycles of the slowest clock that the reset must clear,
-with all clocks running, for a block whose state is known, that is after a power-on reset.
+Each minimum is at least three periods of the slowest clock whose registers the reset clears (``smp_clk`` for
+``presetn`` and ``smp_rst_n``), so that every synchronizer and clocked copy of the reset takes it whatever the phase.
+The minimums hold with all clocks running, for a block whose state is known, that is after a power-on reset.
 
 At power-on the state is unknown. The power-on reset holds all four reset pins low together for at least 1 us with
 all four clocks running and the stop requests low. In that time no acknowledge rises, since an acknowledge rises
@@ -511,9 +517,11 @@ minimum lengths of single resets. A block that has lost its state later, for exa
 same power-on reset.
 
 Outside power-on, the pointers of the sample FIFO and of the message buffer are cleared only when both domains of that
-FIFO are in reset together. Either both pointers clear or neither does, because the overlap is seen in the write
-domain and a four-phase handshake holds writes until the read side has cleared its pointer. A very short overlap may
-therefore clear both or neither.
+FIFO are in reset together. The overlap is seen in the write domain, which asks the read side over a four-phase
+handshake and holds its writes until the answer. The read side decides from its own reset as it stands when the
+request arrives: still in reset, it clears its pointer, and out of reset it refuses and keeps sending. Both pointers
+follow that one answer, so either both clear or neither does. An overlap at the pins of at least 150 ns (message
+buffer) or 300 ns (sample FIFO) always clears both, and a shorter one may clear both or neither.
 
 Resets around a pass:
 
@@ -532,6 +540,10 @@ Resets around a pass:
   counters start again two ``dsp_clk`` edges after ``presetn`` rises, stopped or not. Samples drained from the FIFO
   while ``presetn`` is low are counted nowhere, and samples queued before ``presetn`` rises and written after it count
   in ``SMP_WRITTEN`` but not in ``SMP_TAKEN``.
+
+``m_axis_tvalid`` falls as soon as ``bus_rst_n`` falls, without waiting for an edge, and a beat taken at the next
+``bus_clk`` edge is not recorded as accepted. The receiver must therefore take no beat at the first ``bus_clk``
+rising edge after ``bus_rst_n`` falls, as a receiver reset by the same signal does not.
 
 First transfer after each reset, counted from the reset pin's rising edge:
 

@@ -148,9 +148,12 @@ We derive the main sizes here. The cell counts come from the first synthesis and
 - Pass time. A pass sweeps the newest ``SWEEP_SPAN`` samples of each channel in ``SWEEP_SPAN`` - 127 window
   positions of 16 cycles. Over two full channels at the reset span of 1,536, with no hit, the RTL takes
   32 x 1,409 + 297 = 45,385 cycles, the 297 being set-up, window fills and pipeline ends, plus about 1,500 cycles per
-  processed burst. The pass-time target counts 2 channels x 1,536 offsets x 16 cycles = 49,152 cycles instead. A
-  regular pass starts every 128 samples of channel A (3.33 ms, 273,000 ``dsp_clk`` cycles), so a pass uses about a
-  fifth of its interval.
+  processed burst, 192 cycles per window fill after a subtraction or retry, and 16 cycles per offset that a retry
+  sweeps again. The pass-time target counts 2 channels x 1,536 offsets x 16 cycles = 49,152 cycles instead, with
+  1,500 per processed burst and nothing for a re-sweep, so a pass that re-sweeps several hundred offsets on both
+  channels can exceed it (for example a failed hit 420 samples newer than a subtracted burst on each channel: 6,784
+  cycles each). The target is met on the sign-off workload. A regular pass starts every 128 samples of channel A
+  (3.33 ms, 273,000 ``dsp_clk`` cycles), so even such a pass uses about a quarter of its interval.
 - Whole bursts. A burst of one slot is at most 256 symbols, 1,024 samples, from its first training sample. A hit at
   offset o is processed only when it lies d = 1,000 to 1,436 samples behind the write position. A burst is therefore
   processed in about three passes at 128-sample spacing.
@@ -586,9 +589,9 @@ on. The flip-flops hang on the nearest core clock leaf, or on a ``pclk`` leaf in
 cells are named ``spare_<column>_<row>_<kind>_<copy>`` and ``make spare-report`` lists them by place and type.
 
 They are not part of the function. They are counted apart from the synthesized cells and are the block's provision
-for metal-only changes. At 3,191 um2 they are 0.37% of the logic's cell area, not the 1% that the pitch was meant to
-give. That figure took a larger logic region with fewer cells, and the logic here fills 1,415 x 1,262 um with
-0.87 mm2 of cells. We kept the pitch, since it bounds how far a change must reach for a spare cell.
+for metal-only changes. At 3,191 um2 they are 0.35% of the 922,483 um2 of cells in release 2.0's routed layout (run
+signoff-2.0), not the 1% that the pitch was meant to give. That figure took a larger logic region with fewer cells.
+We kept the pitch, since it bounds how far a change must reach for a spare cell.
 
 Release 2.1: a metal-only change on release 2.0
 -----------------------------------------------
@@ -645,7 +648,7 @@ Release 2.2 is a base-layer build of release 2.0 with seven repairs and no new f
 - The correlator bank finds the preamble in all four on-air forms (Data flow).
 - A clean burst near an edge between two lanes' bins is decoded whatever its carrier phase (Data flow). A decoded
   burst there is still cancelled about 3.6 dB less deeply than one at a lane centre, because the correlation peak
-  can lie up to 1.3 samples from its start.
+  can lie up to 2 samples from its start (interface note, Stream messages).
 - A message is dropped as a residual only against a burst whose absolute start lies within four samples of its own
   and whose samples are still in the buffer, so an identical message a whole number of buffer laps later is sent
   (Data flow).
@@ -658,7 +661,8 @@ Release 2.2 is a base-layer build of release 2.0 with seven repairs and no new f
 - Every register that a reset of one domain alone must keep loads from records that no reset clears (Clocks, resets
   and stops).
 
-The repairs add about 2,300 core flip-flops, and the netlist no longer fits release 1.0's outline at 46% (47.53% at
+The repairs add 2,342 core flip-flops and 102,144 um2 of synthesized cells (15,859 flip-flops and 808,550 um2
+against release 2.0's 13,517 and 706,406 um2), and the netlist no longer fits release 1.0's outline at 46% (47.53% at
 the floorplan). The outline is therefore sized again at 46% and 4:1 (Floorplan), 5,222.38 x 1,305.60 um or
 6,818,339 um2, so the specification's die-area goal of 6,593,100 um2 is missed, and this miss stands in
 ``signoff/pending``. The signal pins keep release 1.0's edges, order and offsets along the edge, and those on the

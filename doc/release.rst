@@ -113,7 +113,8 @@ Every input is tied by the group's ``conb_1`` and every output is open. A metal-
 from the groups nearest the logic that it changes (``runs/spare-cells.rst`` gives each group's place), cuts their
 tie connections, and wires them on met1 to met4 alone (``flow/eco_metal.tcl``, tried for release 2.1 above). A
 flip-flop that needs a reset takes the domain's release net in place of its tie. The spares are
-0.37% of the cell area, fewer than the plan's 1%, because the logic region is smaller than the plan assumed.
+0.35% of the cell area of release 2.0's routed layout (run signoff-2.0), fewer than the plan's 1%, because the logic
+region is smaller than the plan assumed.
 
 Known limits
 ~~~~~~~~~~~~
