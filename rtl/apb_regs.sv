@@ -58,13 +58,26 @@ module apb_regs
   // BUS ACCESS
   logic [9:0] word;
   logic       mapped;
+  logic       out_of_reset;       // p_rst_n one pclk edge later
+  logic       accepted;
   logic       write;
+
+  // An access that ends at the first edge after p_rst_n rises took its read data at the setup edge, under reset, so
+  // it is refused as one that ends in reset is: out_of_reset rises one edge after p_rst_n.
+  always_ff @(posedge pclk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      out_of_reset <= 1'b0;
+    end else begin
+      out_of_reset <= 1'b1;
+    end
+  end
 
   assign word = paddr[11:2];
   assign mapped = (word <= 10'd10) | ((word >= 10'd16) & (word <= 10'd30));
-  assign write = psel & penable & pwrite & mapped;
+  assign accepted = mapped & out_of_reset;
+  assign write = psel & penable & pwrite & accepted;
   assign pready = 1'b1;
-  assign pslverr = psel & penable & ~mapped;
+  assign pslverr = psel & penable & ~accepted;
 
   // CONFIGURATION
   // The toggle moves on the edge that writes a value, and the core copies the values once the toggle is through
