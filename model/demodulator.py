@@ -19,6 +19,10 @@ GUARD_DISTANCE = 1436
 READ_BEFORE = 8
 READ_SAMPLES = 1032
 REVISIT = 4
+REVISIT_LIMIT = 4
+# Forms 1 to 3 take their training from up to 12 offsets newer, so every refill starts that far ahead of the first
+# offset that may hit, and the offsets between only rebuild the kept training.
+LEAD = corr_metric.FORM_DELAY * (ais_signal.FORMS - 1)
 SAMPLE_MAX = 32767
 SAMPLE_MIN = -32768
 REPEAT_LIMIT = 16
@@ -34,7 +38,7 @@ REFERENCE_QUARTER_TURN = 16384
 # The sweep figures are the specification's. The burst stages are the latencies measured on the RTL. A frame that
 # fails before the detector's last pair ends its burst when the failing symbol's level is out, two cycles a symbol
 # after the detector's traceback, so a hit that fails at the start flag costs about 210 cycles and one that fails
-# late about 640. A decoded 21-byte burst costs about 1,430 with its subtraction and refill, of which 76 go
+# late about 640. A decoded 21-byte burst costs about 1,620 with its subtraction and refill, of which 76 go
 # to the remodulator's refinement of start, amplitude and phase line before it rebuilds.
 STEP_CYCLES = 16
 FILL_CYCLES = 128
@@ -264,15 +268,19 @@ class Demodulator:
             sweep = self._metrics(channel, wpos, span)
             last = len(sweep.offsets) - 1
             i = 0
+            first = 0
             newer = 0
             repeats = {}
             retry = None
+            revisit = None
+            revisits = 0
             while i <= last:
                 report.cycles += STEP_CYCLES
                 older = sweep.metric(i + 1) if i < last else 0
                 metric = sweep.metric(i)
                 distance = WINDOW + i
-                if is_hit(metric, newer, older, config.threshold) and WHOLE_DISTANCE <= distance <= GUARD_DISTANCE:
+                if (i >= first and is_hit(metric, newer, older, config.threshold)
+                        and WHOLE_DISTANCE <= distance <= GUARD_DISTANCE):
                     hit = sweep.hit(channel, i, newer, older)
                     start = (time - distance) & 0xFFFFFFFF
                     if self.burst(hit, start, report):
@@ -281,10 +289,24 @@ class Demodulator:
                             raise RuntimeError("burst at offset %d subtracted %d times" % (hit.offset, repeats[i]))
                         report.cycles += STEP_CYCLES + FILL_CYCLES + CORR_PIPELINE_CYCLES
                         sweep = self._metrics(channel, wpos, span)
-                        if retry is not None and i - retry < RETRY_SPAN:
-                            i = max(retry - REVISIT, 0)
+
+                        # Revisit limit
+                        if revisits == 0 or abs(i - revisit) > REVISIT:
+                            revisit = i
+                            revisits = 1
+                            allowed = True
                         else:
-                            i = max(i - REVISIT, 0)
+                            allowed = revisits < REVISIT_LIMIT
+                            if allowed:
+                                revisits += 1
+
+                        if allowed and retry is not None and i - retry < RETRY_SPAN:
+                            first = max(retry - REVISIT, 0)
+                        elif allowed:
+                            first = max(i - REVISIT, 0)
+                        else:
+                            first = i + 1
+                        i = max(first - LEAD, 0)
                         sweep.restart(i)
                         retry = None
                         newer = 0

@@ -96,6 +96,7 @@ module pass_scheduler
   localparam logic [9:0]  DEMOD_READS = 10'(BURST_READ_SAMPLES / 2);
   localparam logic [2:0]  FILL_DEPTH = 3'd4;
   localparam logic [2:0]  REVISIT_LIMIT = 3'd4;
+  localparam int          LEAD_OFFSETS = 12;     // training of forms 1 to 3 lies up to 12 offsets newer
   localparam logic [4:0]  COMMIT_STEP = 5'(2 + 4 * (SLOT_WORDS - 2));
 
   // MODULO 1,536 ARITHMETIC
@@ -272,6 +273,10 @@ module pass_scheduler
   logic        above_low;
   logic        below_high;
   logic        hit_whole;
+  logic        lead_in;                          // the window was refilled after a subtraction
+  logic [10:0] fill_distance;
+  logic        hit_in_lead;
+  logic        hit_taken;
   logic        hit_pending;
   logic [10:0] hit_offset;
   logic [4:0]  hit_lane;
@@ -295,7 +300,14 @@ module pass_scheduler
   assign above_low = (corr_hit_offset >= guard_low);
   assign below_high = (corr_hit_offset <= guard_high);
   assign hit_whole = (guard_low <= guard_high) ? (above_low & below_high) : (above_low | below_high);
-  assign est_start = (state == S_SWEEP) & ((corr_hit_valid & hit_whole) | hit_pending);
+
+  // A refill starts LEAD_OFFSETS offsets newer than the first offset that may hit, and hits of those offsets are
+  // dropped, so that each form has its kept training when hits are taken again. The first fill of a channel has
+  // no lead-in, since nothing newer than the sweep's start exists.
+  assign fill_distance = index_sub(fill_top, corr_hit_offset);
+  assign hit_in_lead = lead_in & (fill_distance < 11'(WINDOW - 1 + LEAD_OFFSETS));
+  assign hit_taken = corr_hit_valid & hit_whole & ~hit_in_lead;
+  assign est_start = (state == S_SWEEP) & (hit_taken | hit_pending);
 
   // The bank decides a hit about two offsets after it was fed, so one more hit can come while a burst is processed.
   // It waits here, with its record held in the bank's output registers, and is taken if the sweep goes on.
@@ -304,7 +316,7 @@ module pass_scheduler
       hit_pending <= 1'b0;
     end else if ((state == S_FILL) || (state == S_CHANNEL) || est_start) begin
       hit_pending <= 1'b0;
-    end else if (corr_hit_valid && hit_whole) begin
+    end else if (hit_taken) begin
       hit_pending <= 1'b1;
     end
   end
@@ -461,9 +473,9 @@ module pass_scheduler
   end
 
   // REVISIT
-  // A subtraction normally restarts the sweep four offsets newer than the hit. Once REVISIT_LIMIT subtractions have
-  // come within four offsets of the first of a series, further ones there refill from the next older offset instead,
-  // so a burst that keeps decoding from its own residual cannot hold the pass.
+  // A subtraction normally lets the sweep hit again from four offsets newer than the hit. Once REVISIT_LIMIT
+  // subtractions have come within four offsets of the first of a series, further ones there go on from the next
+  // older offset instead, so a burst that keeps decoding from its own residual cannot hold the pass.
   logic [10:0] revisit_offset;
   logic [2:0]  revisit_count;
   logic        revisit_near;
@@ -508,6 +520,7 @@ module pass_scheduler
       chan <= 1'b0;
       last_offset <= '0;
       fill_top <= '0;
+      lead_in <= 1'b0;
       revisit_offset <= '0;
       revisit_count <= '0;
       busy_burst <= 1'b0;
@@ -543,6 +556,7 @@ module pass_scheduler
             end else begin
               last_offset <= index_sub(wpos_snap[chan], span_snap[chan]);
               fill_top <= index_sub(wpos_snap[chan], 11'd1);
+              lead_in <= 1'b0;
               revisit_count <= '0;
               state <= S_FILL;
             end
@@ -645,12 +659,13 @@ module pass_scheduler
               revisit_count <= revisit_count + 3'd1;
             end
             if (revisit_allowed && retry_near) begin
-              fill_top <= index_add(retry_offset, 11'(REVISIT_OFFSETS + WINDOW - 1));
+              fill_top <= index_add(retry_offset, 11'(REVISIT_OFFSETS + LEAD_OFFSETS + WINDOW - 1));
             end else if (revisit_allowed) begin
-              fill_top <= index_add(hit_offset, 11'(REVISIT_OFFSETS + WINDOW - 1));
+              fill_top <= index_add(hit_offset, 11'(REVISIT_OFFSETS + LEAD_OFFSETS + WINDOW - 1));
             end else begin
-              fill_top <= index_add(hit_offset, 11'(WINDOW - 2));
+              fill_top <= index_add(hit_offset, 11'(LEAD_OFFSETS + WINDOW - 2));
             end
+            lead_in <= 1'b1;
             state <= S_FILL;
           end
         end
