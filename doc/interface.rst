@@ -520,8 +520,10 @@ Outside power-on, the pointers of the sample FIFO and of the message buffer are 
 FIFO are in reset together. The overlap is seen in the write domain, which asks the read side over a four-phase
 handshake and holds its writes until the answer. The read side decides from its own reset as it stands when the
 request arrives: still in reset, it clears its pointer, and out of reset it refuses and keeps sending. Both pointers
-follow that one answer, so either both clear or neither does. An overlap at the pins of at least 150 ns (message
-buffer) or 300 ns (sample FIFO) always clears both, and a shorter one may clear both or neither.
+follow that one answer, so either both clear or neither does, and the read side takes no entry until the cleared
+write pointer has reached it. An overlap at the pins of at least 150 ns (message buffer) or 300 ns (sample FIFO)
+always clears both. A shorter one may clear both or neither, and so may two resets that do not overlap at the pins
+but where the second falls before the first one's copy has risen, two edges of its clock after its pin.
 
 Resets around a pass:
 
