@@ -36,14 +36,21 @@ set site_width [um [$site getWidth]]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 
-# The outline is sized from the netlist's area at the target utilization, with whole rows and sites.
+# The outline is sized from the netlist's area at the target utilization, with whole rows and sites, unless it has
+# frozen with the RTL. A frozen outline is kept whatever the netlist, and its utilization is reported below.
 set b [expr {$aspect * 2 * $margin_y + 2 * $margin_x}]
 set c [expr {4 * $margin_x * $margin_y - $core_area}]
 set sized_height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
 set rows [expr {int(round(($sized_height - 2 * $margin_y) / $row_height))}]
+if {[info exists frozen_core]} {
+    set rows [lindex $frozen_core 1]
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set sites [expr {int(round(($aspect * $die_height - 2 * $margin_x) / $site_width))}]
+if {[info exists frozen_core]} {
+    set sites [lindex $frozen_core 0]
+}
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 

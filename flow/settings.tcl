@@ -3,6 +3,7 @@ set utilization 0.46
 set released_die {5135.44 1283.84}  ;# release 1.0's outline, um, where its pin table was drawn
 set aspect 4.0
 set core_margin 10.0
+set frozen_core {11309 472}   ;# sites and rows, 5,202.14 x 1,283.84 um, sized at 46% for release 2.2's repaired RTL
 
 # MACROS
 set sample_macro sky130_sram_2kbyte_1rw1r_32x512_8
