@@ -7,7 +7,6 @@ set spine_master [[ord::get_db] findMaster $spine_cell]
 set spine_inverts [string match *inv* $spine_cell]
 set tap_inverter_master [[ord::get_db] findMaster $tap_inverter]
 set small_tap_master [[ord::get_db] findMaster $small_tap_cell]
-set light_tap_inverter_master [[ord::get_db] findMaster $light_tap_inverter]
 set small_tap_inverter_master [[ord::get_db] findMaster $small_tap_inverter]
 
 # ROOT GATE
@@ -184,9 +183,10 @@ proc group_centre {points} {
 # registers, since its drive is a quarter of a leaf buffer's: 24 registers on it left 4,429 clock pins over the
 # 150 ps slew limit at tt (run gated-first). One copy ahead of a whole tap's leaves came 0.7 ns late and set the
 # insertion delay to 4.16 ns. A gate of fewer sinks than a leaf, an SRAM port's, gets a tap of its own with a small
-# tap buffer, and stands beside it on the spine and drives the wire to the macro pin itself. On a shared tap its pin
-# came 0.4 ns after the tap's leaves, and behind a full tap buffer and a leaf it loaded the spine so that the far
-# taps came 0.3 ns later (run gated-second).
+# tap buffer that drives the wire to the macro, and stands at the macro pin. On a shared tap its pin came 0.4 ns
+# after the tap's leaves, and behind a full tap buffer and a leaf it loaded the spine so that the far taps came
+# 0.3 ns later (run gated-second). Beside its tap buffer on the spine, driving the wire to a south write port
+# itself, it came 1 ns after its tap and set the balance target (run clock-2.2).
 set core_gates [clock_gates_on $gated_net]
 set gate_sinks [dict create]
 set gate_of [dict create]
@@ -371,6 +371,31 @@ proc gate_copy {gate x y clock_net name} {
     return $output
 }
 
+# ROOT GATE COPIES
+# The root gate drives the spine and every logic branch, about 80 fF, and took 1.1 ns from the clock pin at ss, a
+# third of the insertion delay. Copies of it beside it, on its enable and test enable nets, each drive at most
+# root_gate_loads of those drivers.
+set root_loads [lmap iterm [$gated_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+set root_copies 0
+for {set first $root_gate_loads} {$first < [llength $root_loads]} {incr first $root_gate_loads} {
+    incr root_copies
+    set copy [odb::dbInst_create $block [$root_gate getMaster] [$root_gate getName]_$root_copies]
+    foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$root_gate findITerm $pin] getNet]
+    }
+    $copy setLocation [database_units $gate_x] [database_units [expr {$spine_y - 8.0 * $root_copies}]]
+    $copy setPlacementStatus PLACED
+    lappend gate_cells $copy
+    [$copy findITerm CLK] connect $root_net
+    set copy_net [odb::dbNet_create $block [$root_gate getName]_$root_copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm [lrange $root_loads $first [expr {$first + $root_gate_loads - 1}]] {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+}
+
 # TAPS ON THE SPINE
 # Every tap buffer stands on the spine at its tap's x and drives the wire to its tap, where its leaves stand.
 # Buffers of taps above and below the spine stand just above and below it.
@@ -392,15 +417,13 @@ for {set index 0} {$index < [llength $taps]} {incr index} {
     }
     if {$index in $small_taps} {
         set master [expr {$inverted ? $small_tap_inverter_master : $small_tap_master}]
-    } elseif {$inverted && [llength [dict get $tap_sinks $index]] <= $leaf_size} {
-        set master $light_tap_inverter_master
     } else {
         set master [expr {$inverted ? $tap_inverter_master : $trunk_master}]
     }
     set tap_net [trunk_cell trunk_tap_$index $x $tap_y $segment_net $master]
     lappend tap_nets $tap_net
     if {$index in $small_taps} {
-        dict set small_tap_places $tap_net [list $x $tap_y]
+        dict set small_tap_places $tap_net [list $x $y]
     }
     if {[dict exists $tap_gate $index]} {
         dict set net_gate $tap_net [dict get $tap_gate $index]
@@ -420,7 +443,7 @@ foreach tap_net $tap_nets {
     set tap_name [[[$tap_net getFirstOutput] getInst] getName]
     set sinks [lmap iterm [$tap_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
 
-    # A small gate stands beside its tap buffer on the spine and drives the wire to its pins itself.
+    # A small gate stands at its pins, at the end of its tap buffer's wire.
     if {[dict exists $small_tap_places $tap_net]} {
         foreach iterm $sinks {
             $iterm disconnect
@@ -456,6 +479,7 @@ global_connect
 
 puts [format "TRUNK spine at y %.1f um from x %.1f to %.1f um, %d spine segments, %d taps, %d ungated sinks" \
     $spine_y $gate_x $east_end [llength $segments] [llength $tap_nets] [llength $ungated_sinks]]
+puts "TRUNK root gate and $root_copies copies, each driving at most $root_gate_loads spine and branch drivers"
 puts "TRUNK $leaf_count leaf buffers and clock gates of at most $leaf_size sinks"
 dict for {gate copies} $gate_copies {
     puts "TRUNK clock gate [$gate getName] in $copies leaf copies"

@@ -224,9 +224,8 @@ set trunk_clock dsp_clk
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set spine_cell sky130_fd_sc_hd__clkinv_16
 set tap_inverter sky130_fd_sc_hd__clkinv_16    ;# clkinv_8 left the far channel taps 0.27 ns later (run gated-second)
-set light_tap_inverter sky130_fd_sc_hd__clkinv_8  ;# a tap of one leaf, where a delay cell ahead of clkinv_16 overshot by 0.3 ns
-set small_tap_cell sky130_fd_sc_hd__clkbuf_4       ;# tap of one SRAM port's gate
-set small_tap_inverter sky130_fd_sc_hd__clkinv_4
+set small_tap_cell sky130_fd_sc_hd__clkbuf_8       ;# tap of one SRAM port's gate, which stands at the macro pin
+set small_tap_inverter sky130_fd_sc_hd__clkinv_8
 set trunk_step 2000.0
 set logic_tap_pitch 320.0
 set logic_tap_rows 4
@@ -240,12 +239,14 @@ set leaf_size 24
 set leaf_span 250.0
 set tap_size 240
 set logic_branch_taps 12
+set root_gate_loads 2      ;# spine and branch drivers on the root gate and on each of its copies
 
 # Taps are balanced into a window of 0.15 ns below the latest tap that has no delay cell, and one later than that
-# by 0.05 ns loses a delay cell. With about 0.15 ns of spread inside a tap, the skew stays near 0.35 ns, so that
-# 0.25 ns of the 0.6 ns limit is left for the routes and extraction.
+# by 0.03 ns loses a delay cell. With about 0.15 ns of spread inside a tap, the skew stays near 0.35 ns, so that
+# 0.25 ns of the 0.6 ns limit is left for the routes and extraction. At 0.05 ns a tap with delay cells could end
+# 0.06 ns past the latest free tap and set the insertion delay (run clock-2.2).
 set balance_window 0.15
-set balance_tolerance 0.05
+set balance_tolerance 0.03
 
 # Delay cells that bring early taps up to the latest one, longest first.
 set balance_cells {
