@@ -209,7 +209,45 @@ def case_residual_laps():
                       CLEAN_NOISE, 0x2000, 1024, passes, order=(0,))
 
 
-CASES = [case_preamble_forms, case_bin_edge_zero, case_bin_edge_outer, case_bin_edge_phases, case_residual_laps]
+# WEAKER FORMS UNDER A STRONGER BURST
+# A weaker burst whose form takes its training from 8 or 12 samples newer must be found in the pass that removes
+# the stronger burst over it. Hits are declared from 1,000 samples behind the write position on, so with the weaker
+# burst just inside that edge no failed hit newer than its own sends the sweep back far enough to cover the form's
+# training by chance. The window fill after the subtraction must then reach that training itself.
+WEAK_DB = 10.0
+WEAK_THRESHOLD = 6000
+
+
+def case_weak_forms():
+    """A form-2 burst 20 samples newer than a form-0 burst on channel A and a form-3 burst at the start of a form-0
+    burst on channel B, each 10 dB weaker, the two of a pair near different lane centres."""
+    seed = 1341
+    rng = np.random.default_rng(seed)
+    samples = 1536
+    weak = CLEAN_AMPLITUDE * 10.0 ** (-WEAK_DB / 20.0)
+    lanes = rng.permutation(LANES)[:4]
+    centres = [generate_cases.lane_centre(int(lane), LANES) + float(rng.uniform(-60.0, 60.0)) for lane in lanes]
+    start_a = samples - 1022 + float(rng.uniform(0.0, 0.5))
+    start_b = samples - 1003 + float(rng.uniform(0.0, 0.5))
+    bursts = [
+        clean_burst(rng, 0, start_a, centres[0], 0, 1, count=2),
+        clean_burst(rng, 0, start_a + 20.0, centres[1], 0, -1, count=2),
+        clean_burst(rng, 1, start_b, centres[2], 0, 1, count=2),
+        clean_burst(rng, 1, start_b, centres[3], 1, -1, count=2),
+    ]
+    description = ("on channel A a form-0 burst (training from 0, NRZI level +1 before it) 1,022 samples behind "
+                   "the write position and a form-2 burst (training from 0, level -1) %.0f dB weaker 20 samples "
+                   "newer, on channel B a form-0 burst and a form-3 burst (training from 1, level -1) %.0f dB weaker "
+                   "at the same start 1,003 samples behind, amplitudes 800 and %.0f LSB, noise 2 LSB rms per "
+                   "component, each within 60 Hz of its own lane's centre, M.1371 ramps of 8 bits, 2-byte "
+                   "payloads, CORR_THRESHOLD %d, one pass, in which all four must be decoded" % (
+                       WEAK_DB, WEAK_DB, weak, WEAK_THRESHOLD))
+    return SignalCase("weak_forms", seed, description, bursts, [CLEAN_AMPLITUDE, weak, CLEAN_AMPLITUDE, weak],
+                      samples, CLEAN_NOISE, WEAK_THRESHOLD, 1100, [2 * samples])
+
+
+CASES = [case_preamble_forms, case_bin_edge_zero, case_bin_edge_outer, case_bin_edge_phases, case_residual_laps,
+         case_weak_forms]
 
 
 # WRITE
