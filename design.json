@@ -104,7 +104,7 @@
       "+test=backpressure +seed=6",
       "+test=collisions,residual_laps +seed=7",
       "+test=outer_lane,bin_edge +seed=8",
-      "+test=l1_l2,abort_payload,preamble_forms +seed=9",
+      "+test=l1_l2,abort_payload,preamble_forms,weak_forms +seed=9",
       "+test=stops,core_stop_long +seed=10",
       "+test=full_buffer +seed=11",
       "+test=traffic +seed=12"

@@ -1,6 +1,6 @@
   // SIGNAL CASES
   function automatic bit known_signal_test(input string name);
-    return name inside {"preamble_forms", "bin_edge", "residual_laps"};
+    return name inside {"preamble_forms", "bin_edge", "residual_laps", "weak_forms"};
   endfunction
 
   // A case from a joint reset with the registers of its expected file and a pass at each count that it gives. Every
@@ -118,6 +118,19 @@
     check_no_residual("residual_laps", residual, "every copy lies at least 2,048 samples from the others");
   endtask
 
+  // WEAKER FORMS UNDER A STRONGER BURST
+  // A form-2 burst 20 samples newer than a stronger form-0 burst on channel A, and a form-3 burst at the start of a
+  // stronger form-0 burst on channel B. Each weaker burst is reached after the stronger one is subtracted, with the
+  // training of its form up to 12 samples newer than its hit, and must be decoded in the one pass.
+  task automatic run_weak_forms();
+    logic [31:0] residual;
+    logic [31:0] failed;
+    signal_setup(3_000_000.0);
+    signal_case("weak_forms", residual, failed);
+    check_no_residual("weak_forms", residual, AFTER_SUBTRACTION);
+    check_one_pass("weak_forms");
+  endtask
+
   initial begin
     int position;
     @(run_begin);
@@ -150,6 +163,18 @@
       wait (test_turn == position);
       begin_test();
       run_residual_laps();
+      end_test();
+    end
+  end
+
+  initial begin
+    int position;
+    @(run_begin);
+    position = test_position("weak_forms");
+    if (position >= 0) begin
+      wait (test_turn == position);
+      begin_test();
+      run_weak_forms();
       end_test();
     end
   end
