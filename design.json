@@ -98,7 +98,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=resets,core_reset_pass_end +seed=2",
-      "+test=reset_alone,apb_reset_stop,presetn_overlap +seed=3",
+      "+test=reset_alone,apb_reset_stop,presetn_overlap,core_after_stream +seed=3",
       "+test=reset_min,power_on_cut +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=apb,apb_reset_start,apb_reset_access +seed=5",
       "+test=backpressure +seed=6",

@@ -273,6 +273,125 @@
     check_message_counters("power-on in mid-packet");
   endtask
 
+  // CORE RESET JUST AFTER A STREAM RESET
+  // Three committed messages wait behind a low tready, with the message buffer's pointers away from zero. In each
+  // round bus_rst_n is pulsed for its minimum, and dsp_rst_n falls 1, 10, 20 or 30 ns after it rises, while the
+  // stream's synchronizer still holds its domain in reset, and is held for its minimum. The pins never overlap, so
+  // each reset acts alone and keeps the pointers and the committed messages: the head message must stand on the port
+  // again after every round, and once tready rises each message must reach the receiver exactly once.
+  localparam int CORE_AFTER_STREAM_ROUNDS = 8;
+
+  function automatic real core_after_stream_delay(input int round);
+    case (round % 4)
+      0: return 1.0;
+      1: return 10.0;
+      2: return 20.0;
+      default: return 30.0;
+    endcase
+  endfunction
+
+  task automatic run_core_after_stream();
+    int first;
+    int discarded;
+    int aborts;
+    bit ready;
+    real delay;
+    logic [31:0] head;
+    logic [31:0] committed;
+    realtime stream_release;
+    realtime core_fall;
+    realtime bus_edge;
+    realtime dsp_edge;
+    string where;
+    watchdog_ns = 2_500_000.0;
+    power_on();
+
+    // Pointers away from zero
+    set_ready(READY_ALWAYS, 100);
+    first = dronne_ais_tb.u_stream.packets;
+    decode_channel(1, 1, ready);
+    if (!ready) begin
+      return;
+    end
+    wait_message(case_message(1, 8), first, 20_000.0);
+
+    // Three messages queued
+    set_ready(READY_LOW, 0);
+    wait_bus(4);
+    first = dronne_ais_tb.u_stream.packets;
+    decode_channel(0, 2, ready);
+    if (!ready) begin
+      return;
+    end
+    decode_channel(1, 1, ready);
+    if (!ready) begin
+      return;
+    end
+    wait_valid();
+    head = dronne_ais_tb.m_axis_tdata;
+    if (!dronne_ais_tb.m_axis_tvalid) begin
+      fail("core reset after a stream reset: no message on the port before the resets");
+      return;
+    end
+    discarded = dronne_ais_tb.u_stream.discarded;
+    aborts = dronne_ais_tb.u_stream.aborts;
+
+    // A failed round leaves the queue broken, so the rounds stop there and the port is drained as it stands
+    for (int round = 0; round < CORE_AFTER_STREAM_ROUNDS; round++) begin
+      delay = core_after_stream_delay(round);
+      dronne_ais_tb.u_sequencer.reset_pulse(STREAM, BUS_RESET_MIN);
+      stream_release = $realtime;
+      fork
+        begin
+          @(posedge dronne_ais_tb.bus_clk);
+          bus_edge = $realtime;
+        end
+      join_none
+      #(delay);
+      dronne_ais_tb.u_sequencer.drive_reset(CORE, 0);
+      core_fall = $realtime;
+      fork
+        begin
+          @(posedge dronne_ais_tb.dsp_clk);
+          dsp_edge = $realtime;
+        end
+      join_none
+      #(DSP_RESET_MIN);
+      dronne_ais_tb.u_sequencer.drive_reset(CORE, 1);
+      where = {$sformatf("core reset %0.0f ns after a stream reset, round %0d (bus_rst_n rose at %0.3f ns, ", delay,
+                         round, stream_release),
+               $sformatf("%0.3f ns before a bus_clk edge, dsp_rst_n fell at %0.3f ns, %0.3f ns before a dsp_clk edge)",
+                         bus_edge - stream_release, core_fall, dsp_edge - core_fall)};
+      wait_dsp(8);
+      wait_valid();
+      if (!dronne_ais_tb.m_axis_tvalid) begin
+        fail($sformatf("%s: no message on the port, the committed messages were cleared", where));
+        break;
+      end else if (dronne_ais_tb.m_axis_tdata !== head) begin
+        fail($sformatf("%s: word %08h on the port, the head message begins %08h", where, dronne_ais_tb.m_axis_tdata,
+                       head));
+        break;
+      end
+      note($sformatf("%s: head message on the port", where));
+    end
+
+    set_ready(READY_ALWAYS, 100);
+    wait_messages_delivered(50_000.0, committed);
+    wait_bus(200);
+    if (dronne_ais_tb.u_stream.packets - first != 3) begin
+      fail($sformatf("core reset after a stream reset: %0d packets taken by the receiver, 3 committed",
+                     dronne_ais_tb.u_stream.packets - first));
+    end
+    use_exact = 0;
+    check_start = 0;
+    void'(compare_messages(first, dronne_ais_tb.u_stream.packets, -1, 1, "core reset after a stream reset"));
+    if (dronne_ais_tb.u_stream.discarded != discarded || dronne_ais_tb.u_stream.aborts != aborts) begin
+      fail($sformatf("core reset after a stream reset: %0d packets discarded and %0d abort packets, none expected",
+                     dronne_ais_tb.u_stream.discarded - discarded, dronne_ais_tb.u_stream.aborts - aborts));
+    end
+    check_message_counters("core reset after a stream reset");
+  endtask
+
   initial begin
     int position;
     @(run_begin);
@@ -305,6 +424,18 @@
       wait (test_turn == position);
       begin_test();
       run_power_on_cut();
+      end_test();
+    end
+  end
+
+  initial begin
+    int position;
+    @(run_begin);
+    position = test_position("core_after_stream");
+    if (position >= 0) begin
+      wait (test_turn == position);
+      begin_test();
+      run_core_after_stream();
       end_test();
     end
   end
