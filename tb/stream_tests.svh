@@ -276,10 +276,13 @@
   // CORE RESET JUST AFTER A STREAM RESET
   // Three committed messages wait behind a low tready, with the message buffer's pointers away from zero. In each
   // round bus_rst_n is pulsed for its minimum, and dsp_rst_n falls 1, 10, 20 or 30 ns after it rises, while the
-  // stream's synchronizer still holds its domain in reset, and is held for its minimum. The pins never overlap, so
-  // each reset acts alone and keeps the pointers and the committed messages: the head message must stand on the port
-  // again after every round, and once tready rises each message must reach the receiver exactly once.
-  localparam int CORE_AFTER_STREAM_ROUNDS = 8;
+  // stream's synchronizer still holds its domain in reset, and is held for its minimum. bus_rst_n rises at eight
+  // phases of bus_clk, 2.5 ns apart, for each delay, since the outcome on a faulty crossing depends on the phase. The
+  // pins never overlap, so each reset acts alone and keeps the pointers and the committed messages: the head message
+  // must stand on the port again after every round, and once tready rises each message must reach the receiver
+  // exactly once.
+  localparam int CORE_AFTER_STREAM_PHASES = 8;
+  localparam int CORE_AFTER_STREAM_ROUNDS = 4 * CORE_AFTER_STREAM_PHASES;
 
   function automatic real core_after_stream_delay(input int round);
     case (round % 4)
@@ -339,7 +342,11 @@
     // A failed round leaves the queue broken, so the rounds stop there and the port is drained as it stands
     for (int round = 0; round < CORE_AFTER_STREAM_ROUNDS; round++) begin
       delay = core_after_stream_delay(round);
-      dronne_ais_tb.u_sequencer.reset_pulse(STREAM, BUS_RESET_MIN);
+      wait_bus(1);
+      #(1.0 + 2.5 * real'(round / 4));
+      dronne_ais_tb.u_sequencer.drive_reset(STREAM, 0);
+      #(BUS_RESET_MIN);
+      dronne_ais_tb.u_sequencer.drive_reset(STREAM, 1);
       stream_release = $realtime;
       fork
         begin
