@@ -275,41 +275,34 @@
 
   // CORE RESET JUST AFTER A STREAM RESET
   // Three committed messages wait behind a low tready, with the message buffer's pointers away from zero. In each
-  // round bus_rst_n is pulsed for its minimum, and dsp_rst_n falls 1, 10, 20 or 30 ns after it rises, while the
-  // stream's synchronizer still holds its domain in reset, and is held for its minimum. bus_rst_n rises at eight
-  // phases of bus_clk, 2.5 ns apart, for each delay, since the outcome on a faulty crossing depends on the phase. The
-  // pins never overlap, so each reset acts alone and keeps the pointers and the committed messages: the head message
-  // must stand on the port again after every round, and once tready rises each message must reach the receiver
-  // exactly once.
+  // round bus_rst_n is pulsed for its minimum, and dsp_rst_n falls 1, 10, 20, 30 or 60 ns after it rises and is held
+  // for its minimum. bus_rst_n rises at eight phases of bus_clk, 2.5 ns apart, for each delay, since the outcome on a
+  // faulty crossing depends on the phase. The pins never overlap. A core reset that falls before the stream's copy of
+  // its reset has risen, at the second bus_clk edge after bus_rst_n, may clear both pointers or neither, and a later
+  // one must keep them. A kept queue must show its head message on the port again. A cleared one must deliver nothing
+  // but at most one abort packet, and is then queued again. Once tready rises after the last round, each message of
+  // the last queue must reach the receiver exactly once.
   localparam int CORE_AFTER_STREAM_PHASES = 8;
-  localparam int CORE_AFTER_STREAM_ROUNDS = 4 * CORE_AFTER_STREAM_PHASES;
+  localparam int CORE_AFTER_STREAM_DELAYS = 5;
+  localparam int CORE_AFTER_STREAM_ROUNDS = CORE_AFTER_STREAM_DELAYS * CORE_AFTER_STREAM_PHASES;
+  localparam int CORE_AFTER_STREAM_DRAIN = 400;    // bus_clk edges, far longer than three messages take
+  localparam int CORE_AFTER_STREAM_ABORT_BEATS = 9;
+  localparam real CORE_AFTER_STREAM_QUEUE_NS = 1_500_000.0;
 
   function automatic real core_after_stream_delay(input int round);
-    case (round % 4)
+    case (round % CORE_AFTER_STREAM_DELAYS)
       0: return 1.0;
       1: return 10.0;
       2: return 20.0;
-      default: return 30.0;
+      3: return 30.0;
+      default: return 60.0;
     endcase
   endfunction
 
-  task automatic run_core_after_stream();
-    int first;
-    int discarded;
-    int aborts;
-    bit ready;
-    real delay;
-    logic [31:0] head;
-    logic [31:0] committed;
-    realtime stream_release;
-    realtime core_fall;
-    realtime bus_edge;
-    realtime dsp_edge;
-    string where;
-    watchdog_ns = 2_500_000.0;
-    power_on();
-
-    // Pointers away from zero
+  // Sends one channel B message so that both pointers leave zero, then queues three messages behind a low tready.
+  task automatic queue_three_messages(output bit ready, output int first, output logic [31:0] head);
+    ready = 0;
+    head = 0;
     set_ready(READY_ALWAYS, 100);
     first = dronne_ais_tb.u_stream.packets;
     decode_channel(1, 1, ready);
@@ -318,7 +311,6 @@
     end
     wait_message(case_message(1, 8), first, 20_000.0);
 
-    // Three messages queued
     set_ready(READY_LOW, 0);
     wait_bus(4);
     first = dronne_ais_tb.u_stream.packets;
@@ -334,16 +326,69 @@
     head = dronne_ais_tb.m_axis_tdata;
     if (!dronne_ais_tb.m_axis_tvalid) begin
       fail("core reset after a stream reset: no message on the port before the resets");
+      ready = 0;
+    end
+  endtask
+
+  // Drains the port after a clear, which may deliver one abort packet and nothing else.
+  task automatic check_cleared_queue(input string where);
+    int packets;
+    int beats;
+    int aborts;
+    int discarded;
+    packets = dronne_ais_tb.u_stream.packets;
+    beats = dronne_ais_tb.u_stream.beats;
+    aborts = dronne_ais_tb.u_stream.aborts;
+    discarded = dronne_ais_tb.u_stream.discarded;
+    set_ready(READY_ALWAYS, 100);
+    wait_bus(CORE_AFTER_STREAM_DRAIN);
+    set_ready(READY_LOW, 0);
+    wait_bus(4);
+    aborts = dronne_ais_tb.u_stream.aborts - aborts;
+    if (dronne_ais_tb.u_stream.packets != packets || aborts > 1
+        || dronne_ais_tb.u_stream.beats - beats != aborts * CORE_AFTER_STREAM_ABORT_BEATS
+        || dronne_ais_tb.u_stream.discarded - discarded != aborts) begin
+      fail($sformatf("%s: after the clear the port gave %0d words, %0d abort packets and %0d packets taken by the receiver",
+                     where, dronne_ais_tb.u_stream.beats - beats, aborts, dronne_ais_tb.u_stream.packets - packets));
+    end
+  endtask
+
+  task automatic run_core_after_stream();
+    int first;
+    int clears;
+    int kept;
+    int discarded;
+    int aborts;
+    bit ready;
+    bit may_clear;
+    real delay;
+    logic [31:0] head;
+    logic [31:0] committed;
+    logic [31:0] sent;
+    logic [31:0] aborted;
+    realtime stream_release;
+    realtime core_fall;
+    realtime bus_edge;
+    realtime copy_edge;
+    realtime dsp_edge;
+    realtime start;
+    string where;
+    watchdog_ns = 2_500_000.0;
+    power_on();
+    clears = 0;
+    kept = 0;
+    queue_three_messages(ready, first, head);
+    if (!ready) begin
       return;
     end
     discarded = dronne_ais_tb.u_stream.discarded;
     aborts = dronne_ais_tb.u_stream.aborts;
 
-    // A failed round leaves the queue broken, so the rounds stop there and the port is drained as it stands
+    // A round that leaves the queue broken stops the rounds, and the port is drained as it stands
     for (int round = 0; round < CORE_AFTER_STREAM_ROUNDS; round++) begin
       delay = core_after_stream_delay(round);
       wait_bus(1);
-      #(1.0 + 2.5 * real'(round / 4));
+      #(1.0 + 2.5 * real'(round / CORE_AFTER_STREAM_DELAYS));
       dronne_ais_tb.u_sequencer.drive_reset(STREAM, 0);
       #(BUS_RESET_MIN);
       dronne_ais_tb.u_sequencer.drive_reset(STREAM, 1);
@@ -352,6 +397,8 @@
         begin
           @(posedge dronne_ais_tb.bus_clk);
           bus_edge = $realtime;
+          @(posedge dronne_ais_tb.bus_clk);
+          copy_edge = $realtime;
         end
       join_none
       #(delay);
@@ -365,25 +412,51 @@
       join_none
       #(DSP_RESET_MIN);
       dronne_ais_tb.u_sequencer.drive_reset(CORE, 1);
+      may_clear = core_fall < copy_edge;
+      dronne_ais_tb.u_stream.abort_allowed = may_clear && !dronne_ais_tb.u_stream.expect_abort;
       where = {$sformatf("core reset %0.0f ns after a stream reset, round %0d (bus_rst_n rose at %0.3f ns, ", delay,
                          round, stream_release),
-               $sformatf("%0.3f ns before a bus_clk edge, dsp_rst_n fell at %0.3f ns, %0.3f ns before a dsp_clk edge)",
-                         bus_edge - stream_release, core_fall, dsp_edge - core_fall)};
+               $sformatf("%0.3f ns before a bus_clk edge, dsp_rst_n fell at %0.3f ns, %0.3f ns %s the stream's copy ",
+                         bus_edge - stream_release, core_fall, may_clear ? copy_edge - core_fall : core_fall - copy_edge,
+                         may_clear ? "before" : "after"),
+               $sformatf("rose and %0.3f ns before a dsp_clk edge)", dsp_edge - core_fall)};
       wait_dsp(8);
       wait_valid();
-      if (!dronne_ais_tb.m_axis_tvalid) begin
-        fail($sformatf("%s: no message on the port, the committed messages were cleared", where));
-        break;
-      end else if (dronne_ais_tb.m_axis_tdata !== head) begin
+      if (dronne_ais_tb.m_axis_tvalid && dronne_ais_tb.m_axis_tdata === head) begin
+        kept++;
+        note($sformatf("%s: head message on the port", where));
+        continue;
+      end
+      if (dronne_ais_tb.m_axis_tvalid && dronne_ais_tb.m_axis_tdata !== ABORT_WORD) begin
         fail($sformatf("%s: word %08h on the port, the head message begins %08h", where, dronne_ais_tb.m_axis_tdata,
                        head));
         break;
       end
-      note($sformatf("%s: head message on the port", where));
+      if (!may_clear) begin
+        fail($sformatf("%s: the committed messages were cleared (%s on the port)", where,
+                       dronne_ais_tb.m_axis_tvalid ? "abort packet" : "nothing"));
+        break;
+      end
+      note($sformatf("%s: the committed messages were cleared (%s on the port)", where,
+                     dronne_ais_tb.m_axis_tvalid ? "abort packet" : "nothing"));
+      clears++;
+      watchdog_ns += CORE_AFTER_STREAM_QUEUE_NS;
+      check_cleared_queue(where);
+      queue_three_messages(ready, first, head);
+      if (!ready) begin
+        return;
+      end
+      discarded = dronne_ais_tb.u_stream.discarded;
+      aborts = dronne_ais_tb.u_stream.aborts;
     end
+    note($sformatf("core reset after a stream reset: the queue was kept in %0d rounds and cleared in %0d", kept,
+                   clears));
 
     set_ready(READY_ALWAYS, 100);
-    wait_messages_delivered(50_000.0, committed);
+    start = $realtime;
+    while (dronne_ais_tb.u_stream.packets - first < 3 && $realtime - start < 50_000.0) begin
+      wait_bus(20);
+    end
     wait_bus(200);
     if (dronne_ais_tb.u_stream.packets - first != 3) begin
       fail($sformatf("core reset after a stream reset: %0d packets taken by the receiver, 3 committed",
@@ -396,7 +469,20 @@
       fail($sformatf("core reset after a stream reset: %0d packets discarded and %0d abort packets, none expected",
                      dronne_ais_tb.u_stream.discarded - discarded, dronne_ais_tb.u_stream.aborts - aborts));
     end
-    check_message_counters("core reset after a stream reset");
+
+    // Cleared messages stay counted as committed
+    read_register(MSG_COMMITTED, committed);
+    read_register(MSG_SENT, sent);
+    read_register(MSG_ABORTED, aborted);
+    if (sent != 32'(dronne_ais_tb.u_stream.messages_in_epoch)
+        || aborted != 32'(dronne_ais_tb.u_stream.aborts_in_epoch)
+        || committed != sent + 32'(3 * clears)) begin
+      fail($sformatf("core reset after a stream reset: MSG_COMMITTED %0d, MSG_SENT %0d, MSG_ABORTED %0d, %s",
+                     committed, sent, aborted,
+                     $sformatf("the stream delivered %0d messages and %0d abort packets, %0d messages cleared",
+                               dronne_ais_tb.u_stream.messages_in_epoch, dronne_ais_tb.u_stream.aborts_in_epoch,
+                               3 * clears)));
+    end
   endtask
 
   initial begin
