@@ -155,6 +155,7 @@ module msg_buffer (
 
   logic [1:0] answer_state;
   logic       clear_request_seen;
+  logic       clear_now;
   logic       clear_ack;
   logic       clear_result;
 
@@ -190,8 +191,12 @@ module msg_buffer (
     endcase
   end
 
+  assign clear_now = (answer_state == ANSWER_IDLE) & clear_request_seen & ~rd_rst_clocked_n;
   assign clear_ack = answer_state[1];
-  assign rd_cleared = clear_result & answer_state[0];
+
+  // The hold includes the edge that clears the read pointer. The stream leaves its reset two edges before the clocked
+  // copy does, so without it a fetch started on that edge reads the cleared slot against the old write pointer.
+  assign rd_cleared = clear_now | (clear_result & answer_state[0]);
 
   sync_bit #(
     .HAS_RESET (1'b0)
@@ -214,7 +219,7 @@ module msg_buffer (
   // READ SIDE
   // The read pointer keeps its slot through a stream reset, so the stream starts the message again.
   always_ff @(posedge rd_ungated_clk) begin
-    if ((answer_state == ANSWER_IDLE) & clear_request_seen & ~rd_rst_clocked_n) begin
+    if (clear_now) begin
       rd_pointer <= '0;
       rd_gray <= '0;
     end else if (rd_done & rd_gate_open) begin
