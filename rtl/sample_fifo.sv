@@ -176,6 +176,7 @@ module sample_fifo (
 
   logic [1:0] answer_state;
   logic       clear_request_seen;
+  logic       clear_now;
   logic       clear_ack;
   logic       clear_result;
   logic       read_blocked;
@@ -212,8 +213,12 @@ module sample_fifo (
     endcase
   end
 
+  assign clear_now = (answer_state == ANSWER_IDLE) & clear_request_seen & ~rd_rst_clocked_n;
   assign clear_ack = answer_state[1];
-  assign read_blocked = clear_result & answer_state[0];
+
+  // The block includes the edge that clears the read pointer. The core leaves its reset two edges before the clocked
+  // copy does, so without it a read taken on that edge moves the cleared pointer against the old write pointer.
+  assign read_blocked = clear_now | (clear_result & answer_state[0]);
 
   sync_bit #(
     .HAS_RESET (1'b0)
@@ -245,7 +250,7 @@ module sample_fifo (
   logic [POINTER_BITS-1:0] rd_head;
 
   always_ff @(posedge rd_ungated_clk) begin
-    if ((answer_state == ANSWER_IDLE) & clear_request_seen & ~rd_rst_clocked_n) begin
+    if (clear_now) begin
       rd_pointer <= '0;
       rd_next <= POINTER_BITS'(1);
       rd_gray <= '0;
