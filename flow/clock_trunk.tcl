@@ -387,7 +387,7 @@ for {set first $root_gate_loads} {$first < [llength $root_loads]} {incr first $r
     $copy setPlacementStatus PLACED
     lappend gate_cells $copy
     [$copy findITerm CLK] connect $root_net
-    set copy_net [odb::dbNet_create $block [$root_gate getName]_$root_copies]
+    set copy_net [odb::dbNet_create $block [$root_gate getName]_${root_copies}_clock]
     $copy_net setSigType CLOCK
     [$copy findITerm GCLK] connect $copy_net
     foreach iterm [lrange $root_loads $first [expr {$first + $root_gate_loads - 1}]] {
