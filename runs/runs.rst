@@ -480,3 +480,27 @@ DRC with the results of the sign-off's DRC decks.
      - 0 router, 3 of 3 decks
      - 1,061,850
      - signoff-2.2.rst
+   * - clock-2.2
+     - 1e7a523 to 4eba8a0
+     - eleven flows to the final layout with the own clock-tree check: dsp_clk insertion 3.441 ns on release 2.2's
+       RTL, then 3.367 to 3.682 ns on the review's RTL, 3.367 ns for the committed trunk
+     - 68,225 and 72,121 (synthesis)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - clock-2.2.rst
+   * - signoff-2.2-review
+     - 7970f44
+     - make signoff from a clean checkout: SIGNOFF FAIL, 27 passed, rtl killed for memory by a second sign-off beside
+       it, goals failing only on the die-area row still pending; every own check passes
+     - 68,611 (synthesis)
+     - +0.403
+     - 0.000
+     - +0.123
+     - 1,534
+     - 0 router, 3 of 3 decks
+     - 1,060,290
+     - signoff-2.2-review.rst
