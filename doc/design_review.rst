@@ -288,3 +288,116 @@ scripts. No flow or simulation was run for the review.
 
 The review did not foresee the shortfall that ended the change: every spare has a 1x output, and five nets
 between groups exceed the 0.75 ns slew limit at the slow corner (``runs/eco-2.1-first.rst``).
+
+Release 2.2 round
+-----------------
+
+Release 2.2's repairs changed the correlator bank's form metrics and kept training, the estimator and detector for
+every form, the abort framing with its packet-open flag, the burst table's absolute starts and the reset-domain
+records. They were reviewed on the requirements, the plan and the interface note alone, in three parts: ordinary
+operation, limits and mode changes, and budgets. The reviewers ran hand models of their own (GMSK correlation of
+the four forms, timing of the clear handshakes, the budgets), not the project's model, bench or flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - After a subtraction the window is filled again four offsets newer than the hit. Forms 2 and 3 take their
+       training from 8 and 12 offsets newer, which that fill has not evaluated, so a weaker burst of those forms at
+       the same start or 20 samples later gets about 40% of its metric and waits for a later pass, or is lost when
+       that pass comes after the burst has left the processing window (``PASS_INTERVAL`` 400). Retries and the
+       revisit limit fill the same way. Found in two parts of the review.
+     - major
+     - Every fill starts 12 offsets newer than the first offset at which a hit may be declared, and those 12 offsets
+       declare no hit, 192 cycles a fill (plan, Data flow).
+     - bench ``weak_forms`` (run l1_l2): a form-2 burst under a form-0 one 20 samples later and a form-3 burst under
+       a form-0 one at the same start, all four decoded in one pass. It failed on release 2.2's RTL (neither weaker
+       burst decoded) and passes on the mend, at its own seed. Over 40 seeds of the scene the mended model decodes all
+       four in 8 (the form-2 burst in 9, the form-3 burst in 33), against none before the mend; a lost form-2 burst
+       is hit at its start and then fails its frame under what the stronger burst's rebuild leaves.
+   * - P2
+     - Training from a 1 after NRZI level -1 peaks at about 26 A to 27.5 A, below the 28 A to 32 A that the interface
+       note gave, so a threshold set from that scale loses clean bursts of that form first.
+     - major
+     - The interface note gives 23 A to 32 A, with that form lowest at 23 A to 27.5 A (``CORR_THRESHOLD``).
+     - run interface-figures (1,200 clean bursts of the four forms at ``LANES`` 8 and 24)
+   * - P3
+     - The interface note put word 1 within 1.2 samples of the start, and the plan gave 1.3 samples for a burst near
+       a bin edge, so no design meets both. Found in two parts of the review.
+     - minor
+     - Word 1 lies within 2 samples for every form, Doppler, start fraction and a burst decoded under a residual, and
+       the plan says the same.
+     - run interface-figures (at most 1.57 samples)
+   * - Q1
+     - A core reset that begins 1 to 30 ns after a stream reset ends finds the stream still in reset through its
+       two-edge copy, and the pointers clear. The documents did not say which side decides, and the bench case
+       showed more than the reviewer's reading: the read side cleared its pointer on the edge at which it saw the
+       request, one edge before its hold rose, so on that edge the stream began a fetch from the cleared slot
+       against the old write pointer, and the port sent a stale message and packets of zeros.
+     - major
+     - The read side decides from its own reset copy when the request arrives and both pointers follow that answer
+       (interface note, Resets). Its hold now covers the edge that clears its pointer, in the message buffer and
+       the sample FIFO, so it takes no entry until the cleared write pointer has reached it.
+     - bench ``core_after_stream`` (run reset_alone, delays of 1, 10, 20, 30 and 60 ns at eight phases each), which
+       failed on release 2.2's RTL (a stale message, then packets of zeros) and passes on the mend, the queue kept in
+       37 rounds and both pointers cleared in 3, all at 1 ns (run signoff-2.2-review). No test reaches the sample
+       FIFO's edge.
+   * - Q2
+     - ``bus_rst_n`` clears ``m_axis_tvalid`` without waiting for an edge. If it falls a few ns before an edge at
+       which the receiver still sees ``m_axis_tvalid`` high, the receiver takes a beat that the block does not record,
+       and the message is sent twice, or a first word is repeated inside a packet that the receiver takes.
+     - major
+     - No change to the RTL: the interface note requires that the receiver take no beat at the first ``bus_clk``
+       edge after ``bus_rst_n`` falls, as a receiver on the same reset does not. Every reset stays asynchronous at
+       assertion, as the plan gives it.
+     - not covered by a test; the bench's receiver is reset with the stream
+   * - Q3
+     - A core and stream reset that overlap by 20 ns or less at the pins clear nothing, yet the Stream messages
+       section promised an abort packet after any core and stream reset asserted together.
+     - minor
+     - The abort packet is promised where the two resets clear the pointers, and the interface note gives the
+       overlap that always clears: 150 ns for the message buffer and 300 ns for the sample FIFO, from the
+       synchronizer stages of the clear handshake.
+     - the overlap figures rest on the count of stages, not on a run at those overlaps; runs presetn_overlap and
+       power_on_cut overlap the resets for their whole length
+   * - Q4
+     - ``presetn`` (200 ns) and ``smp_rst_n`` (260 ns) were shorter than the interface note's own rule of two
+       synchronizer stages and four cycles of the slowest clock that the reset clears (312.5 ns).
+     - minor
+     - The rule now says what the minimums are: at least three periods of the slowest clock whose registers the
+       reset clears.
+     - bench ``reset_min`` at the stated minimums, passing
+   * - Q5
+     - An APB access that ends while ``presetn`` is low, or in the first cycles after it rises, completes with
+       ``pslverr`` low and is dropped, so the port accepts a transfer while the logic behind it is in reset.
+     - major
+     - Every access that ends while the APB domain is in reset sets ``pslverr``, reads 0 and writes nothing; one
+       that ends at the third ``pclk`` edge after ``presetn`` rises may do either (interface note, APB registers).
+     - bench ``apb_reset_access`` (run apb) and ``apb_reset_start``, which failed on release 2.2's RTL (17 errors,
+       among them a read at the third edge that returned 0 without ``pslverr``) and pass on the mend
+   * - B2-2
+     - A pass that re-sweeps several hundred offsets on both channels (a failed hit 420 samples newer than a
+       subtracted burst on each) takes 67,953 cycles against the target's 63,967 for six processed bursts, because
+       the target counts 1,500 cycles a burst and nothing for a re-sweep.
+     - major
+     - No change to the design or the target: the plan states the cost of a fill and of a re-sweep and that such a
+       pass can exceed the target. It still uses about a quarter of its interval.
+     - the sign-off workload, which has no such re-sweep, meets the target (75,084 cycles for 90 hits, ratio 0.41,
+       run signoff-2.2-review); the failing case is not run
+   * - B2-3
+     - The plan's figures of release 2.0's cell area (0.87 mm2, spares 0.37%), release 2.2's density (0.499) and
+       the "about 2,300" added flip-flops cannot all hold, since they were taken at different stages.
+     - minor
+     - Each figure now names its stage: 2,342 flip-flops and 102,144 um2 added at synthesis, spares 0.35% of release
+       2.0's routed cell area.
+     - the synthesis of commits 0fd1b69 and 417a219
+
+Notes without a shown fault: every clean burst now has a second correlation maximum 3 to 4 samples from its peak at
+0.96 to 0.98 of it, which costs a form-1 burst an extra failed hit; the plan does not say what an insert into a
+full burst table does; and the plan's clock tree figures had not been updated for run signoff-2.2.

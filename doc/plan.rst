@@ -434,15 +434,16 @@ e7a5581).
   repaired sources.
 - Signal routing uses met1 to met4. The power grid uses met1 rails and met4 straps, with the supply pins on met4 for
   the SoC's met5. The SRAM rings are joined by straps that end on them.
-- The dsp_clk tree starts at the root gate beside the clock pin. A spine of clkinv_16 stages, at most 2 mm apart,
-  runs along the central channel to the east end of the array and feeds the taps of the SRAM channels, each through
-  a tap buffer (clkinv_8 where the segment is inverted). The logic's taps, about 320 um apart in four rows, hang
-  on branches of their own, clkbuf_16 buffers beside the root gate that drive at most twelve taps each, so that the
-  spine carries only the channel taps. A
-  tap with more than 240 sinks is split, and every tap drives one level of clkbuf_16 leaves of at most 24 sinks.
-  The ungated registers hang on one tap of their own, fed from beside the pin.
+- The dsp_clk tree starts at the root gate beside the clock pin, with two copies of it on its enable and test
+  enable, each gate driving at most two of the spine's first stage and the branch drivers. A spine of clkinv_16
+  stages, at most 2 mm apart, runs along the central channel to the east end of the array and feeds the taps of the
+  SRAM channels, each through a tap buffer (clkinv_16 where the segment is inverted). The logic's taps, about 320 um
+  apart in four rows, hang on branches of their own, clkbuf_16 buffers beside the root gate that drive at most twelve
+  taps each, so that the spine carries only the channel taps. A tap with more than 240 sinks is split, and every
+  tap drives one level of clkbuf_16 leaves of at most 24 sinks. The ungated registers hang on taps of their own, fed
+  from beside the pin.
 - Delay cells ahead of the tap buffers bring each tap into a 0.15 ns window below the latest tap that has no delay
-  cell, and a tap more than 0.05 ns past it loses its top cell. With about 0.15 ns of spread inside a tap the
+  cell, and a tap more than 0.03 ns past it loses its top cell. With about 0.15 ns of spread inside a tap the
   skew stays near 0.35 ns, which leaves 0.25 ns of the 0.6 ns limit for the routes and extraction. The cells are
   chosen afresh on the global routes and again on the extracted wires, since the estimates misjudge the long tap
   wires unevenly, and the target is taken again in every round, since delay cells unload the spine.
@@ -570,10 +571,12 @@ Clock tree
 The gates stand in the core clock's trunk. The sinks of a gate with more than 24 sinks get taps of their own, at the
 centres of groups of at most 240 of them, and every leaf of such a tap has a copy of the gate beside its leaf buffer,
 ahead of it. The copies share the gate's enable and test enable. A tap holds the sinks of one gate or ungated sinks
-alone, so the balance gives a gated tap less delay ahead of it, by the gate's own delay. The gate replaces padding
-and adds nothing to the latest sink. An SRAM port's gate has a tap of its own with a small tap buffer (clkbuf_4, or
-clkinv_4 on an inverted spine segment), stands beside it on the spine and drives the wire to its macro pin, so that it
-loads the spine less than a full tap buffer would. Taps of more than one leaf on an inverted segment get clkinv_16.
+alone, so the balance gives a gated tap less delay ahead of it, by the gate's own delay, about 0.5 ns at ss. The gate
+replaces padding and adds nothing to the latest sink as long as no gated tap is the latest tap without a delay cell,
+so a gated tap west of the sample array hangs on a logic branch, which reaches the channel between the table SRAMs
+0.4 ns before the spine's second stage does (run clock-2.2). An SRAM port's gate has a tap of its own with a small
+tap buffer (clkbuf_8, or clkinv_8 on an inverted spine segment) that drives the wire to the macro, and stands at its
+macro pin, so that it loads the spine less than a full tap buffer would.
 After the balance rounds, a tap that a delay cell took past the target loses its top cells until none is late. The
 tree builder is given every net behind a gate and keeps it as the trunk built it (runs gated-first and gated-second
 give the structures tried).

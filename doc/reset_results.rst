@@ -102,6 +102,19 @@ interface note allows after it, then twelve capture resets at the full sample ra
 
 The run took 25,853 core cycles and made 8 accounting checks, and passed.
 
+Two tests that came with the review of release 2.2 are in the bench runs of the sources, and their figures are from
+the test runs named:
+
+- ``core_after_stream`` (run ``reset_alone``) queues three committed messages behind a low ``tready``, pulses
+  ``bus_rst_n`` for its minimum and asserts ``dsp_rst_n`` 1, 10, 20, 30 or 60 ns after ``bus_rst_n`` rises, at eight
+  phases of ``bus_clk`` each. Where the core reset falls before the stream's two-edge copy of its reset rises, both
+  pointers may clear. In run signoff-2.2-review (commit 7970f44) the queue was kept in 37 rounds and cleared, with
+  one abort packet and nothing else on the port, in 3 rounds, all at 1 ns. On release 2.2 before the review the
+  round at 1 ns sent a stale message and then packets of zeros.
+- ``apb_reset_access`` (run ``apb``) ends reads and writes while ``presetn`` is low and at each of the first four
+  ``pclk`` edges after it rises. Every access that ends in reset sets ``pslverr``, reads 0 and writes nothing, and
+  from the fourth edge on they complete normally.
+
 Minimum lengths and overlaps
 ----------------------------
 
