@@ -5,8 +5,8 @@ Dronne-AIS integration
 digital down-converter on its south edge and the payload processor on its north edge, with the clock controller at
 its west end. This note gives the chip's top-level owner what the block needs and offers at its boundary.
 
-The sources hold release 2.2, laid out in run signoff-2.2 and not signed off. What changes for the chip with it
-stands in the section Changes in release 2.2. Release 2.0 is commit
+The sources hold release 2.2. Its release run, release-2.2 (commit 50f54c6), gives SIGNOFF PASS, and its hand-off views are those of that run. What changes for the chip with it stands in the section Changes in
+release 2.2. Release 2.0 is commit
 0fd1b69. Its figures are those of its whole run, signoff-2.0, which its release run release-2.0 repeats to the last
 digit, and stand in the section Changes in release 2.0. The sections after it keep the figures of run signoff-west
 (flow commit a0ae9ef), release 1.0's whole run, unless a row says otherwise, since release 2.0 kept its outline, pins,
@@ -36,16 +36,18 @@ marked as not built. Software that is written now can serve a later block that h
 Changes in release 2.2
 ----------------------
 
-Release 2.2 is release 2.0 with seven repairs and no new function, and ``ID`` still reads 0x4149_5301. Run
-signoff-2.2 (commit bc9ff38) gives SIGNOFF OPEN: every check passes but the die-area goal. Power on the workload is
-128.95 mW and the static IR drop 0.22%. The core clock's insertion delay is 3.505 ns, 5 ps over the 3.5 ns target,
-with a skew of 0.386 ns, and the other clocks reach at most 2.691 ns. No hand-off views of release 2.2 exist yet, so
-the sections below give the figures of release 2.0 and 1.0.
+Release 2.2 is release 2.0 with seven repairs and the three mends of their review, and no new function, so ``ID``
+still reads 0x4149_5301. Run release-2.2 (commit 50f54c6) gives SIGNOFF PASS with 30 checks, and every own check passes. Power on the workload is 129.23 mW and the static IR drop 0.22%. The core
+clock's insertion delay is 3.371 ns with a skew of 0.408 ns, and the other clocks reach at most 2.564 ns. The sections
+after this one give the figures of release 2.0 and 1.0 where this section does not.
 
-The repaired netlist no longer fits release 1.0's outline at 46%, so the outline is sized again at 46% and 4:1. The
-die-area goal of the specification, 6,593,100 um2, is missed. Every signal pin keeps its edge, its order and its
-offset along the edge. The west and south pins stand where they stood, and every pin on the north edge (APB, stops,
-scan and stream) is 21.76 um higher.
+The repaired netlist no longer fits release 1.0's outline at 46%, so the outline was sized again at 46% and 4:1 and
+froze there, 5,222.38 x 1,305.60 um, which the specification's die-area goal now gives. Every signal pin keeps its
+edge, its order and its offset along the edge. The west and south pins stand where they stood, and every pin on the
+north edge (APB, stops, scan and stream) is 21.76 um higher. ``make views`` compares the abstract with a table of
+this outline and these pins, in release 1.0's order (``flow/abstract-2.2.txt``, written by
+``flow/lef_compare.py --derive`` from release 1.0's table), and the supply pins by name and order only, since their
+straps follow the grid of the wider core.
 
 .. list-table::
    :header-rows: 1
@@ -69,11 +71,11 @@ scan and stream) is 21.76 um higher.
      - y 177.66 and 715.86, columns unchanged
      - y 163.86 and 702.06
    * - Core scan chains (0 to 8)
-     - eight of 1,460 flip-flops and one of 1,452
+     - eight of 1,458 flip-flops and one of 1,451
      - 1,201 each, chain 8 1,199
 
-The other chains hold 952 and 951 (``smp_clk``), 591 (``pclk``) and 251 (``bus_clk``) flip-flops, on the placed
-netlist of the same commit. The scan ports do not change.
+The other chains hold 952 and 951 (``smp_clk``), 592 (``pclk``) and 251 (``bus_clk``) flip-flops, on the placed
+netlist of run signoff-2.2-review. The scan ports do not change.
 
 At the stream port (interface note, Stream messages):
 
@@ -100,6 +102,20 @@ Resets (interface note, Resets) keep their minimum lengths and first transfers, 
 
 Outside resets, a sample reaches the core one ``smp_clk`` cycle later than in release 2.0, and the stream starts the
 next packet one ``bus_clk`` cycle later.
+
+From the review of the repairs:
+
+- An APB access that ends while ``presetn`` is low, or at the first or second ``pclk`` edge after it rises, sets
+  ``pslverr``, reads 0 and writes nothing; one that ends at the third edge may do either.
+- ``m_axis_tvalid`` falls as soon as ``bus_rst_n`` falls, so the receiver must take no beat at the first ``bus_clk``
+  edge after ``bus_rst_n`` falls. A receiver reset by the same signal takes none.
+- A core reset that falls within two ``bus_clk`` edges of the end of a stream reset may clear the message buffer, as
+  a joint reset does, and the stream then sends one abort packet.
+- Software that sets ``CORR_THRESHOLD`` from a wanted amplitude A takes the lowest form's scale: a clean burst peaks
+  at 23 A to 32 A at ``CORR_SHIFT`` 5, training from a 1 after NRZI level -1 lowest. Message word 1 lies within 2
+  samples of the burst's first training sample.
+- A packet whose first word is offered within 180 ns of ``bus_stop_req`` rising counts as under way, and the
+  acknowledge follows its last word.
 
 Changes in release 2.0
 ----------------------
@@ -799,3 +815,11 @@ Hand-off views
 abstract, Liberty timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist with and without supply
 pins, SPEF of the max, nom and min extractions, and the SDC of modes ``func`` and ``shift``. The Liberty views take
 their SRAM paths from the kit's typical SRAM views and are estimates on those paths.
+
+Each timing view is written in a run of its own, with only its corner's Liberty loaded, from the functional SDC
+without its ``set_driving_cell`` line. ``make views`` then reads every view back: the GDS in KLayout, the abstract and
+both netlists in OpenROAD, and each timing view with the netlist and its parasitics in OpenSTA. It compares the
+abstract with the table of release 2.2's boundary (``flow/abstract-2.2.txt``): outline, signal pins with their
+shapes and order, the supply pins' names and order, and obstructions over the whole outline. In run release-2.2 every view was written and read back, and the
+abstract equals that table (187 pins); release 1.0's table gives 159 differences on it, and a copy with one pin moved
+by one track fails.

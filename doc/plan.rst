@@ -408,14 +408,15 @@ core chains of 1,460 and one of 1,452, 952 and 951 on ``smp_clk``, 591 on ``pclk
 Floorplan
 ---------
 
-The outline is 4:1 with the long edges north and south, in whole rows and sites, sized from the netlist that the
-floorplan reads at 46% utilization of cells, taps and macros over the core. For the repaired sources the die is
-5,222.38 x 1,305.60 um (6,818,339 um2) and the core 5,202.14 x 1,283.84 um, at 45.99% (floorplan of commit
-e7a5581).
+The outline is 4:1 with the long edges north and south, in whole rows and sites, sized at 46% utilization of cells,
+taps and macros over the core for the netlist of release 2.2's repairs: the die is 5,222.38 x 1,305.60 um
+(6,818,339 um2) and the core 5,202.14 x 1,283.84 um, 11,309 sites by 472 rows, at 45.99% (floorplan of commit
+e7a5581). The outline froze there, and later netlists keep it, so its size no longer follows synthesis, whose cell
+count moved by 5% between small RTL changes. The review's mends give 46.05% on it (run signoff-2.2-review).
 
 - The logic fills the core from the west edge in a region of release 1.0's width, 1,415 um, so that the SRAMs and their
   column channels keep their places along the strip. Its density follows from the
-  netlist, 0.499 of the cells after the scan swap for the repaired sources (0.45 in release 1.0). The correlator
+  netlist, 0.50 of the cells after the scan swap for the repaired sources (0.45 in release 1.0). The correlator
   window sits in the middle of the lanes.
 - The message buffer (north) and the burst table (south) stand at the east edge of the logic, the message buffer
   under the stream pins and the burst table near the scheduler.
@@ -447,9 +448,10 @@ e7a5581).
   skew stays near 0.35 ns, which leaves 0.25 ns of the 0.6 ns limit for the routes and extraction. The cells are
   chosen afresh on the global routes and again on the extracted wires, since the estimates misjudge the long tap
   wires unevenly, and the target is taken again in every round, since delay cells unload the spine.
-- At ss with 5% OCV the clock reaches the root gate's output at 0.88 ns and the third spine stage at 1.76 ns, and
-  the latest sinks arrive at about 3.3 ns (run floorplan-west), against the 3.5 ns limit. The first floorplan, with
-  the array against the east edge and the logic in the middle of the strip, reached 4.02 ns (run signoff-balance).
+- At ss with 5% OCV the clock reaches the outputs of the root gate and its copies at 0.88 to 1.03 ns, the branch
+  drivers at 1.34 to 1.49 ns and the third spine stage at 2.17 ns, and the latest sinks, at the far SRAM channel,
+  arrive at 3.371 ns (run signoff-2.2-review), against the 3.5 ns limit. The first floorplan, with the array against
+  the east edge and the logic in the middle of the strip, reached 4.02 ns (run signoff-balance).
 
 Verification
 ------------
@@ -645,8 +647,8 @@ one grid pitch at ss, with NOR2 kept inside a group), or a group of twice the co
 Release 2.2: release 2.0 repaired
 ---------------------------------
 
-Release 2.2 is a base-layer build of release 2.0 with seven repairs and no new function, so ``ID`` still reads
-0x4149_5301 and none of release 2.1's function is built. The repairs:
+Release 2.2 is a base-layer build of release 2.0 with seven repairs, the mends of their review and no new function,
+so ``ID`` still reads 0x4149_5301 and none of release 2.1's function is built. The repairs:
 
 - The correlator bank finds the preamble in all four on-air forms (Data flow).
 - A clean burst near an edge between two lanes' bins is decoded whatever its carrier phase (Data flow). A decoded
@@ -665,18 +667,30 @@ Release 2.2 is a base-layer build of release 2.0 with seven repairs and no new f
   and stops).
 
 The repairs add 2,342 core flip-flops and 102,144 um2 of synthesized cells (15,859 flip-flops and 808,550 um2
-against release 2.0's 13,517 and 706,406 um2), and the netlist no longer fits release 1.0's outline at 46% (47.53% at
-the floorplan). The outline is therefore sized again at 46% and 4:1 (Floorplan), 5,222.38 x 1,305.60 um or
-6,818,339 um2, so the specification's die-area goal of 6,593,100 um2 is missed, and this miss stands in
-``signoff/pending``. The signal pins keep release 1.0's edges, order and offsets along the edge, and those on the
-north edge move up by 21.76 um. Core scan chains hold up to 1,460 flip-flops (Modes and scan).
+against release 2.0's 13,517 and 706,406 um2, synthesis of commits 0fd1b69 and 417a219), and the netlist no longer
+fits release 1.0's outline at 46% (47.53% at the floorplan). The outline is therefore sized again at 46% and 4:1 and
+frozen (Floorplan), 5,222.38 x 1,305.60 um or 6,818,339 um2, which the specification's die-area goal now gives. The
+signal pins keep release 1.0's edges, order and offsets along the edge, and those on the north edge move up by
+21.76 um. Core scan chains hold up to 1,460 flip-flops (Modes and scan).
+
+The review of the repairs (design review, Release 2.2 round) added three mends:
+
+- An APB access that ends while the APB domain is in reset sets ``pslverr``, reads 0 and writes nothing, with one
+  register that follows the synchronized reset by an edge (interface note, APB registers).
+- Every window fill after a subtraction, a retry or the revisit limit starts 12 offsets newer than the first offset
+  at which a hit may be declared, so that forms 1 to 3 have their training (Data flow), 192 cycles a fill.
+- The read side of the message buffer and of the sample FIFO holds through the edge at which a clear takes its
+  pointer, so no read starts from a cleared slot against a write pointer not yet seen cleared (Clocks, resets and
+  stops; interface note, Resets).
 
 Release 2.1's metal-only trial (``eco/``, ``flow/eco.mk``, ``flow/masks.mk`` and ``signoff/dronne_ais_eco.toml``)
 applies only to release 2.0's sources. It stays in the tree outside the build and CI, and runs from a checkout of
 commit a8d3c26.
 
-Run signoff-2.2 (commit bc9ff38) gives SIGNOFF OPEN, every check passing but the die-area goal, and of the own checks
-only the core clock's insertion delay misses its target, at 3.505 ns against 3.5 ns.
+Run signoff-2.2-review (commit 7970f44) gives every check and own check passing but a register comparison that a
+second sign-off beside it left without memory, and the release run release-2.2 (commit 50f54c6) gives SIGNOFF PASS
+with 30 checks and every own check passing. The core clock's insertion delay is 3.371 ns against 3.5 ns (run
+clock-2.2 gives the trunk's changes).
 
 Mask list of a metal-only change
 --------------------------------

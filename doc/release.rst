@@ -2,28 +2,30 @@ Dronne-AIS releases
 ===================
 
 Each release is named by its commit in this repository, which holds no tags. Release 1.0 is commit 660ad61,
-release 1.1 commit d735996 and release 2.0 commit 0fd1b69. Each builds from a clean checkout of its commit: ``make signoff THREADS=8`` rebuilds the
+release 1.1 commit d735996, release 2.0 commit 0fd1b69 and release 2.2 commit 50f54c6. Each builds from a clean checkout of its commit: ``make signoff THREADS=8`` rebuilds the
 layout and runs the sign-off and the own checks, and for release 1.1 it builds the 1.0 layout first and the ECO on
 it (about 100 minutes at 8 threads). ``make views`` then writes that release's hand-off views.
 
-Release 2.2 (laid out, not signed off)
---------------------------------------
+Release 2.2
+-----------
 
-Release 2.2 is a base-layer build of release 2.0 with seven repairs and no new function, so ``ID`` still reads
-0x4149_5301. The repairs are listed in the plan (*Dronne-AIS plan*, section Release 2.2): all four preamble forms
-found, bursts near a lane's bin edge decoded, the residual rule on absolute starts, the nine-word abort
-packet with one that follows every power-on, and pointers and counters that a reset of one domain cannot tear.
+Release 2.2 is a base-layer build of release 2.0 with seven repairs, the three mends of their review and no new
+function, so ``ID`` still reads 0x4149_5301. The repairs and mends are listed in the plan (*Dronne-AIS plan*, section
+Release 2.2): all four preamble forms found, bursts near a lane's bin edge decoded, the residual rule on absolute
+starts, the nine-word abort packet with one that follows every power-on, pointers and counters that a reset of one
+domain cannot tear, APB accesses refused while the APB domain is in reset, window fills that give every form its
+training, and a pointer clear that no read can overtake.
 
-The repaired netlist no longer fits release 1.0's outline at 46%, so the outline is sized again at 46% and 4:1:
-5,222.38 x 1,305.60 um, 6,818,339 um2. The specification's die-area goal of 6,593,100 um2 is therefore missed, and
-the miss stands in ``signoff/pending``. The signal pins keep release 1.0's edges, order and offsets along the edge,
-and those on the north edge move up by 21.76 um, so the SoC's abstract changes (*Dronne-AIS integration*, section
-Changes in release 2.2).
+The repaired netlist no longer fits release 1.0's outline at 46%, so the outline was sized again at 46% and 4:1 and
+froze there: 5,222.38 x 1,305.60 um, 6,818,339 um2, which the specification's die-area goal now gives. The signal
+pins keep release 1.0's edges, order and offsets along the edge, and those on the north edge move up by 21.76 um, so
+the SoC's abstract changes (*Dronne-AIS integration*, section Changes in release 2.2).
 
-Run signoff-2.2, ``make signoff`` from a clean checkout of commit bc9ff38, gives SIGNOFF OPEN with 28 checks
-passing and the die-area goal pending, and the own checks pass but the core clock's insertion delay, 3.505 ns
-against 3.5 ns (``runs/signoff-2.2.rst``). Release 2.2 has no release commit, release run or hand-off views, and the
-views of release 2.0 stand until then.
+Release 2.2 is commit 50f54c6. Its release run, release-2.2 (``runs/release-2.2.rst``), in a clean checkout of that
+commit with an empty build folder, gives SIGNOFF PASS in ``make signoff THREADS=8`` (30 checks, every own check
+passing, the figures those of run signoff-2.2-review to the last digit) and in the sign-off command's release run on
+that build, and ``make views THREADS=8`` writes and reads back the hand-off views, whose abstract equals the table
+of release 2.2's boundary (``flow/abstract-2.2.txt``). The views of release 2.2 replace those of release 2.0.
 
 Release 2.1 (not made)
 ----------------------
@@ -45,7 +47,7 @@ What was tried, from a checkout of commit a8d3c26 (``runs/eco-2.1-pin-access.rst
   the groups stand 236 to 253 um apart, and the group next to the APB logic has too few cells for the logic there.
 - The mask list of the trial names mcon, met1, via, met2, via2, met3, via3 and met4, with li1 unchanged when merged.
 
-No hand-off views, release run or release commit of 2.1 were made, and the views of release 2.0 stand.
+No hand-off views, release run or release commit of 2.1 were made.
 
 What it would take: the function in the sources of a base-layer release. For later metal-only changes, spares with
 2x outputs (buf_2, inv_2, nand2_2, mux2_2, dfrtp_2), which drive one grid pitch in about 0.5 ns at ss, or a group

@@ -504,3 +504,15 @@ DRC with the results of the sign-off's DRC decks.
      - 0 router, 3 of 3 decks
      - 1,060,290
      - signoff-2.2-review.rst
+   * - release-2.2
+     - 50f54c6
+     - release run: make signoff and the sign-off's release run on its build, SIGNOFF PASS both (30 checks); every
+       own check and the views pass
+     - 68,611 (synthesis)
+     - +0.403
+     - 0.000
+     - +0.123
+     - 1,534
+     - 0 router, 3 of 3 decks
+     - 1,060,290
+     - release-2.2.rst
