@@ -39,4 +39,7 @@ What was not run
 
 ``signoff/pending`` holds only release 2.1's row, which belongs to another configuration, and no item of this one was
 waived. The configuration lists no fault of its own, so the command's faults check is not applicable. The clock
-gating proof's fault check (``make check-gating-fault``) was not run on this commit; it last ran on commit 1c80049.
+gating proof's fault check ran in the same checkout after the views, in 16 minutes, and catches both wrong enables::
+
+    wrong_clock_enable: GATING PROOF FAIL 1536 comparisons differ from the reference, such as next:u_corr_bank.u_window.ring[1463], ...
+    wrong_memory_enable: GATING PROOF FAIL 2 comparisons differ from the reference, such as u_msg_buffer.msg_ram.u_macro.csb1, ...

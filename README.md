@@ -72,7 +72,7 @@ rest on the kit's typical-only SRAM views and are estimates.
 | routing, DRC, LVS, antennas | clean | 0 router violations, DRC 3 of 3 and LVS 11 of 11 items pass, 0 antenna violations | sign-off |
 | clock-domain crossings | every crossing listed with its structure | 13 of 13 items pass | sign-off |
 | reset-domain crossings | no reset of one domain alone tears what it must keep | 10 of 10 register groups (2,145 registers) pass; 8 of 9 fail on release 2.0 | own reset-domain check |
-| clock gates proved against the same sources with release 2.0's gating taken out | register by register, gates as enables | proved: 16,228 register bits paired, 16,311 comparisons equal (13,611 and 13,694); fails on both wrong enables of `tests/faults/` (`make check-gating-fault`, commit 1c80049) | own gating proof |
+| clock gates proved against the same sources with release 2.0's gating taken out | register by register, gates as enables | proved: 16,228 register bits paired, 16,311 comparisons equal (13,611 and 13,694); fails on both wrong enables of `tests/faults/` (`make check-gating-fault`, commit 50f54c6) | own gating proof |
 | spare cells | a grid of about 230 um, about 1% of the cell area | 36 groups, 468 cells, 0.36% | spare report, own outline check |
 | pass interrupt latency | bit 3 within 9, irq within 10 pclk cycles of STATUS bit 4 falling | at most 3 to 4 cycles to bit 3 and 4 to 5 to irq, each known to two edges, in both read phases (run eco-bench, commit d533c79) | bench apb, stops and reset_alone runs |
 | size | about 37,000 cells (estimate) | 68,611 synthesized at 8 lanes, the fewest that the specification allows (60,664) | sign-off |
@@ -199,7 +199,7 @@ command's lock, design, bench, coverage and mutant checks
 (`signoff run signoff/dronne_ais.toml --only lock,design,bench,coverage,mutants -j 8`) and the flow through global
 placement with its checks, the early sign-off of the placed design and the equivalence proof
 (`make -k BUILD=build THREADS=6 synth floorplan place check-floorplan check-reset-domains early equivalence`).
-On a clean clone of commit 1c80049 with an empty HOME it took 1,070 s, and all 4 steps passed.
+On a clean clone of commit 8c77523 with an empty HOME it took 886 s, and all 4 steps passed.
 `make signoff` rebuilds the block to GDS, runs every sign-off check and the own checks, and records the figures in
 `runs/signoff.csv` (61 minutes on 8 threads in run signoff-2.2-review, the clock gating proof about 10 of them). `make check-gating` runs the clock gating
 proof (about six minutes) and `make check-gating-fault` the same proof on two copies, each with one wrong enable,
