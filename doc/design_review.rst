@@ -295,7 +295,7 @@ Release 2.2 round
 Release 2.2's repairs changed the correlator bank's form metrics and kept training, the estimator and detector for
 every form, the abort framing with its packet-open flag, the burst table's absolute starts and the reset-domain
 records. They were reviewed on the requirements, the plan and the interface note alone, in three parts: ordinary
-operation, limits and mode changes, and budgets. The reviewers ran hand models of their own (GMSK correlation of
+operation, limits and mode changes, and budgets. The review ran hand models of its own (GMSK correlation of
 the four forms, timing of the clear handshakes, the budgets), not the project's model, bench or flow.
 
 .. list-table::
