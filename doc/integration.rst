@@ -82,7 +82,7 @@ At the stream port (interface note, Stream messages):
 - An abort packet is nine words of ``32'h8000_0000`` with ``m_axis_tlast`` on the ninth, in place of one word. The
   receiver discards every packet of more than eight words, in place of a packet that ends in the abort word. A
   message keeps its 3 to 8 words, and one that ends in 0x8000_0000 is now kept.
-- A power-on, and every core and stream reset asserted together, sends one abort packet before the first message,
+- A power-on, and every core and stream reset that act together, sends one abort packet before the first message,
   which closes any words that were cut at the receiver. ``MSG_ABORTED`` counts it once its last word is accepted.
   ``presetn`` no longer affects the framing.
 - A stream reset alone that cut a message is still followed by the abort packet and the whole message again.
@@ -109,8 +109,9 @@ From the review of the repairs:
   ``pslverr``, reads 0 and writes nothing; one that ends at the third edge may do either.
 - ``m_axis_tvalid`` falls as soon as ``bus_rst_n`` falls, so the receiver must take no beat at the first ``bus_clk``
   edge after ``bus_rst_n`` falls. A receiver reset by the same signal takes none.
-- A core reset that falls within two ``bus_clk`` edges of the end of a stream reset may clear the message buffer, as
-  a joint reset does, and the stream then sends one abort packet.
+- A core reset that falls before the second ``bus_clk`` edge after a stream reset ends, and a stream reset that
+  falls before the third ``dsp_clk`` edge after a core reset ends, may clear the message buffer, as a joint reset
+  does, and the stream then sends one abort packet.
 - Software that sets ``CORR_THRESHOLD`` from a wanted amplitude A takes the lowest form's scale: a clean burst peaks
   at 23 A to 32 A at ``CORR_SHIFT`` 5, training from a 1 after NRZI level -1 lowest. Message word 1 lies within 2
   samples of the burst's first training sample.

@@ -227,9 +227,9 @@ least ten and are discarded whatever the payload, and an abort packet that follo
 
 The stream keeps a flag that a packet is open at the receiver. It is set when a word of a message or abort packet is
 accepted without ``m_axis_tlast`` and cleared when a word with ``m_axis_tlast`` is accepted. Every reset that clears
-the message buffer's pointers also sets it, that is a core and a stream reset asserted together, as at power-on. When
-the stream leaves reset with the flag set, it sends one abort packet before anything else. ``presetn`` plays no part
-in this.
+the message buffer's pointers also sets it, that is a core and a stream reset that act together (Resets), as at
+power-on. When the stream leaves reset with the flag set, it sends one abort packet before anything else.
+``presetn`` plays no part in this.
 
 - A stream reset alone that cuts a message after one of its words was accepted is followed by the abort packet and
   then by that whole message again.
@@ -523,7 +523,8 @@ request arrives: still in reset, it clears its pointer, and out of reset it refu
 follow that one answer, so either both clear or neither does, and the read side takes no entry until the cleared
 write pointer has reached it. An overlap at the pins of at least 150 ns (message buffer) or 300 ns (sample FIFO)
 always clears both. A shorter one may clear both or neither, and so may two resets that do not overlap at the pins
-but where the second falls before the first one's copy has risen, two edges of its clock after its pin.
+but where the second falls before the first one's domain has left reset. The capture and stream domains leave it on
+the second ``smp_clk`` or ``bus_clk`` edge after their pin rises, and the core on the third ``dsp_clk`` edge.
 
 Resets around a pass:
 

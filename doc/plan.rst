@@ -384,7 +384,7 @@ Reset rules, minimum lengths and first transfers are in the interface note. In s
 keeps the FIFO pointers and entries between domains, a core reset flushes the sample buffer, the burst table and the
 message being assembled, and a stream reset rewinds to the start of the message in flight. The stream sends one
 nine-word abort packet when it leaves reset with a packet open, that is after a stream reset that cut a packet and
-after every core and stream reset asserted together, power-on included. The core leaves reset on the third ``dsp_clk`` edge after its pin rises: two
+after every core and stream reset that act together, power-on included. The core leaves reset on the third ``dsp_clk`` edge after its pin rises: two
 synchronizer stages and one register stage for each of four regions of the strip, on an ungated branch balanced to the
 gated tree.
 

@@ -14,7 +14,7 @@ sign-off's timing of the routed layout. The bench checks every rule as it runs a
 passes only with no error.
 
 The sources now hold release 2.2's repairs, which change the abort packet to nine words, send one after every power-on
-and every core and stream reset asserted together, and move some reset effects by a cycle (interface note, Stream
+and every core and stream reset that act together, and move some reset effects by a cycle (interface note, Stream
 messages and Resets). The bench checks the new rules, and each of the reset runs below holds one more test. The
 figures stay those of the run named above until a run of the repaired sources is recorded. Where a repair changes
 what a figure shows, the text says so.
